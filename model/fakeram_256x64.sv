@@ -1,0 +1,42 @@
+// Simulation model of the fakeram_256x64 bank macro with a plain write.
+
+// FAULT INJECTION
+// A bench sets these to make one bank (or every bank, with an empty scope)
+// read a stuck bit, to test BIST's fail path.
+package fakeram_fault_pkg;
+  bit enable = 1'b0;
+  string scope = "";
+  int data_bit = 0;
+  bit stuck_value = 1'b0;
+endpackage
+
+module fakeram_256x64 (
+  output logic [63:0] rd_out,
+  input  logic [7:0]  addr_in,
+  input  logic        we_in,
+  input  logic [63:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [63:0] mem [0:255];
+  logic [63:0] read_word;
+
+  // The read returns the word before the write, as the macro's timing view has it.
+  always_comb begin
+    read_word = mem[addr_in];
+    if (fakeram_fault_pkg::enable && (fakeram_fault_pkg::scope == "" || fakeram_fault_pkg::scope == $sformatf("%m"))) begin
+      read_word[fakeram_fault_pkg::data_bit] = fakeram_fault_pkg::stuck_value;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= read_word;
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+    end
+  end
+
+endmodule
