@@ -5,7 +5,7 @@ The engine adapts the DFE tap, reference-level and offset codes of 160 DDR5 DQ
 bits from sign-sign LMS correlations of the PHY's training reads. This note
 gives everything that is seen at the ports and registers of the top level
 (``dfea_top``) and of the partition (``dfea_part``), so that both levels can be
-verified from it. The plan (doc/plan.rst) gives the structure and budgets.
+verified from it. The design plan gives the structure and budgets.
 
 Conventions
 -----------
@@ -173,17 +173,19 @@ A rising ``bist_run`` starts March C- over all five banks in parallel at the
 core clock: up (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0);
 up (r0), with all-zero and all-one words. It takes 2,560 cycles, then the
 banks are cleared (256 cycles), then ``bist_done`` rises with ``bist_fail``
-set if any read differed. Both stay until ``bist_run`` falls. If ``bist_run``
-falls before the end, the run stops, the banks are cleared and ``win_idle``
-rises. ``bist_run`` is raised only while ``win_idle`` is high.
+set if any read differed. Both stay until ``bist_run`` falls, and ``win_idle`` rises at the edge after that; the banks
+are not cleared a second time. If ``bist_run`` falls before the end, the run
+stops, the banks are cleared and ``win_idle`` rises. ``bist_run`` is raised
+only while ``win_idle`` is high.
 
 Reset
 ~~~~~
 
-``core_rst_n`` low at an edge resets the partition at that edge: no window,
-no flush, codes at 32, responses and outputs at zero and ``win_idle`` low.
-After it rises the banks are cleared as above. It must stay low for at least
-four core cycles.
+The partition registers ``core_rst_n`` beside its pin, so the reset takes
+effect at the edge after it is sampled low: no window, no flush, codes at 32,
+``gth_rsp_valid``, ``bist_done``, ``bist_fail`` and ``win_idle`` low. After it
+rises the banks are cleared as above. It must stay low for at least four
+core cycles.
 
 Top ``dfea_top``
 ----------------
@@ -259,9 +261,24 @@ no counted word was sliced with an older code: the sequencer counts
 ``phy_code`` before it opens the window. A window keeps ``mc_win_open``
 high for exactly ``WIN_LEN`` consecutive cycles.
 
-A window command ends when every partition has flushed; a sweep ends after
-its last window has. A pass ends when its last code has reached
-``phy_code``.
+If the last change of ``phy_code`` is at edge X, the first edge at which
+``mc_win_open`` is high is X + ``SETTLE`` + 1 or later.
+
+A window command ends when every partition has flushed, which takes at most
+40 cycles after the window's last cycle; a sweep ends after its last window
+has. A pass ends when its last code has reached ``phy_code``.
+
+Where requests meet, the outcome is fixed as follows:
+
+* A memory-controller command and an APB core access that reach the
+  sequencer in the same cycle: the command goes first and the access ends
+  with ``apb_pslverr``.
+* A command accepted while an APB core access is being served waits in the
+  queue until the access has ended.
+* A BIST request waits until any command and any APB core access have
+  ended, and while a command is queued.
+* A BIST run request that is still set when ``core_rst_n`` ends starts BIST
+  once the banks are clear and the settings have arrived.
 
 Memory controller handshake
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -315,7 +332,7 @@ address    register        access  reset     fields
                                              0 is taken as 1
 0x00C      ``SETTLE``      RW      00000010  [7:0] settle cycles before a window
 0x010      ``DEAD_BAND``   RW      00000010  [14:0] dead band of the update rule
-0x014      ``SWEEP``       RW      0002001F  [4:0] LAST step; [10:8] CODE (0
+0x014      ``SWEEP``       RW      0200041F  [4:0] LAST step; [10:8] CODE (0
                                              to 5; 6 and 7 load nothing); [21:16]
                                              BASE; [29:24] STRIDE
 0x018      ``CMD``         WO      -         [1:0] op; [12:8] step

@@ -1,0 +1,785 @@
+Design plan
+===========
+
+The DFE adaptation engine trains the receivers of the two DDR5 channels of one
+PHY macro. For each of the 160 DQ bits it correlates the PHY's decisions and
+error-slicer signs during training reads, and from the results it steps six
+6-bit codes: DFE taps 1 to 4, the reference level and the offset. A processor
+with twelve channels has six engines.
+
+The top level ``dfea_top`` holds the shared logic and eight placements of one
+hardened partition, ``dfea_part`` (``u_part_0`` to ``u_part_7``, west to
+east). Each partition serves 20 DQ bits as five x4 nibbles and holds one
+256 x 64 SRAM bank per nibble, 40 banks in all. The core clock runs at
+1,050 MHz (DDR5-8400 over 8). We estimate about 26,000 instances in each
+partition and 15,000 in the top's own logic, about 223,000 as placed.
+
+What is seen at the ports and registers of both levels is defined in the
+interface specification. This plan gives the structure, the floorplan and the
+budgets behind it.
+
+Data flow
+---------
+
+Samples flow south to north through a partition, and codes flow north to
+south.
+
+#. Each core cycle the PHY presents eight decisions and eight error signs for
+   each bit on the partition's south edge. They are registered beside the
+   pins, and each bit keeps its last four decisions for the taps that reach
+   into the previous word.
+#. The correlators form the sign-sign products of the correlated UIs and add
+   them into pre-accumulators. A fixed frame flushes the pre-accumulators by
+   read-add-write into the nibble's bank.
+#. For an update pass the sequencer in the top requests one bit per cycle.
+   The partition reads the bit's two bank words and returns them as one
+   128-bit gather word on its north edge. The crossbar in the top's strip
+   brings the word to the update unit in the middle.
+#. The update unit decides a step for each of the bit's six codes and
+   broadcasts it on the update bus. The partition applies it in its code
+   registers, which drive ``phy_code`` on the south edge next to the bit's
+   sample pins.
+
+Partition units
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 74
+
+   * - unit
+     - count
+     - function
+   * - ``part_ingress``
+     - 1
+     - Pin registers for ``phy_dec``, ``phy_err`` and ``phy_valid``. Decision
+       history of each bit, with a valid flag per nibble that a gap in
+       ``phy_valid`` clears.
+   * - ``corr_nibble``
+     - 5
+     - Eight products per bit and cycle, summed over the correlated UIs into
+       eight pre-accumulators per bit.
+   * - ``flush_ctrl``
+     - 5
+     - The 16-cycle flush frame, read-add-write with 16-bit saturation, a
+       plain write on the first flush of each word in a window, and the bank
+       clear after reset and after BIST.
+   * - ``bank_wrap``
+     - 5
+     - ``fakeram_256x64`` with the functional and BIST input muxes.
+   * - ``gather_port``
+     - 1
+     - Gather requests. Two bank reads for counters, or the bit's 36 code
+       bits, into the 128-bit ``gth_rsp_*`` pin register.
+   * - ``code_regs``
+     - 1
+     - The 120 codes, which are the ``phy_code`` pin registers. Hold, step up,
+       step down or load per code, loaded from the ``upd_*`` pin register.
+   * - ``part_bist``
+     - 1
+     - March C- over the five banks in parallel at the core clock.
+   * - ``part_ctrl``
+     - 1
+     - Window open and step, drain, ``win_idle``.
+
+Because a word is read every 16 cycles, a pre-accumulator collects at most
+16 cycles of U correlated UIs (128 at U = 8). Counters 0 to 5 therefore need
+9-bit signed pre-accumulators and counters 6 and 7 need 8-bit unsigned ones.
+
+The bank is single-port and takes one access per cycle. Each of its eight
+words needs one read and one write per frame, with the write three cycles
+after the read. The only 16-cycle schedules that meet this alternate reads
+and writes, and we read word ``w`` in cycle ``2w`` and write it in cycle
+``2w + 3`` (modulo 16). A word's next read comes 13 cycles after its write
+and cannot meet it. The other read-after-write cases (window end,
+back-to-back windows on one step, a gather right after the last flush)
+cannot reach a bank, because a window starts and a gather request arrives
+only while every partition shows ``win_idle``. No forwarding path is needed.
+
+The kit's simulation model of ``fakeram_256x64`` ORs each write into the old
+word and starts at X. Every simulation uses the project's plain-write model
+with the same ports instead.
+
+Top units
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - unit
+     - function
+   * - ``clk_rst``
+     - Test clock muxes at the root of each clock domain, the reset
+       synchronizers, and a reset register in the strip beside each
+       partition.
+   * - ``gather_xbar``
+     - Pipelined 8:1 crossbar from the eight gather words to the update unit,
+       with two register stages along the strip and the output register at
+       the update unit.
+   * - ``update_unit``
+     - One bit per cycle. For each code, a step from the counter's sign
+       against ``DEAD_BAND``, sent on the ``upd_*`` broadcast with a return
+       stage in the strip beside each partition.
+   * - ``sweep_seq``
+     - Runs windows, passes and sweeps from the command queue, counts
+       ``SETTLE``, owns the gather and update buses, serves APB core accesses
+       while idle and grants BIST.
+   * - ``apb_regs``
+     - APB3 register file in the ``pclk`` domain, with the settings,
+       command and result crossings into ``core_clk``.
+   * - ``mc_if``
+     - Memory controller handshake from flops on both sides and the
+       four-command queue.
+   * - ``tap_ctrl``
+     - IEEE 1149.1 TAP with the ``BIST_CTRL`` and ``BIST_STATUS`` data
+       registers.
+   * - ``bist_ctrl``
+     - Starts the eight partition BIST engines and collects done and fail.
+
+Sizing parameter
+----------------
+
+``dfea_pkg::UIS_PER_CYCLE`` is the number of UIs of each word that are
+correlated per cycle. We plan 8, and 4 to 8 are accepted. It scales the
+correlators and the pre-accumulator adders. At 4 a window of the same UI
+count takes twice the cycles. The decisions of all eight UIs enter the
+history at any value.
+
+The value is fixed after the first synthesis, at the one that brings the
+partition nearest 26,000 instances. The instance counts for each value tried
+are tabled in the run records.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - clock
+     - period
+     - domain
+   * - ``core_clk``
+     - 0.952 ns
+     - correlators, banks, gather, update unit, sequencer, core end of the
+       crossings
+   * - ``pclk``
+     - 10 ns
+     - APB register file
+   * - ``tck``
+     - 10 ns
+     - TAP, and the scan flops in mode ``shift``
+
+The three clocks are asynchronous to each other. Setup uncertainty is 30 ps
+and hold uncertainty 8 ps on all three. Setup is closed at SS (0.63 V,
+100 C) and hold at SS and FF. Every crossing goes through a synchronizer
+wrapper: settings, commands and results between ``pclk`` and ``core_clk`` as a
+handshake with held data, BIST run and status between ``tck`` and
+``core_clk``, and the resets.
+
+``core_rst_n`` and ``presetn`` are asserted asynchronously and released
+through a two-flop synchronizer in their domain. Flops on scan chains use
+a synchronous reset, because the kit's scan flops have no reset pin. The TAP
+and its registers are not scanned and are reset directly by ``trst_n`` on
+asynchronous-reset flops. This lets ``trst_n`` work with ``tck`` stopped, and
+the TAP follows ``jtag_tms`` from the first ``tck`` edge after release. The
+release is asynchronous to ``tck``, which is safe because ``jtag_tms`` is held
+at 1 then and Test-Logic-Reset with ``jtag_tms`` at 1 stays in
+Test-Logic-Reset. This is the reason given to the crossing check for the
+unsynchronized release. What
+each reset does alone, and its minimum length, is given in the interface
+specification, section Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - mode
+     - active
+   * - ``func``
+     - All three clocks, ``test_mode`` = 0, ``scan_en`` = 0.
+   * - ``shift``
+     - ``tck`` drives the scan flops through the test clock muxes,
+       ``test_mode`` = 1. ``scan_en`` is timed as an input, not held.
+   * - ``mbist``
+     - ``core_clk`` at speed with the bank inputs selected from the BIST
+       engines, ``test_mode`` = 0.
+
+Each level has one SDC per mode. In mode ``shift`` the partition's SDC
+creates ``tck`` on its ``core_clk`` port, which keeps one clock name at both
+levels.
+
+Partition floorplan
+-------------------
+
+The partition is a 3:2 rectangle at 53% utilization, counting cells, tap
+cells and the five banks over the core. The bank height of 42 um is fixed,
+and a band of rows of at least 8 um is kept between the banks and the north
+edge. The core fills the outline, and the pins sit on its edge. The outline
+follows from the first estimate of the cell area, and the first synthesis
+fixes it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - quantity
+     - value
+   * - cell area, with tap cells (estimate)
+     - 3,200 um2
+   * - banks, 5 x 16.72 x 42.0 um
+     - 3,511 um2
+   * - area at 53%
+     - (3,200 + 3,511) / 0.53 = 12,662 um2
+   * - 3:2 rectangle
+     - sqrt(1.5 x 12,662) = 137.8 um wide, 91.9 um tall
+   * - outline on the site and row grid
+     - 138.0 x 92.1 um (2,556 sites of 0.054 um, 341 rows of 0.27 um),
+       12,710 um2, 52.8%
+
+The five nibble columns run west to east in lane order, each 138.0 / 5 =
+27.6 um wide. From south to north the partition has three bands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - band
+     - height
+     - contents
+   * - south band
+     - 38.0 um
+     - South pin registers, ingress, correlators and code registers of each
+       column, under its pins.
+   * - bank row
+     - 46.0 um
+     - Five banks of 42 um with 2 um halos. Flush logic and the bank input
+       hold buffers sit in the 6.9 um gap west of each bank.
+   * - north band
+     - 8.1 um
+     - North pin registers, gather port, BIST and window control.
+
+Each bank sits at the east side of its column with its M4 pin edge facing
+west toward its flush logic, in orientation R0. Across a column the widths
+are 6.88 um of gap, 2 um of halo, 16.72 um of bank and 2 um of halo. Bank
+``n`` has its lower-left corner at about (27.6 n + 8.88, 40.0) um, snapped to
+the site and row grid, which leaves 92.1 - 38.0 - 46.0 = 8.1 um of rows above
+the halos. Outside the banks and their halos 7,944 um2 of rows remain, which
+puts the average cell density at about 40%. The partition routes on M1 to M6.
+
+The south edge carries 1,045 pins: 160 decisions, 160 error signs, 5 valid
+bits and 720 code bits. They are on M5 in lane order, with one span of the
+edge per bit. The first and last 1 um of the edge stay free, so a bit's span
+is 136.0 / 20 = 6.8 um for 52 pins, or 53 with its nibble's valid bit. That
+is an average pitch of 0.13 um, about 2.7 M5 tracks. Within its span the pins
+are spread evenly over the free tracks, at least two tracks (0.096 um) apart
+so that a free track lies between neighbours, and they skip the tracks of the
+partition's M5 power straps. From west to east a span holds ``phy_valid[n]``
+for the first bit of nibble ``n``, then ``phy_dec[8*b +: 8]``,
+``phy_err[8*b +: 8]`` and ``phy_code[36*b +: 36]`` with the index rising to
+the east. A lane's samples and codes are therefore adjacent.
+
+The north edge carries 226 pins on M5. ``core_clk`` and ``core_rst_n`` take
+the middle. The scan pair of chain ``c`` (0 to 7) stands at the middle of
+eighth ``c`` of the edge, counted from the west, near that chain's flops. The
+other 208 pins are spread evenly in the order below over the 136 um, at least
+two tracks apart, for an average pitch of about 0.65 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - north pins
+     - count
+   * - ``win_open``, ``win_step``, ``win_idle``
+     - 7
+   * - ``gth_req_*``
+     - 12
+   * - ``gth_rsp_*``
+     - 129
+   * - ``upd_*``
+     - 55
+   * - ``bist_*``
+     - 3
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - 18
+   * - ``core_clk``, ``core_rst_n``
+     - 2
+   * - total
+     - 226
+
+Top floorplan
+-------------
+
+The eight partitions stand in one row along the south edge, about 2 um inside
+it, all in orientation R0 so that the lane order runs west to east in each. A
+band of 4.3 um separates them from a strip that holds the top's logic, with
+the update unit and sequencer at its middle and the crossbar and return
+stages spread toward each partition's north pins. The top routes on M1 to M7.
+M8 and M9 carry power only.
+
+The partition pitch is 138.0 + 12 um rounded down to a multiple of 0.432 um.
+That step is a multiple of the site, M3 and M5 pitches, so the partitions'
+edge pins land on the top's tracks. The channels come to 11.9 um, within the
+12 um allowed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - quantity
+     - value
+   * - partition pitch
+     - 347 x 0.432 = 149.9 um, channel 11.9 um
+   * - west and east margins
+     - 10 um rounded up to a multiple of 0.432 um, 10.4 um
+   * - width
+     - 2 x 10.4 + 7 x 149.9 + 138.0 = 1,208.1 um
+   * - height
+     - 2.2 + 92.1 + 4.3 (band) + 34.0 (strip) + 2.2 = 134.7 um
+   * - partition ``p``, lower-left corner
+     - (10.4 + 149.9 p, 2.2) um
+   * - middle of the strip
+     - x = 604 um
+
+``core_clk`` and ``core_rst_n`` are on the west edge at the south-west corner,
+and the PHY ports lie on the south edge under their partitions. On the north
+edge the memory controller, APB and JTAG ports, with ``pclk``, ``presetn``,
+``tck`` and ``trst_n``, lie in the west half. The scan ports of partition
+``p`` lie above partition ``p``, and the top's four chains, ``scan_en`` and
+``test_mode`` at the middle.
+
+The west margin holds the clock entry, the test clock mux and the first trunk
+buffers beside the south-west corner. The gap under the row holds the top's
+PHY port buffers in seven rows. Under one partition the 1,045 buffers of
+0.27 um take about 282 um of the 966 um of row length there.
+
+The band above the partitions has no rows and no grid vias. The wires from
+the north pins jog there from their pin tracks onto the strip's tracks. Its
+4.3 um (16 rows) give about 90 M4 and 67 M6 tracks for the jogs of 226 pins
+spread over 138 um.
+
+The strip height is set by the wires that run along it. Its worst cross
+section is beside the middle, where each side carries the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - bus, one side of the middle
+     - wires
+   * - four gather words, 128 data and 1 valid each
+     - 516
+   * - gather request (valid, partition, bit, step, codes)
+     - 15
+   * - update (valid, partition, all, bit, op, value)
+     - 58
+   * - window (open, step) and four ``win_idle``
+     - 10
+   * - BIST (run, four done, four fail)
+     - 9
+   * - total
+     - 608
+
+The horizontal layers M4 (0.048 um pitch) and M6 (0.064 um pitch) give
+20.8 + 15.6 = 36.5 tracks per um. We plan on half of them, because M4 also
+carries the strip's local routing and M6 loses tracks to the power pairs and
+the clock trunk. That gives 608 / 18.2 = 33.4 um, and the strip is made
+34 um tall.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - layer
+     - partition
+     - top
+   * - M1, M2
+     - rails
+     - rails
+   * - M5
+     - straps, which also cross the banks' M4 power stripes
+     - straps in the strip, as in the partition
+   * - M6
+     - straps, which are the partition's power pins
+     - narrow VDD and VSS pairs along the strip, 8.64 um apart
+   * - M7
+     -
+     - straps over the whole outline, with vias onto the partitions' M6 pins
+   * - M8
+     -
+     - wide straps under each bump row and more between rows
+   * - M9
+     -
+     - wide straps under each bump column
+
+Bumps are on a 50 um grid over the whole outline, alternating VDD and VSS.
+They are modelled as pad-sized sources on the straps under them. The M8 and
+M9 straps are grouped under each bump line, each up to the kit's maximum
+width of 2 um, and the first grid and IR run set their number and the
+pitches below them.
+
+In the strip, M6 power runs in narrow pairs of one VDD and one VSS strap of
+0.288 um, 8.64 um apart. A pair takes about 10 of the 135 M6 tracks in its
+pitch, which leaves the gather buses whole groups of M6 tracks between the
+pairs. The band between the partitions and the strip is the via keep-out
+above the north pins. It has no grid via, so the M5 and M7 tracks there stay
+free for the wires that turn from the buses down to the pins. The M7 straps
+cross the band without vias and join the partitions' M6 pins south of it.
+
+Pipeline budgets
+----------------
+
+The code update is counted in clock edges, from the edge at which the bank
+takes the bit's first counter read (edge 0) to the edge that changes
+``phy_code``. We plan 10 edges against the limit of 12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - edge
+     - stage
+   * - 0
+     - bank takes the read of half 0
+   * - 1
+     - bank takes the read of half 1, half 0 held
+   * - 2
+     - both halves in the partition's ``gth_rsp_*`` pin register
+   * - 3, 4
+     - crossbar stages in the strip
+   * - 5
+     - crossbar output register (8:1) at the update unit
+   * - 6, 7
+     - update unit, edge 7 drives ``upd_*``
+   * - 8
+     - return stage in the strip beside the partition
+   * - 9
+     - partition's ``upd_*`` pin register
+   * - 10
+     - ``code_regs``, the ``phy_code`` pin registers
+
+The two spare edges are kept for a crossbar or return stage that timing may
+call for. With one writer on the update bus, two updates cannot meet on one
+code.
+
+An update pass is timed from its first gather request to the edge at which
+its last code reaches ``phy_code``, against the limit of 180 cycles. The drain
+of the preceding window belongs to the window. The edges follow the interface
+specification, section Update pass timing, where edge ``S + k`` is the edge at
+which the strip's request register beside the partition takes request ``k``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - edge
+     - event
+   * - A
+     - pass command accepted on ``mc_req_*``
+   * - S = A + 4
+     - request 0 issued
+   * - S + k + 1
+     - partition's ``gth_req_*`` pin register takes request ``k``
+   * - S + k + 3
+     - bank takes the first read for request ``k`` (edge 0)
+   * - S + k + 13
+     - the bit's codes change at ``phy_code`` (edge 10)
+   * - S + 159 + 13 = S + 172
+     - last code
+
+The pass takes 172 cycles from its first request, 8 under the limit, and 176
+from the accepting edge. Because requests visit the partitions in turn, a
+bank sees one two-word read in 40 cycles.
+
+Clock tree
+----------
+
+``core_clk`` enters on the west edge at the south-west corner and passes the
+test clock mux. A placed trunk runs north through the west margin to the
+strip's south side and east along it to the middle, on M7 and M6 with a wide
+non-default rule (about 0.16 um). From the middle a balanced H-tree of equal
+wire length runs along the strip's south side to the eight partition clock
+pins in the middle of their north edges.
+
+The trunk is about 99 + 599 = 698 um. The outermost H-tree branch is
+3.5 x 149.9 = 525 um plus a drop of about 5 um through the band to the pin.
+Each partition pin is therefore about 1,230 um of wire from the port. With RVT
+repeaters this path takes about 450 ps (estimate), more than the whole budget
+to the partition pin, so the trunk and H-tree use SLVT buffers at about
+305 ps (estimate). They are a few dozen cells against the cap of 28% of
+cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - clock path, SS with 5% late derate
+     - budget
+     - limit
+   * - ``core_clk`` port to partition clock pin
+     - 330 ps
+     -
+   * - partition clock pin to flops
+     - 210 ps
+     -
+   * - insertion delay
+     - 540 ps
+     - 595 ps
+   * - skew across partitions
+     - 100 ps
+     - 100 ps
+
+The top's flops that exchange data with a partition (crossbar and return
+stages, request, window, reset and BIST registers beside it) are clocked from
+that partition's H-tree leaf at the partition's register latency. Those
+paths see little skew and need few hold buffers.
+
+Port budgets count from the mean clock arrival at the registers, and their
+minimum delays are 0. A partition whose clock arrives ``d`` after the mean
+therefore needs a minimum delay of ``d`` plus 8 ps plus the flop's hold time
+on each south input at FF, and an early partition needs the same on each
+south output. Because the partition is placed eight times, this delay goes
+into the top's PHY port buffers and not into the partition. The equal-length
+H-tree is meant to keep ``d`` to a few tens of ps, well inside the skew
+limit.
+
+Power and IR drop
+-----------------
+
+The limit is a static drop of 3% per rail at 1.25 times peak power, with one
+grid for every corner. Static drop is linear in current, so the limit is
+3 / 1.25 = 2.4% at peak. Drops of the two levels add at a partition's flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - share
+     - drop
+     - reason
+   * - partition
+     - 0.4%
+     - dense M6 straps feed the partition from above over its whole area
+   * - top
+     - 2.0%
+     - a rail's bumps stand 70 to 100 um apart, and most of the drop is in
+       the M9, M8 and M7 path to the partition pins
+   * - total at peak
+     - 2.4%
+     - 3% at 1.25 times peak
+
+Peak power is a sustained burst on all 160 bits with random data, with every
+bank busy each cycle on flush reads and writes. The top bench's ``workload``
+run drives it and gives the activity for power and IR. A partition peaks near
+24 mW on 12,700 um2, about 1.9 W/mm2 (estimate).
+
+Bank power is counted once, from the bank's Liberty view. It charges 1.345 pJ
+on each clock edge, which is 2 x 1.345 pJ x 1,050 MHz = 2.82 mW, plus
+0.129 mW of leakage, about 2.95 mW per bank. We add power for a bank only for
+a shortfall that the power report shows against 3 mW per busy bank. The view
+charges this energy whenever the clock runs, busy or not. The view has only a
+typical corner (0.7 V), and the timing and power figures that rest on the
+banks are estimates.
+
+Port budgets
+------------
+
+The top's port budgets are those of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - top ports
+     - budget
+     - clock
+   * - ``phy_*``
+     - 340 ps
+     - ``core_clk``
+   * - ``mc_*``
+     - 475 ps
+     - ``core_clk``
+   * - ``apb_*``
+     - 4.5 ns
+     - ``pclk``
+   * - ``jtag_*``, ``scan_*``, ``test_mode``
+     - 4.5 ns
+     - ``tck``
+
+The partition's budgets follow from them, as input and output delays at its
+pins, counted from the mean clock arrival at its registers like the top's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 12 48
+
+   * - partition ports
+     - edge
+     - delay
+     - derivation
+   * - ``phy_dec``, ``phy_err``, ``phy_valid``, ``phy_code``
+     - south
+     - 380 ps
+     - the top's 340 ps plus its port buffer and 2 um of wire, about 40 ps at
+       SS (estimate). The partition keeps 952 - 380 - 30 = 542 ps.
+   * - ``win_*``, ``gth_*``, ``upd_*``, ``bist_*``, ``core_rst_n``
+     - north
+     - 476 ps
+     - half the period, because the strip registers on the other side sit on
+       the partition's H-tree leaf. Each side keeps 476 - 30 = 446 ps.
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - north
+     - 4.5 ns
+     - the top's budget, which leaves 10 - 4.5 - 4.5 = 1.0 ns of the ``tck``
+       period for the top's wire
+   * - ``test_mode``
+     - north
+     - static
+     -
+
+``core_rst_n`` comes from the reset register beside the partition and is not
+registered inside. Its fan-out to the partition's flops must fit in the
+446 ps.
+
+Test
+----
+
+Scan is mux-D with the kit's scan flops, which have an inverting output.
+Chains are stitched by location: eight in each partition and four in the top,
+each on its own top port pair. Partition ``p`` uses ``scan_in`` and
+``scan_out`` bits ``8p`` to ``8p + 7``, and the top uses bits 64 to 67. Within
+a level the longest chain is at most 5% longer than the mean. The reset
+synchronizers and the TAP are not scanned. Clock gates use the kit's ICG with
+its test enable on ``scan_en``. In mode ``shift``, ``tck`` clocks all scan
+flops at 100 MHz through the test clock muxes.
+
+Memory BIST runs March C- at speed in mode ``mbist``, started from the TAP. All
+40 banks run in parallel for 10 x 256 = 2,560 cycles and are then cleared in
+256 cycles, 2,816 cycles or 2.7 us in all. A bank does one access per cycle,
+as in the peak-power workload, and BIST adds no bank power above it. BIST is
+simulated on the final netlist.
+
+Verification
+------------
+
+The interface specification and a SystemVerilog reference model come before
+the RTL. A partition bench and a top bench drive the RTL and the netlists
+and check them against the model. Each has a sustained-burst workload with
+random data that prints ``FIGURE lost_uis`` (limit 0). The top's workload also
+prints ``FIGURE update_pass_cycles`` (limit 180) and
+``FIGURE code_latency_cycles`` (limit 12).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - bench
+     - run
+     - cases
+   * - partition
+     - ``workload``
+     - Sustained burst on all 20 bits over many windows and steps, counters
+       against the model.
+   * - partition
+     - ``gaps``
+     - Gaps of one and more cycles in ``phy_valid`` per nibble, next to
+       window edges, with the tap products after each gap.
+   * - partition
+     - ``hazards``
+     - Windows back to back on one step and on different steps, two
+       opposite-sign windows on one step, a gather in the first cycle of
+       ``win_idle``, a flush with carry (5 + 3) and counter saturation.
+   * - partition
+     - ``codes``
+     - Each update operation at codes 0 and 63 stepping outward, loads,
+       ``upd_all``, bits above 19, code reads by gather.
+   * - partition
+     - ``bist``
+     - March C- passing, a stuck bit in one bank giving ``bist_fail``,
+       ``bist_run`` falling before the end, the clear afterwards.
+   * - partition
+     - ``reset``
+     - ``core_rst_n`` of four cycles in mid-window and mid-flush from random
+       bank contents, then a window from the first cycle of ``win_idle``.
+   * - top
+     - ``workload``
+     - Sustained burst on all 160 bits with windows and passes, the three
+       figures, and the activity for power.
+   * - top
+     - ``sweep``
+     - Sweeps over each code with several bases, strides and lengths,
+       windows back to back.
+   * - top
+     - ``apb``
+     - Every register, core accesses in the first, a middle and the last
+       cycle of a window and during a pass, code read-back after a pass,
+       settings writes ahead of a command.
+   * - top
+     - ``mbist``
+     - BIST through the TAP with commands queued and APB core accesses during
+       it, an injected failure, run cleared early.
+   * - top
+     - ``mc``
+     - Ready low with valid held, a full queue, response backpressure,
+       op 3 refused.
+   * - top
+     - ``resets``
+     - Each reset alone in mid-traffic, at its minimum length alone and
+       together, from a random start, in each cycle of a crossing transfer,
+       an access in the first cycle after each reset, ``trst_n`` with ``tck``
+       stopped and the TAP driven from the first ``tck`` edge.
+   * - top
+     - ``settle``
+     - Code changes by pass, sweep and APB write followed by windows, for
+       ``SETTLE`` at 0, 1 and its reset value, checking the cycles from the
+       last ``phy_code`` change to the first counted word.
+
+Sign-off runs the installed command at each level with the limits in
+signoff/: benches on RTL and netlists with coverage and mutants, equivalence,
+crossings, timing in each mode at SS and FF with extracted parasitics and
+5% OCV, port budgets, slew, capacitance and fanout, the grid and IR drop,
+power, DRC and LVS. The project's scripts cover the rest:
+
+* flat timing across the hierarchy at SS and FF, with the clock latency at
+  each partition pin and PHY port register,
+* the clock slew at every pin of the clock tree, in each corner and mode,
+  against the SDC's clock-path limit,
+* the SLVT share of cells, at each level and over the whole engine,
+* a scan shift simulation through each chain,
+* a short four-state simulation in which no control output is unknown after
+  reset, including ``trst_n`` with ``tck`` stopped.
+
+CI runs the lock, design and bench checks, the flow through global placement
+of the partition with an equivalence check of its netlist, the early sign-off
+of each level, and a check of the placed design against this floorplan and
+the scan plan.
+
+Estimates and risks
+-------------------
+
+These figures are estimates until the named run replaces them:
+
+* the instance counts and the 3,200 um2 of partition cells, and with them both
+  outlines, until the first synthesis,
+* the strip height, until the first top route shows the track use,
+* the clock delays of 450 and 305 ps, until the first top clock tree,
+* the 40 ps of the top's PHY port buffer and wire, until the first flat
+  timing,
+* the 24 mW partition peak, until sign-off power on the workload's activity,
+* the bank timing and power figures, which rest on a typical-only model.
+
+The main risks are these:
+
+* Gather buses against grid vias in the strip. The M6 pairs and the via
+  keep-out above the north pins are built in from the first grid.
+* The clock crossing the strip from the corner. The trunk is placed by
+  script, and the first clock tree is judged by its insertion delay.
+* The top's IR share. The grid is built and analysed with the first top
+  placement, not at closure.
+* Hold on the PHY ports of partitions away from the mean clock arrival, which
+  the top's port buffers absorb.
