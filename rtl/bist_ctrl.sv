@@ -1,0 +1,117 @@
+// Memory BIST control: starts the partition engines and collects their results.
+module bist_ctrl
+  import dfea_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [PARTS-1:0] part_rst_n,     // reset registers beside the partitions
+
+  // TAP
+  input  logic             tap_run,        // tck domain
+  output logic             active,
+  output logic             done,
+  output logic [PARTS-1:0] fail,
+
+  // SEQUENCER
+  output logic             bist_req,
+  input  logic             start,
+  input  logic             all_idle,
+  output logic             finished,
+
+  // PARTITION PINS
+  output logic [PARTS-1:0] bist_run,
+  input  logic [PARTS-1:0] bist_done,
+  input  logic [PARTS-1:0] bist_fail
+);
+
+  localparam logic [3:0] MIN_RUN = 4'd15;    // partition sees the run and leaves idle
+  localparam logic [3:0] MIN_STOP = 4'd8;    // stop reaches the partition and its status returns
+
+  typedef enum logic [1:0] {
+    BIST_OFF,
+    BIST_RUN,
+    BIST_STOP
+  } bist_state_t;
+
+  bist_state_t      state;
+  logic             run_seq;
+  logic [3:0]       guard;
+  logic [PARTS-1:0] done_seen;
+  logic [PARTS-1:0] fail_seen;
+
+  // RUN SYNCHRONIZER
+  sync_bit u_sync_run (.clk(clk), .d(tap_run), .q(bist_req));
+
+  // RUN CONTROL
+  // The run is held for a few cycles even if the request falls at once, so
+  // that every partition leaves idle and the end is judged on fresh status.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= BIST_OFF;
+      run_seq <= 1'b0;
+      guard <= '0;
+      active <= 1'b0;
+      done <= 1'b0;
+      fail <= '0;
+    end else begin
+      if (guard != '1) begin
+        guard <= guard + 4'd1;
+      end
+      case (state)
+        BIST_OFF: begin
+          if (start) begin
+            run_seq <= 1'b1;
+            guard <= '0;
+            active <= 1'b1;
+            fail <= '0;
+            state <= BIST_RUN;
+          end
+        end
+        BIST_RUN: begin
+          if (&done_seen && !done) begin
+            done <= 1'b1;
+            fail <= fail_seen;
+          end
+          if (!bist_req && guard >= MIN_RUN) begin
+            run_seq <= 1'b0;
+            done <= 1'b0;
+            guard <= '0;
+            state <= BIST_STOP;
+          end
+        end
+        default: begin
+          if (finished) begin
+            active <= 1'b0;
+            state <= BIST_OFF;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign finished = (state == BIST_STOP) && guard >= MIN_STOP && all_idle && !(|done_seen);
+
+  // PARTITION STAGES
+  for (genvar p = 0; p < PARTS; p++) begin : gen_part
+    logic run_q;
+    logic done_q;
+    logic fail_q;
+
+    always_ff @(posedge clk) begin
+      if (!part_rst_n[p]) begin
+        run_q <= 1'b0;
+        done_q <= 1'b0;
+        fail_q <= 1'b0;
+      end else begin
+        run_q <= run_seq;
+        done_q <= bist_done[p];
+        fail_q <= bist_fail[p];
+      end
+    end
+
+    assign bist_run[p] = run_q;
+    assign done_seen[p] = done_q;
+    assign fail_seen[p] = fail_q;
+  end
+
+endmodule

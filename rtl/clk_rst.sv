@@ -1,0 +1,66 @@
+// Clock roots, reset synchronizers and the reset registers beside the partitions.
+module clk_rst
+  import dfea_pkg::*;
+(
+  input  logic             core_clk,
+  input  logic             pclk,
+  input  logic             tck,
+  input  logic             test_mode,
+  input  logic             core_rst_n,
+  input  logic             presetn,
+
+  output logic             clk_core,
+  output logic             clk_apb,
+  output logic             rst_core_n,
+  output logic             rst_apb_n,
+  output logic [PARTS-1:0] part_rst_n
+);
+
+  logic core_rst_sync_n;
+  logic apb_rst_sync_n;
+
+  // CLOCK ROOTS
+  clock_mux u_core_clock_mux (
+    .func_clk  (core_clk),
+    .test_clk  (tck),
+    .test_mode (test_mode),
+    .clk_out   (clk_core)
+  );
+
+  clock_mux u_apb_clock_mux (
+    .func_clk  (pclk),
+    .test_clk  (tck),
+    .test_mode (test_mode),
+    .clk_out   (clk_apb)
+  );
+
+  // RESET SYNCHRONIZERS
+  reset_sync u_core_reset_sync (
+    .clk       (clk_core),
+    .rst_in_n  (core_rst_n),
+    .rst_out_n (core_rst_sync_n)
+  );
+
+  reset_sync u_apb_reset_sync (
+    .clk       (clk_apb),
+    .rst_in_n  (presetn),
+    .rst_out_n (apb_rst_sync_n)
+  );
+
+  // In scan modes the reset ports drive the logic directly, so that the tester
+  // controls the reset of every scanned flop.
+  assign rst_core_n = test_mode ? core_rst_n : core_rst_sync_n;
+  assign rst_apb_n = test_mode ? presetn : apb_rst_sync_n;
+
+  // PARTITION RESET REGISTERS
+  for (genvar p = 0; p < PARTS; p++) begin : gen_part
+    logic rst_q;
+
+    always_ff @(posedge clk_core) begin
+      rst_q <= rst_core_n;
+    end
+
+    assign part_rst_n[p] = rst_q;
+  end
+
+endmodule

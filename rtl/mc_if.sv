@@ -1,0 +1,165 @@
+// Memory controller handshake and the queue of four commands.
+module mc_if
+  import dfea_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  // MEMORY CONTROLLER PORTS
+  input  logic                  mc_req_valid,
+  output logic                  mc_req_ready,
+  input  logic [1:0]            mc_req_op,
+  input  logic [STEP_WIDTH-1:0] mc_req_step,
+  output logic                  mc_rsp_valid,
+  input  logic                  mc_rsp_ready,
+  output logic [1:0]            mc_rsp_status,
+
+  input  logic                  core_ready,
+
+  // SEQUENCER
+  output logic                  head_valid,
+  output logic [1:0]            head_op,
+  output logic [STEP_WIDTH-1:0] head_step,
+  input  logic                  head_pop,
+  input  logic                  end_valid,     // a started command has ended
+  input  logic                  end_refused,
+  output logic                  pending        // accepted and not yet started
+);
+
+  localparam int PLACES = 4;
+
+  logic                  req_valid_q;
+  logic                  ready_seen_q;
+  logic [1:0]            req_op_q;
+  logic [STEP_WIDTH-1:0] req_step_q;
+  logic                  accept;
+
+  logic [1:0]            entry_op [PLACES];
+  logic [STEP_WIDTH-1:0] entry_step [PLACES];
+  logic [2:0]            write_ptr;
+  logic [2:0]            start_ptr;
+  logic [2:0]            write_next;
+  logic [2:0]            start_next;
+  logic [2:0]            taken_ptr;
+
+  logic                  end_refused_q [PLACES];
+  logic [2:0]            end_write_ptr;
+  logic [2:0]            end_read_ptr;
+  logic                  end_ready;
+  logic                  rsp_load;
+  logic                  rsp_taken;
+
+  logic [2:0]            held;
+  logic [3:0]            held_total;
+
+  // INPUT REGISTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_valid_q <= 1'b0;
+      ready_seen_q <= 1'b0;
+    end else begin
+      req_valid_q <= mc_req_valid;
+      ready_seen_q <= mc_req_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    req_op_q <= mc_req_op;
+    req_step_q <= mc_req_step;
+  end
+
+  assign accept = req_valid_q && ready_seen_q;
+
+  // COMMAND QUEUE
+  // head_valid comes from a flop, loaded from the next pointers, to keep the
+  // pointer compare out of the sequencer's state decision.
+  assign write_next = write_ptr + {2'b00, accept};
+  assign start_next = start_ptr + {2'b00, head_pop};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ptr <= '0;
+      start_ptr <= '0;
+      head_valid <= 1'b0;
+    end else begin
+      write_ptr <= write_next;
+      start_ptr <= start_next;
+      head_valid <= (write_next != start_next);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      entry_op[write_ptr[1:0]] <= req_op_q;
+      entry_step[write_ptr[1:0]] <= req_step_q;
+    end
+  end
+
+  assign head_op = entry_op[start_ptr[1:0]];
+  assign head_step = entry_step[start_ptr[1:0]];
+  assign pending = accept || head_valid;
+
+  // END STATUS QUEUE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      end_write_ptr <= '0;
+    end else if (end_valid) begin
+      end_write_ptr <= end_write_ptr + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (end_valid) begin
+      end_refused_q[end_write_ptr[1:0]] <= end_refused;
+    end
+  end
+
+  // RESPONSE REGISTER
+  // mc_rsp_ready enables this register directly, because the response must
+  // change at the edge that takes it.
+  assign end_ready = (end_write_ptr != end_read_ptr);
+  assign rsp_taken = mc_rsp_valid && mc_rsp_ready;
+  assign rsp_load = end_ready && (!mc_rsp_valid || mc_rsp_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mc_rsp_valid <= 1'b0;
+      mc_rsp_status <= STATUS_DONE;
+      end_read_ptr <= '0;
+      taken_ptr <= '0;
+    end else begin
+      if (rsp_load) begin
+        mc_rsp_valid <= 1'b1;
+        mc_rsp_status <= end_refused_q[end_read_ptr[1:0]] ? STATUS_REFUSED : STATUS_DONE;
+        end_read_ptr <= end_read_ptr + 3'd1;
+      end else if (rsp_taken) begin
+        mc_rsp_valid <= 1'b0;
+        mc_rsp_status <= STATUS_DONE;
+      end
+      if (rsp_taken) begin
+        taken_ptr <= taken_ptr + 3'd1;
+      end
+    end
+  end
+
+  // READY
+  // A place is held from acceptance until the response is taken. Ready comes
+  // from a flop and counts only what was accepted before this edge, so one
+  // more command can arrive after it falls; two free places cover that.
+  assign held = write_ptr - taken_ptr;
+  assign held_total = {1'b0, held} + {3'b000, accept};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mc_req_ready <= 1'b0;
+    end else begin
+      mc_req_ready <= core_ready && (held_total <= 4'(PLACES - 2));
+    end
+  end
+
+  // HAZARDS
+  assert property (@(posedge clk) disable iff (!rst_n) held_total <= 4'(PLACES));
+  assert property (@(posedge clk) disable iff (!rst_n) !(head_pop && !head_valid));
+  assert property (@(posedge clk) disable iff (!rst_n) !(end_valid && (end_write_ptr - end_read_ptr) == 3'(PLACES)));
+
+endmodule
