@@ -143,9 +143,9 @@ module apb_core_link
       settle <= 8'h10;
       dead_band <= 15'h0010;
       sweep_last <= 5'h1F;
-      sweep_code <= 3'd0;
-      sweep_base <= 6'h02;
-      sweep_stride <= 6'h00;
+      sweep_code <= 3'd4;
+      sweep_base <= 6'h00;
+      sweep_stride <= 6'h02;
     end else if (capture) begin
       win_len <= held_win_len;
       settle <= held_settle;

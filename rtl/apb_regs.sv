@@ -179,9 +179,9 @@ module apb_regs
       settle <= 8'h10;
       dead_band <= 15'h0010;
       sweep_last <= 5'h1F;
-      sweep_code <= 3'd0;
-      sweep_base <= 6'h02;
-      sweep_stride <= 6'h00;
+      sweep_code <= 3'd4;
+      sweep_base <= 6'h00;
+      sweep_stride <= 6'h02;
       cnt_sel_bit <= '0;
       cnt_sel_step <= '0;
       code_sel_bit <= '0;

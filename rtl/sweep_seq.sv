@@ -147,7 +147,7 @@ module sweep_seq
   logic                  access_new;
 
   assign pipe_busy = upd_busy || direct_valid || (|req_valid);
-  assign settle_met = ({1'b0, quiet} + 9'd3) >= {1'b0, cmd_settle};
+  assign settle_met = ({1'b0, quiet} + 9'd2) >= {1'b0, cmd_settle};
   assign window_ready = all_idle && !pipe_busy && settle_met;
   assign access_new = acc_valid && !acc_done;
   assign sweep_code_value = sweep_value[CODE_WIDTH] ? '1 : sweep_value[CODE_WIDTH-1:0];
@@ -410,7 +410,8 @@ module sweep_seq
 
   // SETTLE COUNT
   // Counts edges since the code registers last loaded. The window register
-  // leads the partitions' window pin by two edges, hence the 3 in settle_met.
+  // leads the partitions' window pin by two edges, and the first counted word
+  // comes one edge after the last code change, hence the 2 in settle_met.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       quiet <= '0;
