@@ -1,0 +1,107 @@
+{
+  "top": "dfea_top",
+  "files": [
+    "rtl/dfea_pkg.sv",
+    "rtl/part_ingress.sv",
+    "rtl/corr_nibble.sv",
+    "rtl/flush_ctrl.sv",
+    "rtl/bank_wrap.sv",
+    "rtl/gather_port.sv",
+    "rtl/code_regs.sv",
+    "rtl/part_bist.sv",
+    "rtl/part_ctrl.sv",
+    "rtl/dfea_part.sv",
+    "rtl/sync_bit.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_mux.sv",
+    "rtl/clk_rst.sv",
+    "rtl/gather_xbar.sv",
+    "rtl/update_unit.sv",
+    "rtl/sweep_seq.sv",
+    "rtl/apb_core_link.sv",
+    "rtl/apb_regs.sv",
+    "rtl/mc_if.sv",
+    "rtl/tap_ctrl.sv",
+    "rtl/bist_ctrl.sv",
+    "rtl/dfea_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.952,
+      "target_ns": 0.952
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "tck",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "dfea_top_tb",
+    "files": [
+      "model/fakeram_256x64.sv",
+      "model/dfea_model.sv",
+      "tb/dfea_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 30,
+    "plusargs": [
+      "+test=workload",
+      "+test=sweep",
+      "+test=apb",
+      "+test=mbist",
+      "+test=mc",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_tap",
+      "+test=reset_min",
+      "+test=random_start"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/dfea_model.sv",
+  "macros": [
+    "fakeram_256x64",
+    "dfea_part"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/dfea_top/config.mk",
+    "sdc": [
+      "constraints/dfea_top/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_update_pass_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,44 @@
+# LAYOUT
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(PLACED_DB)
+
+# CONSTRAINTS
+# The constraints must read without a warning, such as a name that matches
+# nothing, and must leave no endpoint unconstrained.
+with_output_to_variable sdc_messages { read_sdc $::env(TIMING_SDC) }
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
+
+# The first timing prints the libraries' own warnings, which are no findings
+# of the check below.
+worst_slack -max
+with_output_to_variable setup_messages { check_setup -verbose }
+
+# SLACK BY CORNER
+set report [open $::env(TIMING_REPORT) w]
+puts $report "mode $::env(TIMING_MODE), global placement, wires estimated from the placement"
+foreach corner $::env(CORNERS) {
+  puts $report "$corner setup_wns [format %.1f [worst_slack -corner $corner -max]]\
+    setup_tns [format %.1f [total_negative_slack -corner $corner -max]]"
+  puts $report "$corner hold_wns [format %.1f [worst_slack -corner $corner -min]]\
+    hold_tns [format %.1f [total_negative_slack -corner $corner -min]]"
+}
+puts $report "constraint messages: [expr {[string length [string trim $sdc_messages]] ? {} : {none}}]"
+puts -nonewline $report $sdc_messages
+puts $report "check_setup: [expr {[string length [string trim $setup_messages]] ? {} : {clean}}]"
+puts -nonewline $report $setup_messages
+close $report
+
+report_checks -corner slow -path_delay max -group_path_count 10 -format end >> $::env(TIMING_REPORT)
+report_checks -corner slow -path_delay max -fields {fanout cap slew} -digits 1 >> $::env(TIMING_REPORT)
+report_checks -corner fast -path_delay min -fields {fanout cap slew} -digits 1 >> $::env(TIMING_REPORT)
+
+if {[string length [string trim $sdc_messages$setup_messages]]} {
+  puts $sdc_messages$setup_messages
+  error "mode $::env(TIMING_MODE): the constraints read with warnings or leave paths unconstrained"
+}
