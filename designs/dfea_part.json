@@ -44,7 +44,7 @@
       "+test=bist",
       "+test=reset",
       "+test=saturate",
-      "+test=random_start"
+      "+test=random_start +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/interface.rst",

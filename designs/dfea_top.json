@@ -80,7 +80,7 @@
       "+test=reset_apb",
       "+test=reset_tap",
       "+test=reset_min",
-      "+test=random_start"
+      "+test=random_start +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -141,7 +141,7 @@ with its result in the run records.
      - serious
      - ``SETTLE`` register. The sequencer opens a window ``SETTLE`` cycles
        after its last code update reaches ``phy_code``.
-     - Top bench ``settle`` and ``sweep``.
+     - Top bench ``sweep``.
    * - S4
      - Resetting one clock domain alone lost settings (core copy reset while
        APB still shows the value) or hung APB (core forgets a request in
@@ -151,7 +151,7 @@ with its result in the run records.
      - A core reset ends a waiting APB transfer with ``apb_pslverr``, and
        the APB side then sends every setting again. ``presetn`` sends the
        reset settings to the core.
-     - Top bench ``resets``. Four-state reset simulation. Sign-off
+     - Top bench ``reset_core``, ``reset_apb`` and ``reset_min``. Four-state reset simulation. Sign-off
        ``crossings``.
    * - S5
      - Windows and APB reads could start while BIST owned the banks, and
@@ -161,12 +161,12 @@ with its result in the run records.
        queued. Commands that reach the head during BIST are refused, core
        accesses end with ``apb_pslverr``, and ``win_idle`` stays low during
        the clear and BIST.
-     - Top bench ``mbist`` and ``resets``. Partition bench ``bist``.
+     - Top bench ``mbist`` and ``reset_core``. Partition bench ``bist``.
    * - S6
      - The TAP ignored the first two ``tck`` edges after ``trst_n`` release,
        because its reset went through a synchronizer.
      - serious
      - The TAP registers are reset directly by ``trst_n``. The release is
        safe because ``jtag_tms`` is held at 1 during it.
-     - Top bench ``resets`` (TAP driven from the first ``tck`` edge).
+     - Top bench ``reset_tap``, and every top run, which loads an instruction from the first ``tck`` edge after ``trst_n``.
        Four-state reset simulation.
