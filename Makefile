@@ -36,6 +36,23 @@ FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 .PHONY: synth floorplan place reports synth-part place-part ci-part synth-top place-top \
   check-floorplan check-floorplan-bad early equivalence FORCE
 
+# CONTINUOUS INTEGRATION
+# The README's test command: the benches and mutants of both levels, the
+# partition through global placement with its checks, and the early
+# constraint checks of the top on its synthesized netlist.
+SIGNOFF_CI = lock,design,bench,mutants
+
+.PHONY: test test-function early-top
+test: test-function ci-part early-top
+
+test-function:
+	signoff run signoff/dfea_part.toml --only $(SIGNOFF_CI) -j $(THREADS) --out $(BUILD_DIR)/signoff/dfea_part.ci
+	signoff run signoff/dfea_top.toml --only $(SIGNOFF_CI) -j $(THREADS) --out $(BUILD_DIR)/signoff/dfea_top.ci
+
+early-top:
+	$(MAKE) LEVEL=dfea_top synth
+	signoff run signoff/dfea_top.toml --early $(BUILD_DIR)/dfea_top/synth/dfea_top.v
+
 # LEVELS
 synth-part:
 	$(MAKE) LEVEL=dfea_part synth
@@ -118,6 +135,153 @@ $(OUT)/placed.def: $(STAMPS)/reports.sha
 	$(FLOW) run RUN_SCRIPT=$(ROOT)/scripts/write_placed.tcl RUN_LOG_NAME_STEM=write_placed \
 	  PLACED_DB=$(FLOW_RESULTS)/3_3_place_gp.odb PLACED_DEF=$@ PLACED_NETLIST=$(OUT)/placed.v
 
+# PARTITION BACK END
+# Clock tree, routing and the final layout of the partition, its views for
+# the top and its sign-off run. Each stage reports its slack in every mode.
+.PHONY: cts grt route final views cts-part route-part final-part views-part signoff-part
+
+cts-part:
+	$(MAKE) LEVEL=dfea_part cts
+
+route-part:
+	$(MAKE) LEVEL=dfea_part route
+
+final-part:
+	$(MAKE) LEVEL=dfea_part final
+
+views-part:
+	$(MAKE) LEVEL=dfea_part views
+
+# Sign-off writes its report to the default folder, where the top's levels
+# check reads it.
+signoff-part: final-part
+	signoff run signoff/dfea_part.toml -j 8
+
+MODE_SDCS = $(foreach mode,$(MODES),$(ROOT)/constraints/$(LEVEL)/$(mode).sdc)
+
+# $(1): stage, $(2): database, $(3): parasitics.
+define stage-reports
+$(OUT)/reports/$(1)_%.rpt: $(2) $(STAMPS)/stage_reports.sha
+	mkdir -p $$(@D)
+	rm -f $$@
+	$$(FLOW) run RUN_SCRIPT=$(ROOT)/scripts/report_stage.tcl RUN_LOG_NAME_STEM=$(1)_$$* \
+	  STAGE_DB=$(2) STAGE_PARASITICS=$(3) TIMING_MODE=$$* TIMING_SDC=$(ROOT)/constraints/$(LEVEL)/$$*.sdc \
+	  STAGE_REPORT=$$@ > /dev/null
+	grep -E '^(slow|fast|cells) ' $$@ | sed 's/^/$(1) $$*: /'
+endef
+
+$(STAMPS)/cts.sha: FORCE
+	$(call stamp,$(STAMPS)/place.sha $(LEVEL_FLOW_FILES) $(MODE_SDCS))
+
+$(STAMPS)/stage_reports.sha: FORCE
+	$(call stamp,$(ROOT)/scripts/report_stage.tcl $(ROOT)/scripts/report_congestion.tcl)
+
+$(STAMPS)/grt.sha: FORCE
+	$(call stamp,$(STAMPS)/cts.sha)
+
+$(STAMPS)/route.sha: FORCE
+	$(call stamp,$(STAMPS)/grt.sha)
+
+$(STAMPS)/final.sha: FORCE
+	$(call stamp,$(STAMPS)/route.sha)
+
+$(STAMPS)/views.sha: FORCE
+	$(call stamp,$(STAMPS)/final.sha $(FLOW_SDC) $(ROOT)/scripts/write_views.tcl)
+
+# CLOCK TREE
+# Port buffers and repair of the placement, legalization, then the tree and
+# the repair that follows it.
+cts: $(foreach mode,$(MODES),$(OUT)/reports/cts_$(mode).rpt)
+
+$(STAMPS)/cts.sha: $(FLOW_RESULTS)/3_3_place_gp.odb
+
+$(FLOW_RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
+	rm -f $@
+	$(FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts
+
+$(eval $(call stage-reports,cts,$(FLOW_RESULTS)/4_cts.odb,placement))
+
+# GLOBAL ROUTE
+# Repair against the router's wires and antenna repair. Detailed routing
+# starts only from a global route without overflow.
+grt: $(foreach mode,$(MODES),$(OUT)/reports/grt_$(mode).rpt) $(OUT)/reports/grt_overflow.rpt
+
+$(STAMPS)/grt.sha: $(FLOW_RESULTS)/4_cts.odb
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha
+	rm -f $@
+	$(FLOW) do-5_1_grt
+
+$(OUT)/reports/grt_overflow.rpt: $(FLOW_RESULTS)/5_1_grt.odb $(STAMPS)/stage_reports.sha
+	mkdir -p $(@D)
+	rm -f $@
+	$(FLOW) run RUN_SCRIPT=$(ROOT)/scripts/report_congestion.tcl RUN_LOG_NAME_STEM=grt_overflow \
+	  STAGE_DB=$< CONGESTION_MARKERS=$(OUT)/reports/grt_markers.rpt > /dev/null
+	sed -n '/Final congestion report/,/Total wirelength/p' $(FLOW_LOGS)/grt_overflow.log > $@.new
+	grep -q 'Total wirelength' $@.new || { echo "no congestion table in $(FLOW_LOGS)/grt_overflow.log"; exit 1; }
+	mv $@.new $@
+	grep '^Total ' $@
+	awk '$$1 == "Total" && $$NF != 0 { print "global route overflows: " $$0; exit 1 }' $@
+
+$(eval $(call stage-reports,grt,$(FLOW_RESULTS)/5_1_grt.odb,global_routing))
+
+# DETAILED ROUTE
+route: grt $(FLOW_RESULTS)/5_2_route.odb
+
+$(STAMPS)/route.sha: $(OUT)/reports/grt_overflow.rpt
+
+$(FLOW_RESULTS)/5_2_route.odb: $(STAMPS)/route.sha
+	rm -f $@
+	$(FLOW) do-5_2_route
+	grep -E 'Number of violations|Total wire length' $(FLOW_LOGS)/5_2_route.log | tail -2
+
+# FINAL LAYOUT
+# Fill cells, the final database and DEF, which the flow writes before it
+# extracts, and the GDS. Sign-off reads the copies in final/.
+final: $(OUT)/final/$(LEVEL).def $(OUT)/final/$(LEVEL).gds $(foreach mode,$(MODES),$(OUT)/reports/final_$(mode).rpt)
+
+$(STAMPS)/final.sha: $(FLOW_RESULTS)/5_2_route.odb
+
+$(FLOW_RESULTS)/6_final.odb: $(STAMPS)/final.sha
+	rm -f $@
+	$(FLOW) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+$(OUT)/final/$(LEVEL).def: $(FLOW_RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	cp $(FLOW_RESULTS)/6_final.def $@
+
+$(OUT)/final/$(LEVEL).gds: $(FLOW_RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	cp $(FLOW_RESULTS)/6_final.gds $@
+
+$(eval $(call stage-reports,final,$(FLOW_RESULTS)/6_final.odb,extracted))
+
+# VIEWS
+# The abstract and a Liberty view for each corner, each written in a session
+# of its own. Their constraints are the functional ones without driving
+# cells, which would add the clock port's driver to every arc, and with
+# scan_en free, so that the scan arcs are in the views too.
+VIEW_CORNERS = slow fast typical
+
+views: $(OUT)/views/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(OUT)/views/$(LEVEL)_$(corner).lib)
+
+$(STAMPS)/views.sha: $(FLOW_RESULTS)/6_final.odb
+
+$(OUT)/views/$(LEVEL).sdc: $(STAMPS)/views.sha
+	mkdir -p $(@D)
+	sed -e '/^set_driving_cell/d' -e '/^set_case_analysis .*scan_en/d' $(FLOW_SDC) > $@
+	if grep -n -e set_driving_cell -e 'case_analysis.*scan_en' $@; then echo "$@ still holds the lines above"; exit 1; fi
+
+$(OUT)/views/$(LEVEL)_%.lib: $(OUT)/views/$(LEVEL).sdc
+	rm -f $@
+	$(FLOW) run RUN_SCRIPT=$(ROOT)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$* \
+	  VIEW_CORNER=$* VIEW_SDC=$< VIEW_LIB=$@ FINAL_DB=$(FLOW_RESULTS)/6_final.odb \
+	  FINAL_SPEF=$(FLOW_RESULTS)/6_final.spef $(if $(filter slow,$*),VIEW_LEF=$(OUT)/views/$(LEVEL).lef) > /dev/null
+	test -s $@
+
+$(OUT)/views/$(LEVEL).lef: $(OUT)/views/$(LEVEL)_slow.lib
+	test -s $@
+
 # REPORTS
 # Worst slack of each mode at both corners, with wires estimated from the
 # placement, the congestion of a trial global route, and a picture.
@@ -171,3 +335,209 @@ equivalence: $(OUT)/placed.v
 $(OUT)/placed.v: $(OUT)/placed.def
 
 FORCE:
+
+# OWN CHECKS
+# What the sign-off command does not measure: flat timing across the
+# hierarchy, clock-path slew, the SLVT share, scan shift through every chain,
+# control outputs after reset and the IR maps. The inputs are the sign-off
+# runs' own outputs. Each check has a -bad twin that must fail on its case
+# in tests/cases.
+CHECKS = $(ROOT)/$(BUILD_DIR)/checks
+SIGNOFF_OUT = $(ROOT)/$(BUILD_DIR)/signoff
+PART_NETLIST ?= $(SIGNOFF_OUT)/dfea_part/layout/final.v
+TOP_NETLIST ?= $(SIGNOFF_OUT)/dfea_top/layout/final.v
+PART_PARASITICS ?= $(SIGNOFF_OUT)/dfea_part/parasitics
+TOP_PARASITICS ?= $(SIGNOFF_OUT)/dfea_top/parasitics
+PART_IR ?= $(SIGNOFF_OUT)/dfea_part/ir
+TOP_IR ?= $(SIGNOFF_OUT)/dfea_top/ir
+CONSTRAINTS ?= $(ROOT)/constraints
+CHECK_CORNERS = SS FF
+CHECK_TIMEOUT_S = 3600
+
+# Sign-off takes power and IR drop at the typical corner.
+IR_SUPPLY_V = 0.70
+
+RTL_FILES = $(ROOT)/rtl/dfea_pkg.sv $(filter-out %/dfea_pkg.sv,$(sort $(wildcard $(ROOT)/rtl/*.sv)))
+KIT_MODELS = $(sort $(wildcard $(FLOW_HOME)/platforms/$(PLATFORM)/verilog/stdcell/asap7sc7p5t_*.v)) \
+  $(FLOW_HOME)/platforms/$(PLATFORM)/verilog/stdcell/empty.v
+CELL_MODELS = $(CHECKS)/cells/models.f
+
+corner_libs = $(if $(filter SS,$(1)),$$SLOW_LIB_FILES,$$FAST_LIB_FILES)
+mode_of = $(word 1,$(subst _, ,$(1)))
+corner_of = $(word 2,$(subst _, ,$(1)))
+
+.PHONY: signoff own-checks own-checks-bad flat-timing flat-timing-bad clock-slew clock-slew-bad \
+  slvt-share slvt-share-bad scan-shift scan-shift-bad reset-x reset-x-bad ir-map ir-map-bad
+
+# Every level's sign-off, then the project's own checks, all run to the end.
+# The levels' runs stay on lines of their own, so that make -n prints them
+# and does not start them.
+signoff:
+	mkdir -p $(CHECKS)
+	rm -f $(CHECKS)/levels.failed
+	signoff run signoff/dfea_part.toml -j $(THREADS) || echo dfea_part >> $(CHECKS)/levels.failed
+	signoff run signoff/dfea_top.toml -j $(THREADS) || echo dfea_top >> $(CHECKS)/levels.failed
+	$(MAKE) -k --no-print-directory own-checks
+	! test -f $(CHECKS)/levels.failed || { echo "sign-off failed at $$(cat $(CHECKS)/levels.failed)"; exit 1; }
+
+own-checks: flat-timing clock-slew slvt-share scan-shift reset-x ir-map
+
+own-checks-bad: flat-timing-bad clock-slew-bad slvt-share-bad scan-shift-bad reset-x-bad ir-map-bad
+
+# $(1): the check with its inputs, $(2): log, $(3): the failure that it must report.
+define expect-failure
+	$(1) > $(2) 2>&1; status=$$?; tail -25 $(2); \
+	  if [ $$status -eq 0 ]; then echo "$@: the check passed a bad input"; exit 1; fi; \
+	  grep -q '$(3)' $(2) || { echo "$@: the check failed for another reason"; exit 1; }
+endef
+
+# FLAT TIMING
+# Both netlists linked at the top, each partition's SPEF read under its
+# instance path, one session for each mode and corner.
+flat-timing: $(foreach mode,$(MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECKS)/flat_timing/$(mode)_$(corner).rpt))
+
+flat_timing_run = . $(FLOW_VARS) && FLAT_MODE=$(call mode_of,$(1)) FLAT_CORNER=$(call corner_of,$(1)) \
+  FLAT_LIBS="$(call corner_libs,$(call corner_of,$(1)))" FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_PART_NETLIST=$(PART_NETLIST) \
+  FLAT_TOP_SPEF=$(TOP_PARASITICS)/$(call corner_of,$(1)).spef FLAT_PART_SPEF=$(PART_PARASITICS)/$(call corner_of,$(1)).spef \
+  FLAT_SDC=$(CONSTRAINTS)/dfea_top/$(call mode_of,$(1)).sdc FLAT_EXTRA_SDC=$(2) FLAT_REPORT=$(3) \
+  timeout $(CHECK_TIMEOUT_S) $(LAYOUT_SHELL) $(ROOT)/scripts/flat_timing.tcl
+
+$(CHECKS)/flat_timing/%.rpt: FORCE
+	mkdir -p $(@D)
+	rm -f $@
+	$(FLOW) vars > /dev/null
+	$(call flat_timing_run,$*,,$@) > $(@:.rpt=.log) 2>&1 || { tail -20 $(@:.rpt=.log); exit 1; }
+	grep -q ': PASS$$' $@ || { echo "flat timing: no result in $@"; exit 1; }
+
+# The check must fail when one partition's clock comes late.
+flat-timing-bad:
+	mkdir -p $(CHECKS)/bad
+	$(FLOW) vars > /dev/null
+	$(call expect-failure,$(call flat_timing_run,func_SS,$(ROOT)/tests/cases/late_partition_clock.sdc,$(CHECKS)/bad/flat_timing.rpt),$(CHECKS)/bad/flat_timing.log,FAIL skew: .* across the PHY port registers)
+
+# CLOCK SLEW
+# Slew is measured only where an SDC sets a clock-path limit, and the report
+# says so where none does.
+clock-slew: $(foreach level,dfea_part dfea_top,$(foreach mode,$(MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECKS)/clock_slew/$(level)/$(mode)_$(corner).rpt)))
+
+clock_slew_run = . $(FLOW_VARS) && SLEW_LEVEL=$(1) SLEW_MODE=$(call mode_of,$(2)) SLEW_CORNER=$(call corner_of,$(2)) \
+  SLEW_LIBS="$(call corner_libs,$(call corner_of,$(2)))" SLEW_TOP_NETLIST=$(TOP_NETLIST) SLEW_PART_NETLIST=$(PART_NETLIST) \
+  SLEW_TOP_SPEF=$(TOP_PARASITICS)/$(call corner_of,$(2)).spef SLEW_PART_SPEF=$(PART_PARASITICS)/$(call corner_of,$(2)).spef \
+  SLEW_SDC=$(CONSTRAINTS)/$(1)/$(call mode_of,$(2)).sdc SLEW_EXTRA_SDC=$(3) SLEW_REPORT=$(4) \
+  timeout $(CHECK_TIMEOUT_S) $(LAYOUT_SHELL) $(ROOT)/scripts/clock_slew.tcl
+
+$(CHECKS)/clock_slew/%.rpt: FORCE
+	mkdir -p $(@D)
+	rm -f $@
+	$(FLOW) vars > /dev/null
+	$(call clock_slew_run,$(*D),$(*F),,$@) > $(@:.rpt=.log) 2>&1 || { tail -30 $(@:.rpt=.log); exit 1; }
+	grep -q ': PASS$$' $@ || { echo "clock slew: no result in $@"; exit 1; }
+
+# The check must fail on a limit that no tree meets.
+clock-slew-bad:
+	mkdir -p $(CHECKS)/bad
+	$(FLOW) vars > /dev/null
+	$(call expect-failure,$(call clock_slew_run,dfea_part,func_SS,$(ROOT)/tests/cases/clock_slew_limit.sdc,$(CHECKS)/bad/clock_slew.rpt),$(CHECKS)/bad/clock_slew.log,FAIL slew: core_clk has)
+
+# SLVT SHARE
+slvt-share:
+	mkdir -p $(CHECKS)
+	tclsh $(ROOT)/scripts/slvt_share.tcl $(CHECKS)/slvt_share.rpt dfea_top $(TOP_NETLIST) $(PART_NETLIST)
+
+# The check must fail on the partition with every RVT cell made SLVT.
+slvt-share-bad:
+	mkdir -p $(CHECKS)/bad
+	sed -f $(ROOT)/tests/cases/slvt_swap.sed $(PART_NETLIST) > $(CHECKS)/bad/slvt_swap.v
+	$(call expect-failure,tclsh $(ROOT)/scripts/slvt_share.tcl $(CHECKS)/bad/slvt_share.rpt dfea_part $(CHECKS)/bad/slvt_swap.v,$(CHECKS)/bad/slvt_share.log,FAIL dfea_part: SLVT share)
+
+# NETLIST SIMULATION
+# The kit models its RVT cells only. LVT and SLVT cells have the same logic,
+# so they get renamed copies, outside the repository.
+$(CELL_MODELS): $(KIT_MODELS)
+	mkdir -p $(@D)
+	rm -f $@.new
+	for model in $(KIT_MODELS); do \
+	  echo "-v $$model" >> $@.new; \
+	  for flavor in L SL; do \
+	    copy=$(@D)/$$(basename $$model .v)_$$flavor.v; \
+	    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_'$$flavor'/g' $$model > $$copy; \
+	    echo "-v $$copy" >> $@.new; \
+	  done; \
+	done
+	mv $@.new $@
+
+# $(1): level, $(2): netlists, $(3): folder. The chains are traced from the
+# netlists first, and the testbench shifts through each of them.
+define scan-shift
+	mkdir -p $(3)
+	for netlist in $(2); do test -f $$netlist || { echo "scan shift: no netlist $$netlist"; exit 1; }; done
+	python3 $(ROOT)/scripts/scan_shift.py $(1) $(3)/scan_chains.svh $(2) | tee $(3)/chains.log
+	{ echo "--timescale 1ns/1ps"; echo "-nospecify"; echo "+incdir+$(3)"; \
+	  $(if $(filter dfea_top,$(1)),echo "+define+DFEA_TOP";) cat $(CELL_MODELS); \
+	  echo $(ROOT)/rtl/dfea_pkg.sv; echo $(ROOT)/model/fakeram_256x64.sv; \
+	  for netlist in $(2); do echo $$netlist; done; echo $(ROOT)/tb/scan_shift_tb.sv; } > $(3)/files.f
+	$(call run-simulation,scan_shift_tb,$(3)/files.f,,$(3)/sim.log)
+	tail -3 $(3)/sim.log
+	grep -q 'SCAN SHIFT PASS' $(3)/sim.log || { echo "scan shift: no result in $(3)/sim.log"; exit 1; }
+endef
+
+scan-shift: scan-shift-part scan-shift-top
+
+.PHONY: scan-shift-part scan-shift-top
+scan-shift-part: $(CELL_MODELS)
+	$(call scan-shift,dfea_part,$(PART_NETLIST),$(CHECKS)/scan/dfea_part)
+
+scan-shift-top: $(CELL_MODELS)
+	$(call scan-shift,dfea_top,$(TOP_NETLIST) $(PART_NETLIST),$(CHECKS)/scan/dfea_top)
+
+# The shift must fail where one flop has lost its scan enable.
+scan-shift-bad: $(CELL_MODELS)
+	mkdir -p $(CHECKS)/bad
+	sed -f $(ROOT)/tests/cases/scan_enable_cut.sed $(PART_NETLIST) > $(CHECKS)/bad/scan_enable_cut.v
+	$(call expect-failure,$(MAKE) --no-print-directory scan-shift-part PART_NETLIST=$(CHECKS)/bad/scan_enable_cut.v \
+	  CHECKS=$(CHECKS)/bad CELL_MODELS=$(CELL_MODELS),$(CHECKS)/bad/scan_shift.log,SCAN SHIFT FAIL)
+
+# RESET
+# Four-state runs from power-up, in which no control output may be unknown
+# once its reset has acted: the RTL of both levels, then the final netlists.
+# $(1): name, $(2): defines, $(3): design files.
+define reset-x
+	mkdir -p $(CHECKS)/reset_x
+	for design in $(3); do test -f $$design || { echo "reset: no file $$design"; exit 1; }; done
+	{ echo "--timescale 1ns/1ps"; $(2) for design in $(3); do echo $$design; done; \
+	  echo $(ROOT)/model/fakeram_256x64.sv; echo $(ROOT)/tb/reset_x_tb.sv; } > $(CHECKS)/reset_x/$(1).f
+	$(call run-simulation,reset_x_tb,$(CHECKS)/reset_x/$(1).f,,$(CHECKS)/reset_x/$(1).log)
+	tail -1 $(CHECKS)/reset_x/$(1).log
+	grep -q 'RESET X PASS' $(CHECKS)/reset_x/$(1).log || { echo "reset: no result in $(CHECKS)/reset_x/$(1).log"; exit 1; }
+endef
+
+reset-x: reset-x-top-rtl reset-x-part-rtl reset-x-part-netlist reset-x-top-netlist
+
+.PHONY: reset-x-top-rtl reset-x-part-rtl reset-x-part-netlist reset-x-top-netlist
+reset-x-top-rtl:
+	$(call reset-x,top_rtl,echo "+define+DFEA_TOP";,$(RTL_FILES))
+
+reset-x-part-rtl:
+	$(call reset-x,part_rtl,,$(RTL_FILES))
+
+reset-x-part-netlist: $(CELL_MODELS)
+	$(call reset-x,part_netlist,echo "-nospecify"; cat $(CELL_MODELS);,$(ROOT)/rtl/dfea_pkg.sv $(PART_NETLIST))
+
+reset-x-top-netlist: $(CELL_MODELS)
+	$(call reset-x,top_netlist,echo "-nospecify"; echo "+define+DFEA_TOP"; cat $(CELL_MODELS);,$(ROOT)/rtl/dfea_pkg.sv $(TOP_NETLIST) $(PART_NETLIST))
+
+# The run must fail on a TAP whose jtag_tdo misses trst_n.
+reset-x-bad:
+	mkdir -p $(CHECKS)/bad
+	sed -f $(ROOT)/tests/cases/tdo_without_reset.sed $(ROOT)/rtl/tap_ctrl.sv > $(CHECKS)/bad/tap_ctrl.sv
+	$(call expect-failure,$(MAKE) --no-print-directory reset-x-top-rtl CHECKS=$(CHECKS)/bad \
+	  RTL_FILES="$(filter-out %/tap_ctrl.sv,$(RTL_FILES)) $(CHECKS)/bad/tap_ctrl.sv",$(CHECKS)/bad/reset_x.log,jtag_tdo x)
+
+# IR MAPS
+ir-map:
+	python3 $(ROOT)/scripts/ir_map.py $(CHECKS)/ir $(IR_SUPPLY_V) dfea_part=$(PART_IR) dfea_top=$(TOP_IR)
+
+# The check must fail on a partition drop of 3 mV, 0.54% at 1.25 times peak.
+ir-map-bad:
+	$(call expect-failure,python3 $(ROOT)/scripts/ir_map.py $(CHECKS)/bad/ir $(IR_SUPPLY_V) \
+	  dfea_part=$(ROOT)/tests/cases/ir_over_limit dfea_top=$(ROOT)/tests/cases/ir_over_limit,$(CHECKS)/bad/ir_map.log,FAIL dfea_part VDD)

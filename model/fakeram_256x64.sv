@@ -8,6 +8,21 @@ package fakeram_fault_pkg;
   string scope = "";
   int data_bit = 0;
   bit stuck_value = 1'b0;
+
+  // A flat netlist names the bank as an escaped identifier with slashes
+  // (\u_bank_2/u_ram), the RTL as a dotted path; both compare alike here.
+  function automatic string canonical(input string path);
+    string result;
+    result = "";
+    for (int i = 0; i < path.len(); i++) begin
+      if (path[i] == "/") begin
+        result = {result, "."};
+      end else if (path[i] != "\\" && path[i] != " ") begin
+        result = {result, string'(path[i])};
+      end
+    end
+    return result;
+  endfunction
 endpackage
 
 module fakeram_256x64 (
@@ -25,7 +40,7 @@ module fakeram_256x64 (
   // The read returns the word before the write, as the macro's timing view has it.
   always_comb begin
     read_word = mem[addr_in];
-    if (fakeram_fault_pkg::enable && (fakeram_fault_pkg::scope == "" || fakeram_fault_pkg::scope == $sformatf("%m"))) begin
+    if (fakeram_fault_pkg::enable && (fakeram_fault_pkg::scope == "" || fakeram_fault_pkg::canonical(fakeram_fault_pkg::scope) == fakeram_fault_pkg::canonical($sformatf("%m")))) begin
       read_word[fakeram_fault_pkg::data_bit] = fakeram_fault_pkg::stuck_value;
     end
   end

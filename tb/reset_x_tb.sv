@@ -107,8 +107,8 @@ module reset_x_tb;
     if (watching) judge("watch", 1'b1, 1'b1, 1'b1);
   end
 
-  // Each reset is judged at the end of its minimum length, still asserted,
-  // and again just before it is released.
+  // Each reset is judged at the end of its minimum length, just before it is
+  // released.
   task automatic core_reset(string label);
     core_rst_n = 1'b0;
     #(CORE_RESET_NS);

@@ -92,6 +92,7 @@ module scan_shift_tb;
   // holds an odd number of inversions.
   bit pattern [CHAINS][$];
   int compared [CHAINS];
+  int mismatches [CHAINS];
   int errors = 0;
   int seed = 1;
 
@@ -118,6 +119,7 @@ module scan_shift_tb;
           expected = pattern[chain][cycle - LENGTH[chain]] ^ INVERTED[chain];
           compared[chain]++;
           if (scan_out[chain] !== expected) begin
+            mismatches[chain]++;
             errors++;
             if (errors <= REPORTED_ERRORS) begin
               $display("chain %0d, shift %0d: scan_out is %b, expected %b", chain, cycle, scan_out[chain], expected);
@@ -133,8 +135,8 @@ module scan_shift_tb;
 
     // RESULT
     for (int chain = 0; chain < CHAINS; chain++) begin
-      $display("chain %0d: %0d flops, %s, %0d bits compared", chain, LENGTH[chain],
-               INVERTED[chain] ? "inverting" : "in phase", compared[chain]);
+      $display("chain %0d: %0d flops, %s, %0d bits compared, %0d wrong", chain, LENGTH[chain],
+               INVERTED[chain] ? "inverting" : "in phase", compared[chain], mismatches[chain]);
       if (compared[chain] < EXTRA_BITS) begin
         errors++;
       end

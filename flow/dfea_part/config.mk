@@ -32,6 +32,7 @@ export ASAP7_USE_VT = RVT LVT SLVT
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 export LAYER_PARASITICS_FILE = $(DESIGN_HOME)/flow/$(DESIGN_NAME)/wire_rc.tcl
 
@@ -65,7 +66,20 @@ export POST_GLOBAL_PLACE_TCL = $(DESIGN_HOME)/flow/$(DESIGN_NAME)/scan_enable_bu
 
 # CLOCK TREE
 # Port budgets follow the tree, so the constraints are read again once it is
-# built and repair runs after that.
+# built and repair runs after that. The tree is built of LVT buffers, because
+# four levels of RVT took 235 ps from the clock pin at the slow corner, over
+# the partition's 210 ps.
+export CTS_BUF_LIST = BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_HOME)/flow/$(DESIGN_NAME)/after_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+
+# Hold is repaired to 15 ps on estimated wires. At 10 ps the pin registers
+# of upd_op kept 3 ps at FF after extraction, short of the 5 ps that flat
+# timing at the top takes from the partition.
+export HOLD_SLACK_MARGIN = 15
+
+# ROUTING
+# Antennas are repaired after global and after detailed routing. The kit's
+# technology LEF has no antenna rules, so both passes find nothing today.
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

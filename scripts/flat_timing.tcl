@@ -1,0 +1,184 @@
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+set report [open $::env(FLAT_REPORT) w]
+set failures {}
+
+proc note {line} {
+  puts $line
+  puts $::report $line
+}
+
+proc fail {line} {
+  note "FAIL $line"
+  lappend ::failures $line
+}
+
+proc required {variable} {
+  set path [string trim $::env($variable)]
+  if {$path eq "" || ![file readable $path]} {
+    note "FAIL $variable: no file '$path'"
+    puts "flat timing: FAIL"
+    exit 1
+  }
+  return $path
+}
+
+note "flat timing, corner $corner, mode $mode"
+
+# NETLISTS
+foreach library $::env(FLAT_LIBS) {
+  read_liberty $library
+}
+set part_netlist [required FLAT_PART_NETLIST]
+set top_netlist [required FLAT_TOP_NETLIST]
+read_verilog $part_netlist
+read_verilog $top_netlist
+link_design dfea_top
+note "netlists: $top_netlist, $part_netlist"
+
+set partitions [get_cells -quiet -filter "ref_name == dfea_part" *]
+set partition_names [lsort -dictionary [lmap part $partitions { get_full_name $part }]]
+note "partitions: [llength $partition_names] ([join $partition_names {, }])"
+if {[llength $partition_names] != 8} {
+  fail "partitions: [llength $partition_names] placements of dfea_part, not 8"
+}
+
+# CONSTRAINTS
+# The tree is built, so the port budgets count from the mean arrival. The
+# SDC comes before the parasitics, since a load set after read_spef is timed
+# wrongly until the SPEF is read again.
+set ::clock_tree_built 1
+read_sdc [required FLAT_SDC]
+if {[info exists ::env(FLAT_EXTRA_SDC)] && $::env(FLAT_EXTRA_SDC) ne ""} {
+  read_sdc [required FLAT_EXTRA_SDC]
+  note "extra constraints: $::env(FLAT_EXTRA_SDC)"
+}
+set_propagated_clock [all_clocks]
+note "constraints: $::env(FLAT_SDC), clocks [join [lsort [lmap clock [all_clocks] { get_name $clock }]] {, }]"
+
+# PARASITICS
+# Each partition's SPEF is read under its instance path. A level without one
+# is still timed, so that the report is complete, but the run fails.
+set top_spef [string trim $::env(FLAT_TOP_SPEF)]
+set part_spef [string trim $::env(FLAT_PART_SPEF)]
+set spef_count 0
+if {$top_spef eq "" || ![file readable $top_spef]} {
+  fail "parasitics: no SPEF of the top ('$top_spef')"
+} else {
+  incr spef_count
+  read_spef $top_spef
+  note "parasitics of the top: $top_spef"
+}
+if {$part_spef eq "" || ![file readable $part_spef]} {
+  fail "parasitics: no SPEF of the partition ('$part_spef')"
+} else {
+  foreach part $partition_names {
+    read_spef -path $part $part_spef
+  }
+  incr spef_count
+  note "parasitics of each partition: $part_spef"
+}
+if {$spef_count == 2} {
+  set annotation [with_output_to_variable report_parasitic_annotation]
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    fail "parasitics: unreadable annotation report"
+  } elseif {$unannotated > 0} {
+    fail "parasitics: $unannotated drivers without parasitics"
+  } else {
+    note "parasitics: every driver annotated"
+  }
+}
+
+# SLACK
+foreach {check side} {setup max hold min} {
+  set slack [worst_slack -$side]
+  if {abs($slack) > 1e20} {
+    fail "$check: no constrained path"
+    continue
+  }
+  set total [total_negative_slack -$side]
+  note [format "%-6s worst slack %9.1f ps, total negative slack %12.1f ps" $check $slack $total]
+  if {$slack < 0} {
+    fail "$check: worst slack [format %.1f $slack] ps"
+  }
+}
+report_checks -path_delay max -format full_clock_expanded -digits 1 > $::env(FLAT_REPORT).paths
+report_checks -path_delay min -format full_clock_expanded -digits 1 >> $::env(FLAT_REPORT).paths
+
+# CLOCK AT THE PHY PORT REGISTERS
+# The registers beside the partitions' PHY pins take their samples and drive
+# their codes. The specification bounds the core clock's late arrival there
+# at the slow corner, and its spread over all eight partitions.
+set insertion_limit 595.0
+set skew_limit 100.0
+
+if {[llength [get_clocks -quiet core_clk]] == 0} {
+  note "core clock: not defined in mode $mode"
+} else {
+  set arrivals {}
+  note [format "%-10s %9s %9s %9s %9s" partition registers min mean max]
+  foreach part $partition_names {
+    set clock_pins {}
+    set inputs [get_pins -quiet [list $part/phy_dec[*] $part/phy_err[*] $part/phy_valid[*]]]
+    foreach end [get_fanout -from $inputs -flat -endpoints_only] {
+      set register [get_pins -quiet -of_objects [get_cells -of_objects $end] -filter "is_register_clock == 1"]
+      if {[llength $register] != 1} {
+        fail "clock: $part reaches [get_full_name $end] from a PHY input without a register"
+        continue
+      }
+      lappend clock_pins [get_full_name $register]
+    }
+    foreach start [get_fanin -to [get_pins -quiet $part/phy_code[*]] -flat -startpoints_only] {
+      if {![get_property $start is_register_clock]} {
+        fail "clock: $part drives phy_code from [get_full_name $start] without a register"
+        continue
+      }
+      lappend clock_pins [get_full_name $start]
+    }
+    set clock_pins [lsort -unique $clock_pins]
+    if {![llength $clock_pins]} {
+      fail "clock: no PHY port register found in $part"
+      continue
+    }
+
+    set values {}
+    foreach pin $clock_pins {
+      set arrival [get_property [get_pins $pin] arrival_max_rise]
+      if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
+        fail "clock: no core clock arrival at $pin"
+        continue
+      }
+      lappend values $arrival
+    }
+    if {![llength $values]} {
+      continue
+    }
+    set sorted [lsort -real $values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    note [format "%-10s %9d %9.1f %9.1f %9.1f" $part [llength $values] [lindex $sorted 0] $mean [lindex $sorted end]]
+    lappend arrivals {*}$values
+  }
+
+  if {[llength $arrivals]} {
+    set sorted [lsort -real $arrivals]
+    set insertion [lindex $sorted end]
+    set skew [expr {$insertion - [lindex $sorted 0]}]
+    note [format "insertion %.1f ps (limit %.0f at the slow corner), skew %.1f ps (limit %.0f)" \
+      $insertion $insertion_limit $skew $skew_limit]
+    if {$corner eq "SS" && $insertion > $insertion_limit} {
+      fail "insertion: [format %.1f $insertion] ps over $insertion_limit ps"
+    }
+    if {$skew > $skew_limit} {
+      fail "skew: [format %.1f $skew] ps over $skew_limit ps across the PHY port registers"
+    }
+  }
+}
+
+# RESULT
+if {[llength $failures]} {
+  note "flat timing $mode $corner: FAIL ([llength $failures])"
+  close $report
+  exit 1
+}
+note "flat timing $mode $corner: PASS"
+close $report
