@@ -9,8 +9,9 @@ package fakeram_fault_pkg;
   int data_bit = 0;
   bit stuck_value = 1'b0;
 
-  // A flat netlist names the bank as an escaped identifier with slashes
-  // (\u_bank_2/u_ram), the RTL as a dotted path; both compare alike here.
+  // A scope names the end of the bank's path (u_bank_2.u_ram). Flat netlists
+  // name the bank by an escaped identifier with slashes or a prefix
+  // (\u_u_bank_2.u_ram), so the paths are compared in a canonical form.
   function automatic string canonical(input string path);
     string result;
     result = "";
@@ -22,6 +23,17 @@ package fakeram_fault_pkg;
       end
     end
     return result;
+  endfunction
+
+  function automatic bit selects(input string path);
+    string tail;
+    string full;
+    tail = canonical(scope);
+    full = canonical(path);
+    if (tail.len() > full.len()) begin
+      return 1'b0;
+    end
+    return full.substr(full.len() - tail.len(), full.len() - 1) == tail;
   endfunction
 endpackage
 
@@ -40,7 +52,7 @@ module fakeram_256x64 (
   // The read returns the word before the write, as the macro's timing view has it.
   always_comb begin
     read_word = mem[addr_in];
-    if (fakeram_fault_pkg::enable && (fakeram_fault_pkg::scope == "" || fakeram_fault_pkg::canonical(fakeram_fault_pkg::scope) == fakeram_fault_pkg::canonical($sformatf("%m")))) begin
+    if (fakeram_fault_pkg::enable && fakeram_fault_pkg::selects($sformatf("%m"))) begin
       read_word[fakeram_fault_pkg::data_bit] = fakeram_fault_pkg::stuck_value;
     end
   end

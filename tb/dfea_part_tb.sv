@@ -743,7 +743,7 @@ module dfea_part_tb;
     fakeram_fault_pkg::enable = 1'b0;
 
     // the other stuck value in one bank
-    fakeram_fault_pkg::scope = {"dfea_part_tb.dut.", fault_bank};
+    fakeram_fault_pkg::scope = fault_bank;
     fakeram_fault_pkg::data_bit = 63;
     fakeram_fault_pkg::stuck_value = !fakeram_fault_pkg::stuck_value;
     fakeram_fault_pkg::enable = 1'b1;

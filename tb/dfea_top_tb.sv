@@ -1244,7 +1244,7 @@ module dfea_top_tb;
 
     // a stuck bit in one bank of one partition
     part = random_range(0, PARTS - 1);
-    fakeram_fault_pkg::scope = $sformatf("dfea_top_tb.dut.u_part_%0d.%s", part, fault_bank);
+    fakeram_fault_pkg::scope = $sformatf("u_part_%0d.%s", part, fault_bank);
     fakeram_fault_pkg::data_bit = random_range(0, BANK_DATA_WIDTH - 1);
     fakeram_fault_pkg::stuck_value = random32() % 2;
     fakeram_fault_pkg::enable = 1'b1;

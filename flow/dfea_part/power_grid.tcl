@@ -7,11 +7,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # M1 and M2 rails on every row, M5 straps up the rows and M6 straps across
 # them. The M6 straps are the partition's supply pins, which the top joins
-# from M7.
+# from M7. The M5 pitch of 2.7 um keeps every rail segment between the banks
+# fed from both ends; at 5.4 um a segment beside a bank halo had one strap and
+# dropped 0.99% (part-signoff-1).
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.2
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.2
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
