@@ -235,9 +235,6 @@ $(FLOW_RESULTS)/5_2_route.odb: $(STAMPS)/route.sha
 	$(FLOW) do-5_2_route
 	grep -E 'Number of violations|Total wire length' $(FLOW_LOGS)/5_2_route.log | tail -2
 
-# FINAL LAYOUT
-# Fill cells, the final database and DEF, which the flow writes before it
-# extracts, and the GDS. Sign-off reads the copies in final/.
 # PICTURE
 # The metal layers of the final GDS, for the README.
 PYTHON_EXE ?= python3
@@ -248,6 +245,9 @@ image: $(OUT)/final/$(LEVEL).png
 $(OUT)/final/$(LEVEL).png: $(OUT)/final/$(LEVEL).gds
 	$(PYTHON_EXE) $(ROOT)/scripts/layout_image.py $< $@ 720
 
+# FINAL LAYOUT
+# Fill cells, the final database and DEF, which the flow writes before it
+# extracts, and the GDS. Sign-off reads the copies in final/.
 final: $(OUT)/final/$(LEVEL).def $(OUT)/final/$(LEVEL).gds $(foreach mode,$(MODES),$(OUT)/reports/final_$(mode).rpt)
 
 $(STAMPS)/final.sha: $(FLOW_RESULTS)/5_2_route.odb
