@@ -17,7 +17,11 @@ estimate_parasitics -placement
 # The first timing prints the libraries' own warnings, which are no findings
 # of the check below.
 worst_slack -max
-with_output_to_variable setup_messages { check_setup -verbose }
+# Ports bounded only by set_max_delay (resets, scan in modes that hold it)
+# carry no input delay by design, so that check is left to sign-off's own.
+with_output_to_variable setup_messages {
+  check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+}
 
 # SLACK BY CORNER
 set report [open $::env(TIMING_REPORT) w]

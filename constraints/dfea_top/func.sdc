@@ -1,0 +1,103 @@
+source /opt/signoff/sdc.tcl
+
+# CLOCKS
+create_clock -name core_clk -period 952 [get_ports core_clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+create_clock -name tck -period 10000 [get_ports tck]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Synthesis builds each test clock mux with a consensus term on which tck stays live while test_mode is
+# low, so tck is stopped at the outputs of the two muxes, the cells that core_clk and pclk enter. The TAP
+# keeps tck.
+foreach port {core_clk pclk} {
+  set mux [get_cells -of_objects [get_pins -of_objects [get_nets $port] -filter "direction == input"]]
+  set_sense -type clock -stop_propagation -clocks [get_clocks tck] [get_pins -of_objects $mux -filter "direction == output"]
+}
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# TEST CONTROLS
+# The clock muxes pass core_clk and pclk, and the scan flops capture.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R \
+  [get_ports {core_clk core_rst_n phy_dec[*] phy_err[*] phy_valid[*] mc_req_valid mc_req_op[*] mc_req_step[*] mc_rsp_ready}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R \
+  [get_ports {pclk presetn tck trst_n apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] jtag_tms jtag_tdi}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [get_ports {scan_in[*] scan_en test_mode}]
+set_load 4 [get_ports {phy_code[*]}]
+set_load 8 [get_ports {mc_req_ready mc_rsp_valid mc_rsp_status[*] mc_win_open}]
+set_load 10 [get_ports {apb_prdata[*] apb_pready apb_pslverr jtag_tdo scan_out[*]}]
+
+# PHY
+set core_outside [at_mean_arrival core_clk]
+set phy_inputs [get_ports {phy_dec[*] phy_err[*] phy_valid[*]}]
+set_input_delay {*}$core_outside -max 340 $phy_inputs
+set_input_delay {*}$core_outside -min 0 $phy_inputs
+set_output_delay {*}$core_outside -max 340 [get_ports {phy_code[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {phy_code[*]}]
+
+# MEMORY CONTROLLER
+set mc_inputs [get_ports {mc_req_valid mc_req_op[*] mc_req_step[*] mc_rsp_ready}]
+set mc_outputs [get_ports {mc_req_ready mc_rsp_valid mc_rsp_status[*] mc_win_open}]
+set_input_delay {*}$core_outside -max 475 $mc_inputs
+set_input_delay {*}$core_outside -min 0 $mc_inputs
+set_output_delay {*}$core_outside -max 475 $mc_outputs
+set_output_delay {*}$core_outside -min 0 $mc_outputs
+
+# APB
+set apb_outside [at_mean_arrival pclk]
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay {*}$apb_outside -max 4500 $apb_inputs
+set_input_delay {*}$apb_outside -min 0 $apb_inputs
+set_output_delay {*}$apb_outside -max 4500 $apb_outputs
+set_output_delay {*}$apb_outside -min 0 $apb_outputs
+
+# JTAG
+# jtag_tdo leaves on the falling edge of tck, so its path has half a period before the budget.
+set tck_outside [at_mean_arrival tck]
+set_input_delay {*}$tck_outside -max 4500 [get_ports {jtag_tms jtag_tdi}]
+set_input_delay {*}$tck_outside -min 0 [get_ports {jtag_tms jtag_tdi}]
+set_output_delay {*}$tck_outside -max 4500 [get_ports jtag_tdo]
+set_output_delay {*}$tck_outside -min 0 [get_ports jtag_tdo]
+
+# SCAN
+# Scan data moves only while scan_en is high, which this mode holds low, so the chains' ports carry
+# nothing here. The shift mode times them on tck, and here they get a bound of one core clock period.
+set_max_delay -ignore_clock_latency 952 -from [get_ports {scan_in[*]}]
+set_max_delay -ignore_clock_latency 952 -to [get_ports {scan_out[*]}]
+
+# RESETS
+# core_rst_n and presetn are asserted asynchronously and released through the synchronizers of their
+# domains. The bound keeps their spread at the synchronizers within one core clock period.
+set_max_delay -ignore_clock_latency 952 -from [get_ports {core_rst_n presetn}]
+set_false_path -hold -from [get_ports {core_rst_n presetn}]
+
+# With test_mode low the reset muxes pass the synchronizers' outputs. The ports reach register data pins
+# only through the muxes' consensus terms, which no value of the ports can switch.
+set_false_path -from [get_ports {core_rst_n presetn}] -to [all_registers -data_pins]
+
+# trst_n resets the TAP directly, also while tck is stopped. The bound is half a tck period.
+set_max_delay -ignore_clock_latency 5000 -from [get_ports trst_n]
+set_false_path -hold -from [get_ports trst_n]
+
+# CROSSINGS
+# Settings, commands and results pass between pclk and core_clk through two-flop synchronizers with their
+# data held, as do BIST start, status and results between tck and core_clk. Each path is bounded by one
+# core clock period, and no hold relation exists between the asynchronous clocks.
+set_max_delay -ignore_clock_latency 952 -from [get_clocks pclk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency 952 -from [get_clocks core_clk] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency 952 -from [get_clocks tck] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency 952 -from [get_clocks core_clk] -to [get_clocks tck]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks tck] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tck]

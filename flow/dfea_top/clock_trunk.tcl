@@ -1,0 +1,151 @@
+source [file join [file dirname [info script]] outline.tcl]
+set block [ord::get_db_block]
+
+# TRUNK CELLS
+# The trunk and the H-tree are SLVT and placed here. The tree builder only adds the local trees below them.
+set trunk_cell BUFx16f_ASAP7_75t_SL
+set local_cell BUFx12f_ASAP7_75t_L
+set trunk_y [expr {$strip_y0 + 4 * $row_height}]
+
+# The longest span between two trunk cells is the H-tree's top branch, two partition pitches (302 um). On
+# M6 at 0.16 um its slew stays within 140 ps at the slow corner.
+set trunk_step [expr {2 * $part_pitch + round(1.0 * $dbu)}]
+
+# Places a trunk cell centred on x in the row at y, fixed.
+proc place_at {inst x y} {
+  set block [ord::get_db_block]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  foreach row [$block getRows] {
+    if {[lindex [$row getOrigin] 1] == $y} {
+      $inst setOrient [$row getOrient]
+    }
+  }
+  $inst setLocation [expr {($x - [[$inst getMaster] getWidth] / 2) / $site * $site}] $y
+  $inst setPlacementStatus FIRM
+}
+
+# Inserts a buffer at x that drives the pins and returns the name of its input pin.
+proc drive {pins x y cell name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer [insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name $name -net_name $name \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
+  place_at [$block findInst [get_name $buffer]] $x $y
+  return "[get_name $buffer]/A"
+}
+
+# Repeats the wire from the pin at x back towards from, one buffer every step at most, and returns the pin
+# that from must drive.
+proc reach {pin x from y step cell name} {
+  set segments [expr {(abs($x - $from) + $step - 1) / $step}]
+  for {set index 1} {$index < $segments} {incr index} {
+    set pin [drive [get_pins $pin] [expr {$x + ($from - $x) * $index / $segments}] $y $cell ${name}_$index]
+  }
+  return $pin
+}
+
+# CLOCK ROOT
+# The core clock reaches the partitions from the output of its test clock mux. The mux moves beside the
+# core_clk port in the south margin and takes the SLVT twin of its cell.
+set parts [lsort -dictionary [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "dfea_part"} continue
+  $inst getName
+}]]
+set root_net [[[$block findInst [lindex $parts 0]] findITerm core_clk] getNet]
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set mux [$iterm getInst]
+  }
+}
+set slvt [[ord::get_db] findMaster [regsub {_[RL]$} [[$mux getMaster] getName] _SL]]
+if {$slvt ne "NULL"} {
+  $mux swapMaster $slvt
+}
+set port [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set mux_x [expr {max(([$port xMin] + [$port xMax]) / 2, $core_x0 + round(2.0 * $dbu))}]
+place_at $mux $mux_x $core_y0
+
+# LEAVES
+# The lowest level of the H-tree drives each partition's clock pin straight, and a local root beside it
+# that drives the top's registers nearest to that partition.
+set leaf_x {}
+foreach name $parts {
+  set pin [[[$block findInst $name] findITerm core_clk] getBBox]
+  lappend leaf_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+}
+set loads [lrepeat [llength $parts] {}]
+foreach pin [get_pins -of_objects [get_nets [$root_net getName]] -filter "direction == input"] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {[[$inst getMaster] getName] eq "dfea_part"} continue
+  set x [lindex [$inst getLocation] 0]
+  set nearest 0
+  foreach candidate $leaf_x index [lsearch -all $leaf_x *] {
+    if {abs($candidate - $x) < abs([lindex $leaf_x $nearest] - $x)} {
+      set nearest $index
+    }
+  }
+  lset loads $nearest [concat [lindex $loads $nearest] [list $pin]]
+}
+set level {}
+foreach x $leaf_x name $parts pins $loads index [lsearch -all $leaf_x *] {
+  set driven [list $name/core_clk]
+  if {[llength $pins]} {
+    lappend driven [drive $pins $x [expr {$trunk_y + 2 * $row_height}] $local_cell clk_local_$index]
+  }
+  lappend level [list $x $driven]
+}
+
+# H-TREE
+# Each node drives the pair below it from the midpoint between them, through repeaters on the longer
+# branches, so that every leaf sits at the same wire length and stage count from the root.
+set depth 0
+while {[llength $level] > 1} {
+  incr depth
+  set above {}
+  set index 0
+  foreach {left right} $level {
+    set x [expr {([lindex $left 0] + [lindex $right 0]) / 2}]
+    set pins {}
+    foreach child [list $left $right] side {w e} {
+      lappend pins {*}[reach [lindex $child 1] [lindex $child 0] $x $trunk_y $trunk_step $trunk_cell clk_h${depth}_${index}$side]
+    }
+    lappend above [list $x [drive [get_pins $pins] $x $trunk_y $trunk_cell clk_h${depth}_$index]]
+    incr index
+  }
+  set level $above
+}
+
+# TRUNK
+# From the mux up the west margin and east along the strip to the root of the H-tree. The first buffer
+# stands beside the mux, and the climb up the margin counts into the first span.
+lassign [lindex $level 0] root_x root_pin
+set climb [expr {$trunk_y - $core_y0}]
+set head [reach $root_pin $root_x [expr {$mux_x - $climb}] $trunk_y $trunk_step $trunk_cell clk_trunk]
+drive [get_pins $head] [expr {$mux_x + round(1.5 * $dbu)}] $core_y0 $trunk_cell clk_trunk_0
+
+# WIRES
+# The trunk and the H-tree run at 0.16 um with double spacing. As clock nets they keep to M5 to M7, so
+# their long spans take M6.
+create_ndr -name clk_trunk -width {M6 0.16 M7 0.16} -spacing *2
+foreach net [$block getNets] {
+  if {[regexp {^clk_(trunk|h[0-9])} [$net getName]] || [$net getName] eq [$root_net getName]} {
+    assign_ndr -ndr clk_trunk -net [$net getName]
+    $net setSigType CLOCK
+  }
+}
+
+# LOCAL TREES
+# The tree builder works below the local roots, behind the APB clock mux and on tck alone.
+set clock_nets [lmap net [$block getNets] {
+  if {![regexp {^clk_local_[0-9]+$} [$net getName]]} continue
+  $net getName
+}]
+foreach iterm [[[$block findBTerm pclk] getNet] getITerms] {
+  foreach output [[$iterm getInst] getITerms] {
+    if {[$output isOutputSignal]} {
+      lappend clock_nets [[$output getNet] getName]
+    }
+  }
+}
+lappend clock_nets [[[$block findBTerm tck] getNet] getName]
+set ::env(CTS_ARGS) [list -clk_nets [lsort -unique $clock_nets] -buf_list $::env(CTS_BUF_LIST)]

@@ -1,0 +1,75 @@
+export DESIGN_NAME = dfea_top
+export PLATFORM = asap7
+export DESIGN_HOME = $(abspath $(dir $(DESIGN_CONFIG))/../..)
+
+# SOURCES
+# The partition is a black box here. Its RTL gives the ports, and its views come from its own run.
+export VERILOG_FILES = $(addprefix $(DESIGN_HOME)/rtl/, \
+  dfea_pkg.sv \
+  dfea_top.sv \
+  clk_rst.sv \
+  clock_mux.sv \
+  reset_sync.sv \
+  sync_bit.sv \
+  mc_if.sv \
+  apb_regs.sv \
+  apb_core_link.sv \
+  sweep_seq.sv \
+  gather_xbar.sv \
+  update_unit.sv \
+  bist_ctrl.sv \
+  tap_ctrl.sv \
+  dfea_part.sv)
+export SYNTH_BLACKBOXES = dfea_part
+export SDC_FILE = $(DESIGN_HOME)/constraints/$(DESIGN_NAME)/func.sdc
+PART_VIEWS ?= $(DESIGN_HOME)/build/dfea_part/views
+export ADDITIONAL_LEFS = $(PART_VIEWS)/dfea_part.lef
+
+# LIBRARIES
+# As in the partition, DFFHQx4 is kept out because it has no scan twin.
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PART_VIEWS)/dfea_part_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PART_VIEWS)/dfea_part_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PART_VIEWS)/dfea_part_typical.lib
+export ADDITIONAL_LIBS = $(PART_VIEWS)/dfea_part_slow.lib
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+export LAYER_PARASITICS_FILE = $(DESIGN_HOME)/flow/$(DESIGN_NAME)/wire_rc.tcl
+
+# FLOORPLAN
+# The outline follows the partition's abstract (outline.tcl). Rows stay only in the south margin and the
+# strip, so the tap step cuts none around the partitions.
+export PRE_FLOORPLAN_TCL = $(DESIGN_HOME)/flow/$(DESIGN_NAME)/die.tcl
+export POST_FLOORPLAN_TCL = $(DESIGN_HOME)/flow/$(DESIGN_NAME)/rows.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+# Clock nets keep to M5 to M7, so that the trunk's long horizontal spans take M6.
+export MIN_CLK_ROUTING_LAYER = M5
+
+# MACROS
+export MACRO_PLACEMENT_TCL = $(DESIGN_HOME)/flow/$(DESIGN_NAME)/macros.tcl
+export MACRO_ROWS_HALO_X = 0
+export MACRO_ROWS_HALO_Y = 0
+
+# POWER GRID AND PINS
+export PDN_TCL = $(DESIGN_HOME)/flow/$(DESIGN_NAME)/pdn.tcl
+export POST_PDN_TCL = $(DESIGN_HOME)/flow/$(DESIGN_NAME)/after_grid.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.40
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_R
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_HOME)/flow/$(DESIGN_NAME)/datapath_placement.tcl
+
+# CLOCK TREE
+# The trunk and H-tree are placed by clock_trunk.tcl, which also names the nets that the tree builder may
+# work on. The local trees are LVT, as in the partition.
+export PRE_CTS_TCL = $(DESIGN_HOME)/flow/$(DESIGN_NAME)/clock_trunk.tcl
+export CTS_BUF_LIST = BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+
+# IR DROP
+# The final report analyses both supplies, with the M8 and M9 resistances of wire_rc.tcl.
+export PWR_NETS_VOLTAGES = VDD 0.63
+export GND_NETS_VOLTAGES = VSS 0.0
