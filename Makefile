@@ -41,15 +41,19 @@ FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 # partition through global placement with its checks, and the early
 # constraint checks of the top on its synthesized netlist.
 SIGNOFF_CI = lock,design,bench,mutants
+SIGNOFF_JOBS ?= $(THREADS)
 
 .PHONY: test test-function early-top
 test: test-function ci-part early-top
 
 test-function:
-	signoff run signoff/dfea_part.toml --only $(SIGNOFF_CI) -j $(THREADS) --out $(BUILD_DIR)/signoff/dfea_part.ci
-	signoff run signoff/dfea_top.toml --only $(SIGNOFF_CI) -j $(THREADS) --out $(BUILD_DIR)/signoff/dfea_top.ci
+	signoff run signoff/dfea_part.toml --only $(SIGNOFF_CI) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/dfea_part.ci
+	signoff run signoff/dfea_top.toml --only $(SIGNOFF_CI) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/dfea_top.ci
 
+# The top's synthesis reads the partition's timing views, so the partition
+# goes through to its views first.
 early-top:
+	$(MAKE) LEVEL=dfea_part views
 	$(MAKE) LEVEL=dfea_top synth
 	signoff run signoff/dfea_top.toml --early $(BUILD_DIR)/dfea_top/synth/dfea_top.v
 
