@@ -471,7 +471,7 @@ An update pass is timed from its first gather request to the edge at which
 its last code reaches ``phy_code``, against the limit of 180 cycles. The drain
 of the preceding window belongs to the window. The edges follow the interface
 specification, section Update pass timing, where edge ``S + k`` is the edge at
-which the strip's request register beside the partition takes request ``k``.
+which the sequencer's request register takes request ``k``.
 
 .. list-table::
    :header-rows: 1
@@ -484,6 +484,8 @@ which the strip's request register beside the partition takes request ``k``.
    * - S = A + 4
      - request 0 issued
    * - S + k + 1
+     - the strip's request stage beside the partition takes request ``k``
+   * - S + k + 2
      - partition's ``gth_req_*`` pin register takes request ``k``
    * - S + k + 3
      - bank takes the first read for request ``k`` (edge 0)
