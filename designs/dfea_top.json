@@ -80,7 +80,8 @@
       "+test=reset_apb",
       "+test=reset_tap",
       "+test=reset_min",
-      "+test=random_start +verilator+rand+reset+2"
+      "+test=random_start +verilator+rand+reset+2",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/interface.rst",

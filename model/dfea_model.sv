@@ -168,8 +168,11 @@ package dfea_model_pkg;
       clear_sums();
     endfunction
 
-    function void close_window();
+    // A window run while test_mode holds the banks writes nothing.
+    function void close_window(bit banks_enabled = 1'b1);
       gather_t word;
+      window_open = 1'b0;
+      if (!banks_enabled) return;
       for (int b = 0; b < bits; b++) begin
         for (int n = 0; n < COUNTERS; n++) begin
           word[COUNTER_WIDTH*n +: COUNTER_WIDTH] = saturate(n, sums[b * COUNTERS + n]);
@@ -177,7 +180,6 @@ package dfea_model_pkg;
         counters[b * STEPS + window_step] = word;
         presented[b * STEPS + window_step] = sums[b * COUNTERS + CNT_UIS];
       end
-      window_open = 1'b0;
     endfunction
 
     // One word per bit. Every word enters the history, counted or not.

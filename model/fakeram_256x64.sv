@@ -49,16 +49,34 @@ module fakeram_256x64 (
   logic [63:0] mem [0:255];
   logic [63:0] read_word;
 
-  // The read returns the word before the write, as the macro's timing view has it.
-  always_comb begin
-    read_word = mem[addr_in];
-    if (fakeram_fault_pkg::enable && fakeram_fault_pkg::selects($sformatf("%m"))) begin
-      read_word[fakeram_fault_pkg::data_bit] = fakeram_fault_pkg::stuck_value;
-    end
+  // FAULT MATCH
+  // The scope is compared only when the bench changes it, because string
+  // work on every read slows the benches tenfold.
+  string path;
+  string compared_scope;
+  bit compared;
+  bit faulty;
+
+  initial begin
+    path = $sformatf("%m");
+    compared = 1'b0;
+    faulty = 1'b0;
   end
 
-  always_ff @(posedge clk) begin
+  // The read returns the word before the write, as the macro's timing view has it.
+  always @(posedge clk) begin
     if (ce_in) begin
+      read_word = mem[addr_in];
+      if (fakeram_fault_pkg::enable) begin
+        if (!compared || fakeram_fault_pkg::scope != compared_scope) begin
+          compared_scope = fakeram_fault_pkg::scope;
+          faulty = fakeram_fault_pkg::selects(path);
+          compared = 1'b1;
+        end
+        if (faulty) begin
+          read_word[fakeram_fault_pkg::data_bit] = fakeram_fault_pkg::stuck_value;
+        end
+      end
       rd_out <= read_word;
       if (we_in) begin
         mem[addr_in] <= wd_in;

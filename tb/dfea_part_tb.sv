@@ -127,6 +127,7 @@ module dfea_part_tb;
   longint window_opened = 0;
   longint window_last = 0;
   logic [STEP_WIDTH-1:0] window_step_held = '0;
+  bit window_banks_held = 1'b0;             // test_mode was high when the window opened
   bit [2:0] open_history = '0;
   longint idle_not_before = 0;
   longint idle_deadline = 0;
@@ -309,12 +310,13 @@ module dfea_part_tb;
       window_live = 1'b1;
       window_opened = cycle;
       window_step_held = win_step;
+      window_banks_held = test_mode;
       idle_deadline = 0;
     end
     if (win_open && win_step !== window_step_held) fail("bench changed win_step in a window");
     model.present(widen(phy_dec), widen(phy_err), NIBBLES'(phy_valid), win_open);
     if (!win_open && window_live) begin
-      model.close_window();
+      model.close_window(!window_banks_held);
       window_live = 1'b0;
       window_last = cycle - 1;
       windows_closed++;
@@ -759,6 +761,19 @@ module dfea_part_tb;
     run_bist(1'b0);
     run_window(4, 60);
     gather_all(4);
+
+    // test_mode raised between windows holds every bank through the next one
+    run_window(12, 90);
+    gather_all(12);
+    drain_responses();
+    test_mode = 1'b1;
+    tick(random_range(1, 20));
+    run_window(12, 150);
+    tick(3);
+    wait_idle();
+    tick(random_range(1, 20));
+    test_mode = 1'b0;
+    gather_all(12);
     drain_responses();
   endtask
 

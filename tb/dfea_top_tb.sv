@@ -18,6 +18,7 @@ module dfea_top_tb;
   localparam int READY_SLACK = 200;          // bank clear to core ready, at most
   localparam int APB_TIMEOUT = 400;          // pclk cycles
   localparam int CODE_RING = 256;
+  localparam int BIST_STOP_DELAY = 800;      // core cycles from run set to the status read before the stop
   localparam realtime WATCHDOG_NS = 400_000.0;
 
   // CLOCKS AND RESETS
@@ -256,9 +257,14 @@ module dfea_top_tb;
   int lost_uis = 0;
 
   // CORE MONITOR
+  // In scan mode tck clocks the core, and the scan run checks the ports itself.
   always @(posedge core_clk) begin
     cycle++;
     code_ring[cycle % CODE_RING] = phy_code;
+    if (test_mode !== 1'b1) monitor_core();
+  end
+
+  function automatic void monitor_core();
     if (!core_rst_n) begin
       core_reset_edge();
     end else if (core_seen) begin
@@ -275,7 +281,7 @@ module dfea_top_tb;
       monitor_responses();
       monitor_requests();
     end
-  end
+  endfunction
 
   function automatic void core_reset_edge();
     if (reset_edges > 0 && mc_req_ready === 1'b1) fail("mc_req_ready high during core_rst_n");
@@ -748,6 +754,11 @@ module dfea_top_tb;
     end
   endtask
 
+  // One bit of every nibble, at a different place in each nibble.
+  task automatic read_every_nibble(int step, bit all_registers);
+    for (int n = 0; n < NIBBLES; n++) read_counters(4 * n + n % 4, step, all_registers);
+  endtask
+
   task automatic write_codes(int b, code_set_t codes);
     bit error;
     write_setting(REG_CODE_SEL, 32'(b));
@@ -1055,6 +1066,22 @@ module dfea_top_tb;
       read_counters(b, 22, 1'b0);
     end
     check_codes("after the sweeps");
+
+    // Counters at their limits from one-signed data. Each nibble has bits
+    // that saturate at +32767 and at -32768, and counters 6 and 7 stay below 65535.
+    phy_mode = PHY_HELD;
+    for (int b = 0; b < BITS; b++) begin
+      case (b % 4)
+        0: begin phy_dec[8*b +: 8] = 8'hFF; phy_err[8*b +: 8] = 8'hFF; end
+        2: begin phy_dec[8*b +: 8] = 8'h00; phy_err[8*b +: 8] = 8'hFF; end
+        default: begin phy_dec[8*b +: 8] = 8'hFF; phy_err[8*b +: 8] = 8'h00; end
+      endcase
+    end
+    phy_valid = '1;
+    write_setting(REG_WIN_LEN, 32'd4100);
+    mc_send(OP_WINDOW, 25);
+    wait_commands();
+    read_every_nibble(25, 1'b1);
   endtask
 
   task automatic test_apb();
@@ -1292,6 +1319,24 @@ module dfea_top_tb;
     mc_send(OP_WINDOW, 7);
     wait_commands();
     read_counters(13, 7);
+
+    // Run set to 0 in mid-March stops BIST and clears every bank. The stop
+    // is placed where the March has left all ones in the upper addresses.
+    mc_send(OP_WINDOW, 30);
+    wait_commands();
+    bist_set_run(1'b1, 1'b0);
+    refuse_commands = 1'b1;
+    tick(BIST_STOP_DELAY);
+    bist_status(status);
+    if (status !== 11'b000_0000_0001) fail($sformatf("BIST_STATUS in mid-run reads %b", status));
+    bist_set_run(1'b0, 1'b1);
+    tick(20);
+    refuse_commands = 1'b0;
+    model.clear_banks();
+    wait_not_busy();
+    bist_status(status);
+    if (status !== 11'h0) fail($sformatf("BIST_STATUS after a stopped run reads %b", status));
+    read_every_nibble(30, 1'b0);
   endtask
 
   task automatic test_mc();
@@ -1456,6 +1501,14 @@ module dfea_top_tb;
     wait_commands();
     read_counters(33, 2);
     check_codes("after core resets");
+
+    // core_rst_n clears every bank
+    mc_send(OP_WINDOW, 6);
+    wait_commands();
+    core_reset();
+    tick(2);
+    wait_ready();
+    read_every_nibble(6, 1'b0);
   endtask
 
   task automatic test_reset_apb();
@@ -1555,6 +1608,13 @@ module dfea_top_tb;
     tap_shift_dr(16'hFFFF, 4, shifted);
     captured = shifted[3:0];
     if (captured !== 4'b1110) fail($sformatf("BYPASS after trst_n shifted %b", captured));
+
+    // Test-Logic-Reset reached through TMS also selects BYPASS
+    tap_instruction(IR_BIST_STATUS);
+    tap_logic_reset();
+    tap_shift_dr(16'hFFFF, 4, shifted);
+    captured = shifted[3:0];
+    if (captured !== 4'b1110) fail($sformatf("BYPASS after Test-Logic-Reset shifted %b", captured));
     mc_send(OP_WINDOW, 8);
     mc_send(OP_PASS, 8);
     wait_commands();
@@ -1600,6 +1660,87 @@ module dfea_top_tb;
     if (status !== 11'h0) fail($sformatf("BIST_STATUS after all resets reads %b", status));
   endtask
 
+  // SCAN MODE
+  // test_mode is high from time 0 and tck is the only clock, so every port
+  // is driven on its falling edge and sampled on its rising edge.
+  task automatic test_scan_clock();
+    logic [CODE_VECTOR-1:0] reset_codes;
+    int waited;
+    int length;
+    for (int b = 0; b < BITS; b++) reset_codes[CODE_BITS*b +: CODE_BITS] = {CODES{CODE_RESET}};
+    tck_running = 1'b1;
+    repeat (8) @(negedge tck);
+    if (phy_code !== reset_codes) fail("phy_code not at its reset value with core_rst_n low in scan mode");
+    core_rst_n = 1'b1;
+    presetn = 1'b1;
+    jtag_tms = 1'b1;
+    trst_n = 1'b1;
+
+    // ready once the banks are clear and the settings have arrived
+    waited = 0;
+    while (mc_req_ready !== 1'b1 && waited < CLEAR_CYCLES + READY_SLACK) begin
+      @(posedge tck);
+      waited++;
+    end
+    if (mc_req_ready !== 1'b1) fail("mc_req_ready did not rise in scan mode");
+    else if (waited < CLEAR_CYCLES) fail($sformatf("mc_req_ready rose %0d tck cycles after reset", waited));
+
+    // APB on tck
+    for (int k = 0; k < 2; k++) begin
+      logic [11:0] address;
+      address = (k == 0) ? REG_ID : REG_STATUS;
+      @(negedge tck);
+      apb_psel = 1'b1;
+      apb_pwrite = 1'b0;
+      apb_paddr = address;
+      @(negedge tck);
+      apb_penable = 1'b1;
+      waited = 0;
+      do begin
+        @(posedge tck);
+        waited++;
+      end while (apb_pready !== 1'b1 && waited < APB_TIMEOUT);
+      if (apb_pready !== 1'b1 || apb_pslverr !== 1'b0) begin
+        fail($sformatf("APB read of %h in scan mode did not end cleanly", address));
+      end else if (k == 0 && apb_prdata !== ID_VALUE) begin
+        fail($sformatf("ID reads %h in scan mode", apb_prdata));
+      end else if (k == 1 && apb_prdata[3:0] !== 4'b0001) begin
+        fail($sformatf("STATUS reads %h in scan mode", apb_prdata));
+      end
+      @(negedge tck);
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+    end
+
+    // one window command, WIN_LEN at its reset value
+    @(negedge tck);
+    mc_req_valid = 1'b1;
+    mc_req_op = OP_WINDOW;
+    mc_req_step = 5'd3;
+    do @(posedge tck); while (mc_req_ready !== 1'b1);
+    @(negedge tck);
+    mc_req_valid = 1'b0;
+    waited = 0;
+    while (mc_win_open !== 1'b1 && waited < 100) begin
+      @(posedge tck);
+      waited++;
+    end
+    length = 0;
+    while (mc_win_open === 1'b1 && length < 1000) begin
+      @(posedge tck);
+      length++;
+    end
+    if (length != settings.window_length()) fail($sformatf("window in scan mode lasted %0d tck cycles", length));
+    waited = 0;
+    while (mc_rsp_valid !== 1'b1 && waited <= FLUSH_CYCLES) begin
+      @(posedge tck);
+      waited++;
+    end
+    if (mc_rsp_valid !== 1'b1 || mc_rsp_status !== STATUS_DONE) fail("no done response to a window in scan mode");
+    @(negedge tck);
+    tck_running = 1'b0;
+  endtask
+
   task automatic test_random_start();
     if (start_code === '0) fail("random start: phy_code is all zero before the first clock edge");
     check_codes("after a random start");
@@ -1630,13 +1771,14 @@ module dfea_top_tb;
     verbose = $test$plusargs("verbose");
     rng_state = rng_state ^ (longint'(seed) * 64'h2545_F491_4F6C_DD1D);
     $display("dfea_top_tb: test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+    test_mode = (test_name == "test_mode");
     #(period_ns / 8.0);
     start_code = phy_code;
     code_previous = phy_code;
     core_rst_n = 1'b0;
     presetn = 1'b0;
     trst_n = 1'b0;
-    power_up();
+    if (!test_mode) power_up();
     case (test_name)
       "workload": test_workload();
       "sweep": test_sweep();
@@ -1648,6 +1790,7 @@ module dfea_top_tb;
       "reset_tap": test_reset_tap();
       "reset_min": test_reset_min();
       "random_start": test_random_start();
+      "test_mode": test_scan_clock();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_commands();
