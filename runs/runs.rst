@@ -1,7 +1,8 @@
 Runs
 ====
 
-One line for each run of the flow that decided something. Slack is the
+One line for each run of the flow that decided something. The bench and
+mutant runs are recorded in ``mutants-1.rst`` and ``sizing.rst``. Slack is the
 worst at the slow corner over the modes (hold also at the fast corner), in
 ps. Each name has a record beside this file.
 
