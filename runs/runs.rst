@@ -27,3 +27,57 @@ ps. Each name has a record beside this file.
      - 0 (trial route)
      - not run
      - 6,933 (synthesis)
+   * - ``part-cts-1``
+     - ``dfea_part``
+     - clock tree
+     - +23.5
+     - 0
+     - -8.2 (shift, FF)
+     - not run
+     - not run
+     - 28,676 cells
+   * - ``part-cts-2``
+     - ``dfea_part``
+     - clock tree
+     - +44.5
+     - 0
+     - +10.0
+     - not run
+     - not run
+     - 28,636 cells
+   * - ``part-route-1``
+     - ``dfea_part``
+     - final
+     - +46.3
+     - 0
+     - +2.9 (sign-off)
+     - 1 (first route)
+     - 0
+     - 4,171 (cells)
+   * - ``part-route-2``
+     - ``dfea_part``
+     - final
+     - +77.7
+     - 0
+     - +8.1 (sign-off)
+     - 0 (kept routes)
+     - 0
+     - 4,175 (cells)
+   * - ``part-signoff-1``
+     - ``dfea_part``
+     - sign-off, FAIL (gatesim, ir, record)
+     - +77.7
+     - 0
+     - +8.1
+     - 0
+     - 0 (36 of 150 windows)
+     - 4,175 (cells)
+   * - ``part-route-3``
+     - ``dfea_part``
+     - final, M5 straps at 2.7 um
+     - +96.2
+     - 0
+     - +8.7 (sign-off)
+     - 0
+     - 0
+     - 4,172 (cells)
