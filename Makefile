@@ -161,6 +161,36 @@ views-part:
 signoff-part: final-part
 	signoff run signoff/dfea_part.toml -j 8
 
+# TOP BACK END
+# The top's clock tree, routing and final layout on the partition's views,
+# and its sign-off run, which reads the partition's own report.
+.PHONY: cts-top route-top final-top signoff-top
+
+cts-top:
+	$(MAKE) LEVEL=dfea_top cts
+
+route-top:
+	$(MAKE) LEVEL=dfea_top route
+
+final-top:
+	$(MAKE) LEVEL=dfea_top final
+
+signoff-top: final-top
+	signoff run signoff/dfea_top.toml -j 8
+
+# The partition's abstract covers its M5 pins with its M5 obstruction, so the
+# top reads a copy notched around each pin.
+TOP_PART_LEF = $(ROOT)/$(BUILD_DIR)/dfea_top/views/dfea_part.lef
+
+$(TOP_PART_LEF): $(ROOT)/$(BUILD_DIR)/dfea_part/views/dfea_part.lef $(ROOT)/scripts/part_pin_access.py
+	mkdir -p $(@D)
+	python3 $(ROOT)/scripts/part_pin_access.py $< $@
+
+ifeq ($(LEVEL),dfea_top)
+$(STAMPS)/synth.sha: $(TOP_PART_LEF)
+LEVEL_FLOW_FILES += $(TOP_PART_LEF)
+endif
+
 MODE_SDCS = $(foreach mode,$(MODES),$(ROOT)/constraints/$(LEVEL)/$(mode).sdc)
 
 # $(1): stage, $(2): database, $(3): parasitics.

@@ -13,7 +13,7 @@ model = ["model/fakeram_256x64.sv"]
 
 [[macro]]
 name = "dfea_part"
-lef = "build/dfea_part/views/dfea_part.lef"
+lef = "build/dfea_top/views/dfea_part.lef"
 gds = "build/dfea_part/final/dfea_part.gds"
 lib = { slow = "build/dfea_part/views/dfea_part_slow.lib", fast = "build/dfea_part/views/dfea_part_fast.lib", typical = "build/dfea_part/views/dfea_part_typical.lib" }
 report = "build/signoff/dfea_part/report.json"
@@ -50,6 +50,7 @@ driver = "BUFx2_ASAP7_75t_R"
 [[timing.port]]
 name = ["scan_*", "test_mode"]
 modes = ["func", "mbist"]
+input_ns = [0.0, 0.476]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 

@@ -71,8 +71,13 @@ set_output_delay {*}$tck_outside -min 0 [get_ports jtag_tdo]
 
 # SCAN
 # Scan data moves only while scan_en is high, which this mode holds low, so the chains' ports carry
-# nothing here. The shift mode times them on tck, and here they get a bound of one core clock period.
-set_max_delay -ignore_clock_latency 952 -from [get_ports {scan_in[*]}]
+# nothing here, and the shift mode times them on tck. The scan flops and the partitions' views keep their
+# setup and hold checks on the scan inputs, so the inputs count from the mean arrival like the PHY's, with
+# half the period, as the partition gives its north pins. The outputs get a bound of one core clock
+# period.
+set scan_inputs [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -max 476 $scan_inputs
+set_input_delay {*}$core_outside -min 0 $scan_inputs
 set_max_delay -ignore_clock_latency 952 -to [get_ports {scan_out[*]}]
 
 # RESETS

@@ -7,9 +7,12 @@ set trunk_cell BUFx16f_ASAP7_75t_SL
 set local_cell BUFx12f_ASAP7_75t_L
 set trunk_y [expr {$strip_y0 + 4 * $row_height}]
 
-# The longest span between two trunk cells is the H-tree's top branch, two partition pitches (302 um). On
-# M6 at 0.16 um its slew stays within 140 ps at the slow corner.
-set trunk_step [expr {2 * $part_pitch + round(1.0 * $dbu)}]
+# Repeaters stand two rows below the nodes. At one pitch a branch's midpoint falls on a lower node's place.
+set repeater_y [expr {$trunk_y - 2 * $row_height}]
+
+# Trunk cells stand at most one partition pitch (151 um) apart. At two pitches each span's wire delay
+# took 77 to 115 ps at the slow corner, and the partition pins came 572 ps late.
+set trunk_step [expr {$part_pitch + round(1.0 * $dbu)}]
 
 # Places a trunk cell centred on x in the row at y, fixed.
 proc place_at {inst x y} {
@@ -86,11 +89,21 @@ foreach pin [get_pins -of_objects [get_nets [$root_net getName]] -filter "direct
   }
   lset loads $nearest [concat [lindex $loads $nearest] [list $pin]]
 }
+# Each local root follows a short chain of LVT buffers, so that the top's registers are clocked later
+# than the partition pin by about the partition's own register latency (150 ps at SS). Without the chain
+# they came about 40 ps at FF earlier, and every PHY input then needed that much more hold delay.
+set delay_cell BUFx4_ASAP7_75t_L
+set delay_stages 4
+set local_y [expr {$trunk_y + 2 * $row_height}]
 set level {}
 foreach x $leaf_x name $parts pins $loads index [lsearch -all $leaf_x *] {
   set driven [list $name/core_clk]
   if {[llength $pins]} {
-    lappend driven [drive $pins $x [expr {$trunk_y + 2 * $row_height}] $local_cell clk_local_$index]
+    set head [drive $pins $x $local_y $local_cell clk_local_$index]
+    for {set stage 1} {$stage <= $delay_stages} {incr stage} {
+      set head [drive [get_pins $head] [expr {$x - $stage * round(1.08 * $dbu)}] $local_y $delay_cell clk_delay_${index}_$stage]
+    }
+    lappend driven $head
   }
   lappend level [list $x $driven]
 }
@@ -107,7 +120,7 @@ while {[llength $level] > 1} {
     set x [expr {([lindex $left 0] + [lindex $right 0]) / 2}]
     set pins {}
     foreach child [list $left $right] side {w e} {
-      lappend pins {*}[reach [lindex $child 1] [lindex $child 0] $x $trunk_y $trunk_step $trunk_cell clk_h${depth}_${index}$side]
+      lappend pins {*}[reach [lindex $child 1] [lindex $child 0] $x $repeater_y $trunk_step $trunk_cell clk_h${depth}_${index}$side]
     }
     lappend above [list $x [drive [get_pins $pins] $x $trunk_y $trunk_cell clk_h${depth}_$index]]
     incr index
@@ -120,7 +133,7 @@ while {[llength $level] > 1} {
 # stands beside the mux, and the climb up the margin counts into the first span.
 lassign [lindex $level 0] root_x root_pin
 set climb [expr {$trunk_y - $core_y0}]
-set head [reach $root_pin $root_x [expr {$mux_x - $climb}] $trunk_y $trunk_step $trunk_cell clk_trunk]
+set head [reach $root_pin $root_x [expr {$mux_x - $climb}] $repeater_y $trunk_step $trunk_cell clk_trunk]
 drive [get_pins $head] [expr {$mux_x + round(1.5 * $dbu)}] $core_y0 $trunk_cell clk_trunk_0
 
 # WIRES

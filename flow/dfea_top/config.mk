@@ -23,7 +23,9 @@ export VERILOG_FILES = $(addprefix $(DESIGN_HOME)/rtl/, \
 export SYNTH_BLACKBOXES = dfea_part
 export SDC_FILE = $(DESIGN_HOME)/constraints/$(DESIGN_NAME)/func.sdc
 PART_VIEWS ?= $(DESIGN_HOME)/build/dfea_part/views
-export ADDITIONAL_LEFS = $(PART_VIEWS)/dfea_part.lef
+# The abstract comes through the copy that the Makefile notches around the M5 pins.
+PART_LEF ?= $(DESIGN_HOME)/build/dfea_top/views/dfea_part.lef
+export ADDITIONAL_LEFS = $(PART_LEF)
 
 # LIBRARIES
 # As in the partition, DFFHQx4 is kept out because it has no scan twin.
@@ -41,11 +43,12 @@ export LAYER_PARASITICS_FILE = $(DESIGN_HOME)/flow/$(DESIGN_NAME)/wire_rc.tcl
 # The outline follows the partition's abstract (outline.tcl). Rows stay only in the south margin and the
 # strip, so the tap step cuts none around the partitions.
 export PRE_FLOORPLAN_TCL = $(DESIGN_HOME)/flow/$(DESIGN_NAME)/die.tcl
-export POST_FLOORPLAN_TCL = $(DESIGN_HOME)/flow/$(DESIGN_NAME)/rows.tcl
+export POST_FLOORPLAN_TCL = $(DESIGN_HOME)/flow/$(DESIGN_NAME)/after_floorplan.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 # Clock nets keep to M5 to M7, so that the trunk's long horizontal spans take M6.
 export MIN_CLK_ROUTING_LAYER = M5
+export FASTROUTE_TCL = $(DESIGN_HOME)/flow/$(DESIGN_NAME)/fastroute.tcl
 
 # MACROS
 export MACRO_PLACEMENT_TCL = $(DESIGN_HOME)/flow/$(DESIGN_NAME)/macros.tcl
@@ -61,13 +64,32 @@ export PLACE_DENSITY = 0.40
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_R
-export POST_GLOBAL_PLACE_TCL = $(DESIGN_HOME)/flow/$(DESIGN_NAME)/datapath_placement.tcl
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_HOME)/flow/$(DESIGN_NAME)/after_global_place.tcl
 
 # CLOCK TREE
 # The trunk and H-tree are placed by clock_trunk.tcl, which also names the nets that the tree builder may
 # work on. The local trees are LVT, as in the partition.
 export PRE_CTS_TCL = $(DESIGN_HOME)/flow/$(DESIGN_NAME)/clock_trunk.tcl
 export CTS_BUF_LIST = BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+
+# Port budgets follow the tree, so repair waits for after_cts.tcl, which reads the constraints again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(DESIGN_HOME)/flow/$(DESIGN_NAME)/after_cts.tcl
+
+# Hold is repaired to 15 ps on estimated wires, as in the partition, because flat timing sees the
+# partitions' pin registers a few ps worse than their views do.
+export HOLD_SLACK_MARGIN = 15
+
+# ROUTING
+# The repair after global routing is skipped. It buffered 85,964 nets with 124,456 cells against
+# crosstalk on the wires into and over the partitions, which no limit asks for, and the die overflowed.
+export SKIP_INCREMENTAL_REPAIR = 1
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# FINAL LAYOUT
+# The partition's own GDS is merged into the top's.
+export ADDITIONAL_GDS = $(DESIGN_HOME)/build/dfea_part/final/dfea_part.gds
 
 # IR DROP
 # The final report analyses both supplies, with the M8 and M9 resistances of wire_rc.tcl.

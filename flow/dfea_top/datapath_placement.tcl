@@ -129,6 +129,23 @@ foreach inst [$block getInsts] {
 puts "PHY port buffers under their pins: [llength $buffers]; registers above the partitions: $pinned,\
   and halfway to the middle: $followed"
 
+# MEMORY CONTROLLER
+# The handshake registers go into the strip's top rows under their ports at the west end. Placed beside
+# partition 1, their input paths missed setup by 82 ps at SS after the clock tree, mostly in the wire
+# from the ports.
+set mc_registers [lmap inst [$block getInsts] {
+  if {![string match u_mc_if.* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+  set inst
+}]
+set centre [expr {$part_x0 + round(8.0 * $dbu)}]
+set columns [expr {([llength $mc_registers] + 7) / 8}]
+set xs [lmap register $mc_registers index [lsearch -all $mc_registers *] {
+  expr {$centre + ($index / 8 - $columns / 2) * round(1.1 * $dbu)}
+}]
+stack $mc_registers $xs $strip_rows [expr {[dict size $strip_rows] - 8}] 8
+lappend moved {*}$mc_registers
+puts "memory controller registers under their ports: [llength $mc_registers]"
+
 # SETTLING
 # The logic around the moved cells settles again while they hold their places. They are freed for
 # detailed placement afterwards.

@@ -1,0 +1,3 @@
+source [file join [file dirname [info script]] scan_enable_buffer.tcl]
+source [file join [file dirname [info script]] datapath_placement.tcl]
+source [file join [file dirname [info script]] scan_stitch.tcl]

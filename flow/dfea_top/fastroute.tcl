@@ -1,0 +1,12 @@
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+
+# The strip's horizontal layers carry the gather buses past the partitions' pin registers. At 0.25 the
+# kept routes left 81 gcell edges one or two tracks over on M2, M4 and M6, each with free tracks, and at
+# 0.2 and 0.15 still 11, all beside the stage 2 registers of u_part_4 (x = 756 um). At 0.1 one M2 edge
+# there stayed one track over.
+set_global_routing_layer_adjustment M2 0.05
+set_global_routing_layer_adjustment M4 0.1
+set_global_routing_layer_adjustment M6 0.1
+
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
