@@ -81,3 +81,30 @@ ps. Each name has a record beside this file.
      - 0
      - 0
      - 4,172 (cells)
+   * - ``top-cts-4``
+     - ``dfea_top``
+     - clock tree
+     - -0.1
+     - 0
+     - +13.9 (func, FF); -719.8 (shift, SS)
+     - not run
+     - not run
+     - 24,100 cells
+   * - ``top-route-1``
+     - ``dfea_top``
+     - final
+     - +20.5
+     - 0
+     - +3.4 (FF); -550 (shift, SS)
+     - 0
+     - 0
+     - 24,275 cells
+   * - ``top-signoff-1``
+     - ``dfea_top``
+     - sign-off, FAIL; stopped in drc
+     - -2.5
+     - n/a
+     - -1.7 (FF); -637 (shift, SS)
+     - 0
+     - not judged
+     - 24,275 cells

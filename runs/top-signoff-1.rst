@@ -52,9 +52,10 @@ Results
      - two survivors noted (``tap_ctrl.sv`` line 70, ``part_ctrl.sv`` line
        103)
    * - drc, levels, goals, record
-     - not read
-     - still running when this record was written (drc at 211 of 394
-       windows)
+     - not judged
+     - the run stopped while drc was at 211 of 394 windows, before these
+       checks reported, and wrote no report.json; they wait for the next
+       whole run
 
 Causes
 ------

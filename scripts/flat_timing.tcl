@@ -79,7 +79,7 @@ if {$part_spef eq "" || ![file readable $part_spef]} {
   note "parasitics of each partition: $part_spef"
 }
 if {$spef_count == 2} {
-  set annotation [with_output_to_variable report_parasitic_annotation]
+  with_output_to_variable annotation { report_parasitic_annotation }
   if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
     fail "parasitics: unreadable annotation report"
   } elseif {$unannotated > 0} {
