@@ -224,7 +224,9 @@ $(STAMPS)/views.sha: FORCE
 
 # CLOCK TREE
 # Port buffers and repair of the placement, legalization, then the tree and
-# the repair that follows it.
+# the repair that follows it. A level whose shift mode needs hold repair of
+# its own gets it in a second session on the same database.
+SHIFT_HOLD_SCRIPT = $(wildcard $(ROOT)/flow/$(LEVEL)/shift_hold.tcl)
 cts: $(foreach mode,$(MODES),$(OUT)/reports/cts_$(mode).rpt)
 
 $(STAMPS)/cts.sha: $(FLOW_RESULTS)/3_3_place_gp.odb
@@ -232,6 +234,8 @@ $(STAMPS)/cts.sha: $(FLOW_RESULTS)/3_3_place_gp.odb
 $(FLOW_RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
 	rm -f $@
 	$(FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts
+	$(if $(SHIFT_HOLD_SCRIPT),$(FLOW) run RUN_SCRIPT=$(SHIFT_HOLD_SCRIPT) RUN_LOG_NAME_STEM=4_2_shift_hold \
+	  STAGE_DB=$@ SHIFT_SDC=$(ROOT)/constraints/$(LEVEL)/shift.sdc > /dev/null)
 
 $(eval $(call stage-reports,cts,$(FLOW_RESULTS)/4_cts.odb,placement))
 
@@ -413,10 +417,10 @@ corner_of = $(word 2,$(subst _, ,$(1)))
 .PHONY: signoff own-checks own-checks-bad flat-timing flat-timing-bad clock-slew clock-slew-bad \
   slvt-share slvt-share-bad scan-shift scan-shift-bad reset-x reset-x-bad ir-map ir-map-bad
 
-# Every level's sign-off, then the project's own checks, all run to the end.
-# The levels' runs stay on lines of their own, so that make -n prints them
-# and does not start them.
-signoff:
+# Every level built to GDS and views, every level's sign-off, then the
+# project's own checks, all run to the end. The levels' runs stay on lines of
+# their own, so that make -n prints them and does not start them.
+signoff: final-part views-part final-top
 	mkdir -p $(CHECKS)
 	rm -f $(CHECKS)/levels.failed
 	signoff run signoff/dfea_part.toml -j $(THREADS) || echo dfea_part >> $(CHECKS)/levels.failed

@@ -550,6 +550,15 @@ into the top's PHY port buffers and not into the partition. The equal-length
 H-tree is meant to keep ``d`` to a few tens of ps, well inside the skew
 limit.
 
+In the test modes ``tck`` passes the core clock mux and the trunk like
+``core_clk``. The APB and TAP clock muxes take their test clock from the core
+clock root, not from the ``tck`` port, so that every register sees ``tck``
+through the trunk. With ``tck`` fed to the APB and TAP trees straight from
+the port, those registers were clocked about 550 ps before the core's, and
+the paths between the domains missed hold by up to 637 ps in mode ``shift``.
+The muxes are kept as modules in synthesis, which else merges the APB and
+TAP muxes with the core mux.
+
 Power and IR drop
 -----------------
 

@@ -11,6 +11,7 @@ module clk_rst
 
   output logic             clk_core,
   output logic             clk_apb,
+  output logic             clk_tap,
   output logic             rst_core_n,
   output logic             rst_apb_n,
   output logic [PARTS-1:0] part_rst_n
@@ -27,11 +28,20 @@ module clk_rst
     .clk_out   (clk_core)
   );
 
+  // In test mode the APB registers and the TAP take tck from the core clock root, so that every register
+  // sees it through the core trunk and the test clock has one latency across the domains.
   clock_mux u_apb_clock_mux (
     .func_clk  (pclk),
-    .test_clk  (tck),
+    .test_clk  (clk_core),
     .test_mode (test_mode),
     .clk_out   (clk_apb)
+  );
+
+  clock_mux u_tap_clock_mux (
+    .func_clk  (tck),
+    .test_clk  (clk_core),
+    .test_mode (test_mode),
+    .clk_out   (clk_tap)
   );
 
   // RESET SYNCHRONIZERS

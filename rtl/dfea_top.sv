@@ -58,6 +58,7 @@ module dfea_top
   // CLOCKS AND RESETS
   logic                                clk_core;
   logic                                clk_apb;
+  logic                                clk_tap;
   logic                                rst_core_n;
   logic                                rst_apb_n;
   logic [PARTS-1:0]                    part_rst_n;
@@ -184,6 +185,7 @@ module dfea_top
     .presetn    (presetn),
     .clk_core   (clk_core),
     .clk_apb    (clk_apb),
+    .clk_tap    (clk_tap),
     .rst_core_n (rst_core_n),
     .rst_apb_n  (rst_apb_n),
     .part_rst_n (part_rst_n)
@@ -431,7 +433,7 @@ module dfea_top
 
   // TEST ACCESS PORT
   tap_ctrl u_tap_ctrl (
-    .tck         (tck),
+    .tck         (clk_tap),
     .trst_n      (trst_n),
     .tms         (jtag_tms),
     .tdi         (jtag_tdi),

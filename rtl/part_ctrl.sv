@@ -51,9 +51,19 @@ module part_ctrl
     rst_n <= core_rst_n;
   end
 
-  // Assertions wait until the pin and the reset register both show the reset released, so that a random
-  // power-up state is never checked.
-  assign check_enable = core_rst_n && rst_n;
+  // Assertions wait until the partition has been held in reset for a clock edge and the pin and the reset
+  // register both show it released, so that a random power-up state is never checked. At the top the pin
+  // comes from a register that itself powers up at random, so the pin alone may show a release before any
+  // reset. The flag that a reset was seen starts low only in simulation, and it feeds assertions alone.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (core_rst_n == 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign check_enable = reset_seen && core_rst_n && rst_n;
 
   // PIN REGISTERS
   always_ff @(posedge clk) begin

@@ -7,39 +7,50 @@ foreach corner $::env(CORNERS) {
 }
 read_db $::env(STAGE_DB)
 
-# CONSTRAINTS
-# The port budgets count from the built tree, as in sign-off. The kit's own
-# warnings on arcs that its fast libraries lack (STA-1122) are left out of the
-# messages.
-set ::clock_tree_built 1
-with_output_to_variable sdc_messages { read_sdc $::env(TIMING_SDC) }
-set sdc_messages [join [lsearch -all -inline -not [split $sdc_messages \n] {*STA-1122*}] \n]
-set_propagated_clock [all_clocks]
-source $::env(LAYER_PARASITICS_FILE)
-
 # PARASITICS
 # Routed layouts are extracted once, and the kit's one set of rules serves
 # both corners. Earlier stages use the router's or the placer's estimate.
-switch $::env(STAGE_PARASITICS) {
-  placement {
-    estimate_parasitics -placement
-  }
-  global_routing {
-    estimate_parasitics -global_routing
-  }
-  extracted {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef [file rootname $::env(STAGE_REPORT)].spef
-    write_spef $spef
-    foreach corner $::env(CORNERS) {
-      read_spef -corner $corner $spef
+# The port budgets count from the clock arrivals, so the wires are annotated
+# before the constraints are read, and again after them, whose loads change
+# the estimates.
+source $::env(LAYER_PARASITICS_FILE)
+set ::extracted_spef ""
+
+proc annotate {} {
+  switch $::env(STAGE_PARASITICS) {
+    placement {
+      estimate_parasitics -placement
+    }
+    global_routing {
+      estimate_parasitics -global_routing
+    }
+    extracted {
+      if {$::extracted_spef eq ""} {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $::env(RCX_RULES)
+        set ::extracted_spef [file rootname $::env(STAGE_REPORT)].spef
+        write_spef $::extracted_spef
+      }
+      foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::extracted_spef
+      }
+    }
+    default {
+      error "unknown parasitics $::env(STAGE_PARASITICS)"
     }
   }
-  default {
-    error "unknown parasitics $::env(STAGE_PARASITICS)"
-  }
 }
+
+set ::clock_tree_built 1
+annotate
+
+# CONSTRAINTS
+# The kit's own warnings on arcs that its fast libraries lack (STA-1122) are
+# left out of the messages.
+with_output_to_variable sdc_messages { read_sdc $::env(TIMING_SDC) }
+set sdc_messages [join [lsearch -all -inline -not [split $sdc_messages \n] {*STA-1122*}] \n]
+set_propagated_clock [all_clocks]
+annotate
 
 # SLACK BY CORNER
 set report [open $::env(STAGE_REPORT) w]

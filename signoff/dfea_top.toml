@@ -1,4 +1,4 @@
-include = ["signoff/dfea_top.limits.toml", "signoff/dfea_top.bumps.toml"]
+include = ["signoff/dfea_top.limits.toml", "signoff/dfea_top.bumps.toml", "signoff/dfea_top.lists.toml"]
 design = "designs/dfea_top.json"
 patience = 3
 

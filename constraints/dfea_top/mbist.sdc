@@ -7,14 +7,6 @@ create_clock -name tck -period 10000 [get_ports tck]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Synthesis builds each test clock mux with a consensus term on which tck stays live while test_mode is
-# low, so tck is stopped at the outputs of the two muxes, the cells that core_clk and pclk enter. The TAP
-# keeps tck.
-foreach port {core_clk pclk} {
-  set mux [get_cells -of_objects [get_pins -of_objects [get_nets $port] -filter "direction == input"]]
-  set_sense -type clock -stop_propagation -clocks [get_clocks tck] [get_pins -of_objects $mux -filter "direction == output"]
-}
-
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

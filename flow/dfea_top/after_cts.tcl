@@ -1,14 +1,81 @@
+# LOCAL ROOT BALANCE
+# The tree builder gives each local root a tree of its own, two to four levels deep by its number of
+# registers, so the local roots' registers came up to 66 ps apart. Each local root gives up as many
+# buffers of its delay chain as its registers are late against the earliest local root's.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set local_means {}
+set chains {}
+foreach root [$block getInsts] {
+  if {![string match clk_local_* [$root getName]]} continue
+  set chain {}
+  set driver $root
+  while {1} {
+    set input [lindex [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+    set driver [[[$input getNet] getFirstOutput] getInst]
+    if {![string match clk_delay_* [$driver getName]]} break
+    lappend chain [$driver getName]
+  }
+  set front [lmap iterm [$root getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getNet] : [continue]}}]
+  set arrivals {}
+  while {[llength $front]} {
+    set next {}
+    foreach fanout $front {
+      foreach iterm [$fanout getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential] || [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+          lappend arrivals [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  dict set local_means [$root getName] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  dict set chains [$root getName] $chain
+}
+set chain [lindex [dict values $chains] 0]
+set chain_stage [expr {([get_property [get_pins [lindex $chain 0]/Y] arrival_max_rise] \
+  - [get_property [get_pins [lindex $chain end]/Y] arrival_max_rise]) / ([llength $chain] - 1)}]
+set earliest [tcl::mathfunc::min {*}[dict values $local_means]]
+set trimmed {}
+dict for {root mean} $local_means {
+  set chain [dict get $chains $root]
+  set stages [expr {min([llength $chain], round(($mean - $earliest) / $chain_stage))}]
+  lappend trimmed {*}[lrange $chain 0 [expr {$stages - 1}]]
+  puts [format "%s: registers at %.1f ps, %d of %d delay buffers removed" $root $mean $stages [llength $chain]]
+}
+if {[llength $trimmed]} {
+  remove_buffers {*}$trimmed
+}
+
 # PORT BUDGETS
 # The budgets count from the mean clock arrival at the registers, which exists only once the tree is
-# built, so the constraints are read again here before repair.
+# built, so the constraints are read again here before repair, with the tree's wires estimated first.
 set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 read_sdc $::env(DESIGN_HOME)/constraints/$::env(DESIGN_NAME)/func.sdc
 set_propagated_clock [all_clocks]
+
+# TEST CONTROL BUFFERS
+# Placement buffers no port under case analysis, so scan_en and test_mode still drive every load from the
+# one port buffer. Both are let go for a repair of slew and load, and test_mode is held again after it.
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports test_mode]
 
 # SCAN ENABLE
 # scan_en is let go so that hold repair also sees the chains into SI, with the shift mode's minimum delay
 # on the port so that its own paths to the SE pins are repaired too.
-unset_case_analysis [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_en]
 
 # REPAIR

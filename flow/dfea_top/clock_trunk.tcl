@@ -48,8 +48,9 @@ proc reach {pin x from y step cell name} {
 }
 
 # CLOCK ROOT
-# The core clock reaches the partitions from the output of its test clock mux. The mux moves beside the
-# core_clk port in the south margin and takes the SLVT twin of its cell.
+# The core clock reaches the partitions from the OR gate of its test clock mux. That gate and the AND gate
+# of each branch take their SLVT twins and stand in a row beside the core_clk port in the south margin,
+# behind a buffer at the port.
 set parts [lsort -dictionary [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "dfea_part"} continue
   $inst getName
@@ -60,13 +61,54 @@ foreach iterm [$root_net getITerms] {
     set mux [$iterm getInst]
   }
 }
-set slvt [[ord::get_db] findMaster [regsub {_[RL]$} [[$mux getMaster] getName] _SL]]
-if {$slvt ne "NULL"} {
-  $mux swapMaster $slvt
+set mux_cells [list $mux]
+foreach iterm [$mux getITerms] {
+  if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver isOutputSignal]} {
+      lappend mux_cells [$driver getInst]
+    }
+  }
+}
+foreach cell $mux_cells {
+  set slvt [[ord::get_db] findMaster [regsub {_[RL]$} [[$cell getMaster] getName] _SL]]
+  if {$slvt ne "NULL"} {
+    $cell swapMaster $slvt
+  }
 }
 set port [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
-set mux_x [expr {max(([$port xMin] + [$port xMax]) / 2, $core_x0 + round(2.0 * $dbu))}]
-place_at $mux $mux_x $core_y0
+set mux_x [expr {max(([$port xMin] + [$port xMax]) / 2, $core_x0 + round(6.0 * $dbu))}]
+foreach cell $mux_cells index [lsearch -all $mux_cells *] {
+  place_at $cell [expr {$mux_x - $index * round(1.5 * $dbu)}] $core_y0
+}
+set core_input [get_name [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -net core_clk \
+  -buffer_name clk_port_core -net_name clk_port_core]]
+place_at [$block findInst $core_input] [expr {$mux_x - [llength $mux_cells] * round(1.5 * $dbu)}] $core_y0
+
+# APB AND TAP CLOCKS
+# pclk gets a buffer at its port. The outputs of the APB and TAP clock muxes are the nets that leave
+# their modules, and the tree builder works below them.
+set port [[lindex [[$block findBTerm pclk] getBPins] 0] getBBox]
+insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net pclk -buffer_name clk_port_apb -net_name clk_port_apb \
+  -location [list [expr {([$port xMin] + [$port xMax]) / 2.0 / $dbu}] [expr {$core_y1 / double($dbu) - 2.0}]]
+set domain_nets {}
+foreach inst [$block getInsts] {
+  if {![regexp {\.u_(apb|tap)_clock_mux/} [$inst getName] prefix]} continue
+  if {[string match BUF* [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach sink [[$iterm getNet] getITerms] {
+      if {[string first $prefix [[$sink getInst] getName]] < 0} {
+        lappend domain_nets [[$iterm getNet] getName]
+        break
+      }
+    }
+  }
+}
+set domain_nets [lsort -unique $domain_nets]
+if {[llength $domain_nets] != 2} {
+  utl::error FLW 6 "expected the outputs of the APB and TAP clock muxes, found: $domain_nets"
+}
 
 # LEAVES
 # The lowest level of the H-tree drives each partition's clock pin straight, and a local root beside it
@@ -76,7 +118,11 @@ foreach name $parts {
   set pin [[[$block findInst $name] findITerm core_clk] getBBox]
   lappend leaf_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
 }
+# The test inputs of the APB and TAP clock muxes take a buffer of their own at the leaf, ahead of the local
+# root's delay chain, since the trees behind those muxes stand in for the chain and the local tree. Hung on
+# the leaf itself, their wires made that leaf 35 ps later than the others.
 set loads [lrepeat [llength $parts] {}]
+set mux_loads [lrepeat [llength $parts] {}]
 foreach pin [get_pins -of_objects [get_nets [$root_net getName]] -filter "direction == input"] {
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   if {[[$inst getMaster] getName] eq "dfea_part"} continue
@@ -87,7 +133,11 @@ foreach pin [get_pins -of_objects [get_nets [$root_net getName]] -filter "direct
       set nearest $index
     }
   }
-  lset loads $nearest [concat [lindex $loads $nearest] [list $pin]]
+  if {[regexp {\.u_(apb|tap)_clock_mux/} [$inst getName]]} {
+    lset mux_loads $nearest [concat [lindex $mux_loads $nearest] [list [get_full_name $pin]]]
+  } else {
+    lset loads $nearest [concat [lindex $loads $nearest] [list $pin]]
+  }
 }
 # Each local root follows a short chain of LVT buffers, so that the top's registers are clocked later
 # than the partition pin by about the partition's own register latency (150 ps at SS). Without the chain
@@ -96,8 +146,11 @@ set delay_cell BUFx4_ASAP7_75t_L
 set delay_stages 4
 set local_y [expr {$trunk_y + 2 * $row_height}]
 set level {}
-foreach x $leaf_x name $parts pins $loads index [lsearch -all $leaf_x *] {
+foreach x $leaf_x name $parts pins $loads muxes $mux_loads index [lsearch -all $leaf_x *] {
   set driven [list $name/core_clk]
+  if {[llength $muxes]} {
+    lappend driven [drive [get_pins $muxes] [expr {$x + round(1.08 * $dbu)}] $local_y $delay_cell clk_test_$index]
+  }
   if {[llength $pins]} {
     set head [drive $pins $x $local_y $local_cell clk_local_$index]
     for {set stage 1} {$stage <= $delay_stages} {incr stage} {
@@ -148,17 +201,11 @@ foreach net [$block getNets] {
 }
 
 # LOCAL TREES
-# The tree builder works below the local roots, behind the APB clock mux and on tck alone.
+# The tree builder works below the local roots, behind the APB and TAP clock muxes and on tck alone.
 set clock_nets [lmap net [$block getNets] {
   if {![regexp {^clk_local_[0-9]+$} [$net getName]]} continue
   $net getName
 }]
-foreach iterm [[[$block findBTerm pclk] getNet] getITerms] {
-  foreach output [[$iterm getInst] getITerms] {
-    if {[$output isOutputSignal]} {
-      lappend clock_nets [[$output getNet] getName]
-    }
-  }
-}
+lappend clock_nets {*}$domain_nets
 lappend clock_nets [[[$block findBTerm tck] getNet] getName]
 set ::env(CTS_ARGS) [list -clk_nets [lsort -unique $clock_nets] -buf_list $::env(CTS_BUF_LIST)]
