@@ -37,10 +37,10 @@ FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
   check-floorplan check-floorplan-bad early equivalence FORCE
 
 # CONTINUOUS INTEGRATION
-# The README's test command: the benches and mutants of both levels, the
-# partition through global placement with its checks, and the early
+# The README's test command: the benches, coverage and mutants of both levels,
+# the partition through global placement with its checks, and the early
 # constraint checks of the top on its synthesized netlist.
-SIGNOFF_CI = lock,design,bench,mutants
+SIGNOFF_CI = lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= $(THREADS)
 
 .PHONY: test test-function early-top
@@ -272,6 +272,34 @@ $(FLOW_RESULTS)/5_2_route.odb: $(STAMPS)/route.sha
 	rm -f $@
 	$(FLOW) do-5_2_route
 	grep -E 'Number of violations|Total wire length' $(FLOW_LOGS)/5_2_route.log | tail -2
+	$(foreach round,$(ECO_ROUNDS),$(call eco-round,$(round),$(word $(round),$(ECO_MODES))))
+
+# ECO
+# A level with an ECO script has its last setup and hold misses repaired on
+# the routed layout, one mode after the other, each in a session of its own
+# on extracted wires. The functional mode comes again last, since the hold
+# cells of the shift mode can cost its setup a few ps. The router must leave
+# no violation.
+ECO_SCRIPT = $(wildcard $(ROOT)/flow/$(LEVEL)/eco.tcl)
+
+# The ECO extracts the layout with OpenROAD's own extractor, which sign-off
+# uses, in place of the router's, which read the routed top up to 25 ps
+# faster.
+EXTRACTION_EXE ?= openroad
+EXTRACTION_SCRIPT = $(ROOT)/scripts/extract_openroad.tcl
+ECO_MODES = $(if $(ECO_SCRIPT),func shift func)
+ECO_ROUNDS = $(shell seq 1 $(words $(ECO_MODES)))
+
+# $(1): round, $(2): mode.
+define eco-round
+$(FLOW) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_2_eco_$(1)_$(2) STAGE_DB=$@ \
+	  ECO_SDC=$(ROOT)/constraints/$(LEVEL)/$(2).sdc ECO_SPEF=$(OUT)/reports/eco_$(1)_$(2).spef \
+	  ECO_DRC_REPORT=$(OUT)/reports/eco_$(1)_$(2)_drc.rpt EXTRACTION_EXE=$(EXTRACTION_EXE) \
+	  EXTRACTION_SCRIPT=$(EXTRACTION_SCRIPT) > /dev/null
+	grep -E '^eco:|Number of violations' $(FLOW_LOGS)/5_2_eco_$(1)_$(2).log | tail -2
+	grep -q 'Number of violations = 0' $(FLOW_LOGS)/5_2_eco_$(1)_$(2).log
+
+endef
 
 # PICTURE
 # The metal layers of the final GDS, for the README.

@@ -78,14 +78,38 @@ if {$part_spef eq "" || ![file readable $part_spef]} {
   incr spef_count
   note "parasitics of each partition: $part_spef"
 }
+# A driver whose net has no load (an unread input port, an adder's unused carry output) has no
+# parasitics in either SPEF and times nothing, so it is counted apart.
 if {$spef_count == 2} {
-  with_output_to_variable annotation { report_parasitic_annotation }
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  set lines [split $annotation \n]
+  set first [lsearch -regexp $lines {^Found \d+ unannotated drivers}]
+  set last [lsearch -regexp $lines {^Found \d+ partially unannotated drivers}]
+  if {$first < 0 || $last < $first || ![regexp {^Found (\d+)} [lindex $lines $first] -> unannotated]} {
     fail "parasitics: unreadable annotation report"
-  } elseif {$unannotated > 0} {
-    fail "parasitics: $unannotated drivers without parasitics"
   } else {
-    note "parasitics: every driver annotated"
+    set names [lmap line [lrange $lines [expr {$first + 1}] [expr {$last - 1}]] {
+      expr {[string trim $line] eq "" ? [continue] : [string trim $line]}
+    }]
+    set unloaded 0
+    set loaded {}
+    foreach name $names {
+      set object [expr {[string first / $name] >= 0 ? [get_pins $name] : [get_ports $name]}]
+      set net [expr {[llength $object] ? [get_nets -of_objects $object] : {}}]
+      if {[llength $net] && ![llength [get_pins -of_objects $net -filter "direction == input"]] &&
+          ![llength [get_ports -of_objects $net -filter "direction == output"]]} {
+        incr unloaded
+      } else {
+        lappend loaded $name
+      }
+    }
+    if {[llength $names] != $unannotated} {
+      fail "parasitics: $unannotated drivers without parasitics, but [llength $names] named"
+    } elseif {[llength $loaded]} {
+      fail "parasitics: [llength $loaded] loaded drivers without parasitics, first [lindex $loaded 0]"
+    } else {
+      note "parasitics: every loaded driver annotated, $unloaded drivers without loads"
+    }
   }
 }
 

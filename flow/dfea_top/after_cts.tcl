@@ -1,12 +1,15 @@
 # LOCAL ROOT BALANCE
 # The tree builder gives each local root a tree of its own, two to four levels deep by its number of
 # registers, so the local roots' registers came up to 66 ps apart. Each local root gives up as many
-# buffers of its delay chain as its registers are late against the earliest local root's.
+# buffers of its delay chain as its registers are late against the mean of all of them, which the port
+# budgets count from. Trimmed to the earliest local root, the PHY inputs needed 2,600 hold buffers.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set block [ord::get_db_block]
 set local_means {}
 set chains {}
+set arrival_sum 0.0
+set arrival_count 0
 foreach root [$block getInsts] {
   if {![string match clk_local_* [$root getName]]} continue
   set chain {}
@@ -39,16 +42,18 @@ foreach root [$block getInsts] {
     set front $next
   }
   dict set local_means [$root getName] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set arrival_sum [expr {$arrival_sum + [tcl::mathop::+ {*}$arrivals]}]
+  incr arrival_count [llength $arrivals]
   dict set chains [$root getName] $chain
 }
 set chain [lindex [dict values $chains] 0]
 set chain_stage [expr {([get_property [get_pins [lindex $chain 0]/Y] arrival_max_rise] \
   - [get_property [get_pins [lindex $chain end]/Y] arrival_max_rise]) / ([llength $chain] - 1)}]
-set earliest [tcl::mathfunc::min {*}[dict values $local_means]]
+set target [expr {$arrival_sum / $arrival_count}]
 set trimmed {}
 dict for {root mean} $local_means {
   set chain [dict get $chains $root]
-  set stages [expr {min([llength $chain], round(($mean - $earliest) / $chain_stage))}]
+  set stages [expr {max(0, min([llength $chain], round(($mean - $target) / $chain_stage)))}]
   lappend trimmed {*}[lrange $chain 0 [expr {$stages - 1}]]
   puts [format "%s: registers at %.1f ps, %d of %d delay buffers removed" $root $mean $stages [llength $chain]]
 }
@@ -68,9 +73,11 @@ set_propagated_clock [all_clocks]
 # TEST CONTROL BUFFERS
 # Placement buffers no port under case analysis, so scan_en and test_mode still drive every load from the
 # one port buffer. Both are let go for a repair of slew and load, and test_mode is held again after it.
+# The repair keeps 10% of each limit in hand for the routed wires: without it sign-off read four pins at
+# 323 ps against 320 (top-signoff-2).
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
 
 # SCAN ENABLE

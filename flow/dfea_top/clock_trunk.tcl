@@ -118,9 +118,10 @@ foreach name $parts {
   set pin [[[$block findInst $name] findITerm core_clk] getBBox]
   lappend leaf_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
 }
-# The test inputs of the APB and TAP clock muxes take a buffer of their own at the leaf, ahead of the local
-# root's delay chain, since the trees behind those muxes stand in for the chain and the local tree. Hung on
-# the leaf itself, their wires made that leaf 35 ps later than the others.
+# The test inputs of the APB and TAP clock muxes take a buffer of their own beside the local root, behind
+# its delay chain, since the muxes and the trees behind them stand in for the local tree. Hung on the leaf
+# itself, their wires made that leaf 35 ps later than the others, and their registers about 100 ps earlier
+# than the core's in shift mode.
 set loads [lrepeat [llength $parts] {}]
 set mux_loads [lrepeat [llength $parts] {}]
 foreach pin [get_pins -of_objects [get_nets [$root_net getName]] -filter "direction == input"] {
@@ -148,15 +149,18 @@ set local_y [expr {$trunk_y + 2 * $row_height}]
 set level {}
 foreach x $leaf_x name $parts pins $loads muxes $mux_loads index [lsearch -all $leaf_x *] {
   set driven [list $name/core_clk]
-  if {[llength $muxes]} {
-    lappend driven [drive [get_pins $muxes] [expr {$x + round(1.08 * $dbu)}] $local_y $delay_cell clk_test_$index]
-  }
+  set heads {}
   if {[llength $pins]} {
-    set head [drive $pins $x $local_y $local_cell clk_local_$index]
+    lappend heads [drive $pins $x $local_y $local_cell clk_local_$index]
+  }
+  if {[llength $muxes]} {
+    lappend heads [drive [get_pins $muxes] [expr {$x + round(1.08 * $dbu)}] $local_y $delay_cell clk_test_$index]
+  }
+  if {[llength $heads]} {
     for {set stage 1} {$stage <= $delay_stages} {incr stage} {
-      set head [drive [get_pins $head] [expr {$x - $stage * round(1.08 * $dbu)}] $local_y $delay_cell clk_delay_${index}_$stage]
+      set heads [drive [get_pins $heads] [expr {$x - $stage * round(1.08 * $dbu)}] $local_y $delay_cell clk_delay_${index}_$stage]
     }
-    lappend driven $head
+    lappend driven $heads
   }
   lappend level [list $x $driven]
 }

@@ -79,9 +79,10 @@ export CTS_BUF_LIST = BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_HOME)/flow/$(DESIGN_NAME)/after_cts.tcl
 
-# Hold is repaired to 15 ps on estimated wires, as in the partition, because flat timing sees the
-# partitions' pin registers a few ps worse than their views do.
-export HOLD_SLACK_MARGIN = 15
+# Hold is repaired to 25 ps on estimated wires. With 15 ps, as in the partition, the port inputs into the
+# top's registers came out up to 15 ps short on the extracted layout, since their budgets count from the
+# mean clock arrival, which moves against each register between estimate and extraction.
+export HOLD_SLACK_MARGIN = 25
 
 # ROUTING
 # The repair after global routing is skipped. It buffered 85,964 nets with 124,456 cells against
@@ -89,6 +90,14 @@ export HOLD_SLACK_MARGIN = 15
 export SKIP_INCREMENTAL_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# ECO
+# The routed layout's last misses are repaired in func and then shift mode (eco.tcl). The repair after
+# the tree works on estimated wires, and the port budgets move with the clock arrivals. The margins cover
+# sign-off's extraction, which read the routed layout 16 ps slower on the longest setup paths and 8 ps
+# tighter on hold than the router's own (top-route-20 against top-signoff-2).
+export ECO_SETUP_MARGIN = 20
+export ECO_HOLD_MARGIN = 15
 
 # FINAL LAYOUT
 # The partition's own GDS is merged into the top's.

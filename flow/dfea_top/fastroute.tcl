@@ -3,8 +3,10 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 # The strip's horizontal layers carry the gather buses past the partitions' pin registers. At 0.25 the
 # kept routes left 81 gcell edges one or two tracks over on M2, M4 and M6, each with free tracks, and at
 # 0.2 and 0.15 still 11, all beside the stage 2 registers of u_part_4 (x = 756 um). At 0.1 one M2 edge
-# there stayed one track over.
-set_global_routing_layer_adjustment M2 0.05
+# there stayed one track over, and at 0.05 one M2 edge beside the update unit (x = 456 or 608 um) still
+# came a track over the adjusted capacity with free tracks on it. M2 is 10% used, so it keeps its full
+# capacity.
+set_global_routing_layer_adjustment M2 0.0
 set_global_routing_layer_adjustment M4 0.1
 set_global_routing_layer_adjustment M6 0.1
 

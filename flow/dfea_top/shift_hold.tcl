@@ -18,14 +18,58 @@ read_sdc $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
 source $::env(LAYER_PARASITICS_FILE)
 
-# The PHY inputs pass here by a few ps at the fast corner, below the repair's margin, and their hold delay
-# was set in functional mode, where their budget is tighter. They are left out of this repair, which would
-# else add some 5,000 buffers to them.
-set_false_path -hold -from [get_ports {phy_dec[*] phy_err[*] phy_valid[*]}]
+# TEST CLOCK PATHS
+# Only paths to or from the APB and TAP registers, and from the APB, JTAG, scan and reset ports, see
+# another clock or budget here than in functional mode, whose repair has served the rest. Everything else is left out:
+# repaired again with this mode's clock arrivals, the PHY and memory controller inputs took hundreds of
+# hold buffers, whose delay then failed their setup in functional mode.
+set block [ord::get_db_block]
+set front {}
+foreach inst [$block getInsts] {
+  if {![regexp {\.u_(apb|tap)_clock_mux/} [$inst getName] prefix]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach sink [[$iterm getNet] getITerms] {
+      if {[string first $prefix [[$sink getInst] getName]] < 0} {
+        lappend front [$iterm getNet]
+        break
+      }
+    }
+  }
+}
+set test_registers {}
+while {[llength $front]} {
+  set next {}
+  foreach net $front {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential]} {
+        dict set test_registers [$inst getName] 1
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
+        }
+      }
+    }
+  }
+  set front $next
+}
+set core_cells [get_cells [lmap inst [$block getInsts] {
+  set master [$inst getMaster]
+  expr {([$master isSequential] || [$master isBlock]) && ![dict exists $test_registers [$inst getName]] ?
+    [$inst getName] : [continue]}
+}]]
+puts "test clock registers: [dict size $test_registers], other registers and partitions: [llength $core_cells]"
+set_false_path -hold -from [get_ports {phy_dec[*] phy_err[*] phy_valid[*] mc_* scan_en}]
+set_false_path -hold -from $core_cells -to $core_cells
+set_false_path -hold -from $core_cells -to [all_outputs]
 
 # REPAIR
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 15 -max_buffer_percent 20
+repair_timing -hold -hold_margin 25 -max_buffer_percent 20
 detailed_placement
 check_placement
 write_db $::env(STAGE_DB)

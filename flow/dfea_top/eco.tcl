@@ -1,0 +1,118 @@
+# LAYOUT
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(STAGE_DB)
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells {*/HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+source $::env(LAYER_PARASITICS_FILE)
+set block [ord::get_db_block]
+
+# PARASITICS
+# The routed layout goes to OpenROAD's extractor, as in sign-off, through a DEF. The router's own
+# extraction read it up to 25 ps faster on setup and 47 ps lower in slew (top-signoff-3). The constraints
+# are read between two readings of the SPEF, since their port budgets count from the clock arrivals.
+set spef $::env(ECO_SPEF)
+set ::env(EXTRACT_DEF) [file rootname $spef].def
+set ::env(EXTRACT_SPEF) $spef
+write_def $::env(EXTRACT_DEF)
+exec $::env(EXTRACTION_EXE) -no_splash -no_init -exit $::env(EXTRACTION_SCRIPT) >@ stdout 2>@ stderr
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+
+# REPAIR
+# Setup and hold only. A repair of slew and load here buffered some 950 long wires and cost 40 ps of
+# setup. Only new and resized cells may move: every other cell is locked while the new ones are legalized.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -skip_cell_moves \
+  -max_buffer_percent 5
+
+# SLEW
+# Each driver of a pin over its slew limit takes the next larger size of its cell. repair_design buffered
+# some 800 long wires here and cost 67 ps of setup, for a few pins at most 47 ps over the limit.
+for {set round 1} {$round <= 3} {incr round} {
+  with_output_to_variable slews { report_check_types -max_slew -violators -digits 4 }
+  set drivers {}
+  foreach line [split $slews \n] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  if {![dict size $drivers]} break
+  foreach name [dict keys $drivers] {
+    set master [get_property [get_cells $name] ref_name]
+    if {![regexp {^(.*?)x(\d+)(p\d+)?(f?)(_ASAP7_75t_.*)$} $master -> function drive fraction fast tail]} continue
+    set larger {}
+    foreach cell [get_lib_cells */${function}x*$tail] {
+      set candidate [get_name $cell]
+      if {[regexp "^${function}x(\\d+)f?$tail\$" $candidate -> size] && $size > $drive &&
+          ($larger eq "" || $size < [lindex $larger 1])} {
+        set larger [list $candidate $size]
+      }
+    }
+    if {$larger ne ""} {
+      replace_cell [get_cells $name] [lindex $larger 0]
+      puts "eco: $name from $master to [lindex $larger 0]"
+    }
+  }
+}
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# WIRES
+# Every net on a new, resized or moved cell is routed again.
+set nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [llength $changed] new or resized cells, [dict size $nets] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $::env(ECO_DRC_REPORT) -verbose 0
+write_db $::env(STAGE_DB)
