@@ -308,8 +308,11 @@ PYTHON_EXE ?= python3
 .PHONY: image
 image: $(OUT)/final/$(LEVEL).png
 
+# The top's M8 and M9 carry only the bump straps, which would hide the rest.
+IMAGE_ARGS = $(if $(filter dfea_top,$(LEVEL)),1440 7,720)
+
 $(OUT)/final/$(LEVEL).png: $(OUT)/final/$(LEVEL).gds
-	$(PYTHON_EXE) $(ROOT)/scripts/layout_image.py $< $@ 720
+	$(PYTHON_EXE) $(ROOT)/scripts/layout_image.py $< $@ $(IMAGE_ARGS)
 
 # FINAL LAYOUT
 # Fill cells, the final database and DEF, which the flow writes before it

@@ -108,3 +108,66 @@ ps. Each name has a record beside this file.
      - 0
      - not judged
      - 24,275 cells
+   * - ``part-signoff-3``
+     - ``dfea_part``
+     - sign-off, PASS (RTL with the assertion enable of the top's gatesim)
+     - +96.2
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 4,172 (cells)
+   * - ``top-route-20``
+     - ``dfea_top``
+     - final, ECO in func, shift, func
+     - +8.0
+     - 0
+     - +4.0 (shift, FF)
+     - 0
+     - 0
+     - 25,111 cells
+   * - ``top-signoff-2``
+     - ``dfea_top``
+     - sign-off, FAIL (slack, electrical); every check ran
+     - -7.7
+     - n/a
+     - -0.2 (shift, FF)
+     - 0
+     - 0
+     - 25,111 cells
+   * - ``top-route-21``
+     - ``dfea_top``
+     - final, ECO at 20 and 15 ps
+     - +18.4
+     - 0
+     - +15.2 (shift, FF)
+     - 0
+     - 0
+     - 24,916 cells
+   * - ``top-signoff-3``
+     - ``dfea_top``
+     - sign-off, FAIL (slack, electrical); stopped after ir
+     - -6.7
+     - n/a
+     - -1.1 (shift, FF)
+     - 0
+     - not judged
+     - 24,916 cells
+   * - ``top-trunk-1``
+     - ``dfea_top``
+     - final, five trunk and H-tree variants in a copy
+     - -13.3
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 25,756 cells
+   * - ``top-route-22``
+     - ``dfea_top``
+     - final, ECO on OpenROAD's extraction
+     - +20.8
+     - 0
+     - +17.0 (shift, FF)
+     - 0
+     - 0
+     - 26,060 cells

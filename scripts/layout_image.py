@@ -4,6 +4,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 gds, image, width = sys.argv[1], sys.argv[2], int(sys.argv[3])
+layers = int(sys.argv[4]) if len(sys.argv) > 4 else 9   # the lowest metals drawn
 
 # Metal layers of the kit's GDS map (layer, datatype) with their colours.
 METALS = [
@@ -23,9 +24,10 @@ view = lay.LayoutView()
 view.set_config("background-color", "#000000")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
+view.set_config("cell-box-visible", "false")
 index = view.load_layout(gds)
 view.clear_layers()
-for (layer, datatype), colour in METALS:
+for (layer, datatype), colour in METALS[:layers]:
     props = lay.LayerPropertiesNode()
     props.source = f"{layer}/{datatype}@1"
     props.fill_color = colour

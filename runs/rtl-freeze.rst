@@ -1,0 +1,17 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit 356a6b6: ``rtl/`` and ``model/`` as they stand
+there are the design that both levels were built from and signed off with
+(part-signoff-3, top-signoff-4). Its last two changes came from top-signoff-1:
+
+* the APB and TAP clock muxes take their test clock from the core clock root,
+  and ``clock_mux`` keeps its branches apart (shift-mode hold -637 ps, port
+  skew 708 ps, and the consensus term that sign-off's crossing check reads as
+  one domain);
+* the partition's assertions are armed only after a reset was seen (gatesim
+  from the all-ones start).
+
+A later change to ``rtl/`` or ``model/`` needs a reason from a report, a
+review case or a failing test, named in its commit, and the runs of both
+levels again.
