@@ -171,3 +171,12 @@ ps. Each name has a record beside this file.
      - 0
      - 0
      - 26,060 cells
+   * - ``top-signoff-4``
+     - ``dfea_top``
+     - sign-off, PASS
+     - +12.2
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 26,060 cells
