@@ -61,3 +61,21 @@ against 625.5 ps on top-route-22), so the split alone would leave about
 670 ps. It was not taken into this pass, whose layout had just passed its
 sign-off runs, and stands as the first step for the insertion delay, ahead
 of fewer via stacks on the trunk and a faster partition tree.
+
+Where the two extractions part
+------------------------------
+
+On top-route-22, stage by stage to partition 6 at SS (ps)::
+
+    stage                 router's    sign-off's
+    port to mux output      59.5        59.1
+    clk_trunk_0             24.7        21.0
+    four trunk spans     35.6-38.7   42.2-50.3
+    H-tree root             46.7        51.8
+    h3 repeater, h2, h1  45.3-54.9   53.2-59.0
+    h1 output              429.5       489.0
+
+The gates agree and every span of wide wire reads 6 to 12 ps slower in
+sign-off's extraction, 60 ps over the path. The next trunk should be
+designed against sign-off's figures: the ECO already extracts with the same
+extractor.
