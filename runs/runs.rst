@@ -180,3 +180,12 @@ ps. Each name has a record beside this file.
      - 0
      - 0
      - 26,060 cells
+   * - ``clean-signoff-1``
+     - both
+     - ``make signoff`` from a clean clone; top FAIL on ``record`` alone
+     - +12.2
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - same DEF as the working build
