@@ -28,3 +28,8 @@ uncertainty_ns = [0.008, 0.030]
 [[goal]]
 figure = "bench_lost_uis"
 max = 0
+
+# Outline at RTL freeze: the 3:2 rectangle at 53% utilization, 146.18 x 97.47 um.
+[[goal]]
+figure = "die_area_um2"
+max = 14250

@@ -82,3 +82,8 @@ max = 12
 [[goal]]
 figure = "bench_lost_uis"
 max = 0
+
+# Outline at RTL freeze: eight partitions in one row with channels under 12 um and the strip above, 1,225.31 x 154.17 um.
+[[goal]]
+figure = "die_area_um2"
+max = 188910
