@@ -459,9 +459,10 @@ signoff: final-part views-part final-top
 	$(MAKE) -k --no-print-directory own-checks
 	! test -f $(CHECKS)/levels.failed || { echo "sign-off failed at $$(cat $(CHECKS)/levels.failed)"; exit 1; }
 
-own-checks: flat-timing clock-slew slvt-share scan-shift reset-x ir-map
+own-checks: flat-timing clock-slew slvt-share scan-shift reset-x ir-map ir-corners bist-netlist
 
-own-checks-bad: flat-timing-bad clock-slew-bad slvt-share-bad scan-shift-bad reset-x-bad ir-map-bad
+own-checks-bad: flat-timing-bad clock-slew-bad slvt-share-bad scan-shift-bad reset-x-bad ir-map-bad \
+  ir-corners-bad bist-netlist-bad
 
 # $(1): the check with its inputs, $(2): log, $(3): the failure that it must report.
 define expect-failure
@@ -488,11 +489,19 @@ $(CHECKS)/flat_timing/%.rpt: FORCE
 	$(call flat_timing_run,$*,,$@) > $(@:.rpt=.log) 2>&1 || { tail -20 $(@:.rpt=.log); exit 1; }
 	grep -q ': PASS$$' $@ || { echo "flat timing: no result in $@"; exit 1; }
 
-# The check must fail when one partition's clock comes late.
-flat-timing-bad:
+# The check must fail when one partition's clock comes late, and when an
+# mc_* input changes before the clock reaches the top's registers.
+.PHONY: flat-timing-reference-bad
+
+flat-timing-bad: flat-timing-reference-bad
 	mkdir -p $(CHECKS)/bad
 	$(FLOW) vars > /dev/null
 	$(call expect-failure,$(call flat_timing_run,func_SS,$(ROOT)/tests/cases/late_partition_clock.sdc,$(CHECKS)/bad/flat_timing.rpt),$(CHECKS)/bad/flat_timing.log,FAIL skew: .* across the PHY port registers)
+
+flat-timing-reference-bad:
+	mkdir -p $(CHECKS)/bad
+	$(FLOW) vars > /dev/null
+	$(call expect-failure,$(call flat_timing_run,func_FF,$(ROOT)/tests/cases/early_request_step.sdc,$(CHECKS)/bad/flat_timing_reference.rpt),$(CHECKS)/bad/flat_timing_reference.log,FAIL hold: worst slack -[0-9.]* ps from mc_req_step\[2\] to u_mc_if.req_step_q\[2\])
 
 # CLOCK SLEW
 # Slew is measured only where an SDC sets a clock-path limit, and the report
@@ -620,3 +629,8 @@ ir-map:
 ir-map-bad:
 	$(call expect-failure,python3 $(ROOT)/scripts/ir_map.py $(CHECKS)/bad/ir $(IR_SUPPLY_V) \
 	  dfea_part=$(ROOT)/tests/cases/ir_over_limit dfea_top=$(ROOT)/tests/cases/ir_over_limit,$(CHECKS)/bad/ir_map.log,FAIL dfea_part VDD)
+
+# HAND-OFF, BIST AND POWER
+# The views for chip integration, the BIST runs on the final netlists, the
+# power and IR figures and the pictures have make files of their own.
+include $(sort $(wildcard $(ROOT)/mk/*.mk))

@@ -113,6 +113,96 @@ if {$spef_count == 2} {
   }
 }
 
+# PORT REFERENCES
+# The SDC's at_mean_arrival takes the mean over every register of the flat
+# design, the partitions' included. The top's sign-off sees each partition as
+# a Liberty view, so its ports count from the mean over the top's own
+# registers. Every port delay is issued again here against the top's register
+# nearest that mean, once the parasitics are in. Registers on the falling edge
+# (six in the TAP) are left out, because their arrival holds half a period.
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set pins {}
+  set total 0.0
+  set early 0.0
+  foreach pin [all_registers -rise_clock $clock -clock_pins] {
+    if {[lsearch -exact $partition_names [lindex [split [get_full_name $pin] /] 0]] >= 0} continue
+    if {$name ni [lmap arriving [get_property $pin clocks] { get_name $arriving }]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e20} continue
+    lappend pins $pin
+    set total [expr {$total + $arrival}]
+    set early [expr {$early + [get_property $pin arrival_min_rise]}]
+  }
+  if {![llength $pins]} {
+    continue
+  }
+
+  set mean [expr {$total / [llength $pins]}]
+  set nearest {}
+  set distance 1e30
+  foreach pin $pins {
+    set offset [expr {abs([get_property $pin arrival_max_rise] - $mean)}]
+    if {$offset < $distance} {
+      set distance $offset
+      set nearest $pin
+    }
+  }
+  set reference($name) [get_full_name $nearest]
+  note [format "reference %s: %s at %.1f / %.1f ps, mean of %d top registers %.1f / %.1f ps (late / early)" \
+    $name $reference($name) [get_property $nearest arrival_max_rise] [get_property $nearest arrival_min_rise] \
+    [llength $pins] $mean [expr {$early / [llength $pins]}]]
+}
+
+set read_delays {}
+set issued_delays {}
+set delay_pattern {^set_(input|output)_delay .*-clock \[get_clocks \{([^\}]+)\}\].* -reference_pin \[get_pins \{([^\}]+)\}\] }
+write_sdc -no_timestamp -digits 6 $::env(FLAT_REPORT).sdc
+set handle [open $::env(FLAT_REPORT).sdc]
+foreach line [split [read $handle] \n] {
+  if {![regexp {^set_(input|output)_delay } $line]} continue
+  lappend read_delays $line
+  if {![regexp $delay_pattern $line -> direction clock pin]} {
+    lappend issued_delays $line
+  } elseif {![info exists reference($clock)]} {
+    lappend unreferenced($clock) $line
+    lappend issued_delays $line
+  } else {
+    lappend issued_delays [string map [list "-reference_pin \[get_pins \{$pin\}\]" "-reference_pin \[get_pins \{$reference($clock)\}\]"] $line]
+  }
+}
+close $handle
+foreach clock [lsort [array names unreferenced]] {
+  fail "reference: no register of the top on $clock for [llength $unreferenced($clock)] port delays"
+}
+
+# Every delay read is removed first, because a delay set against another
+# reference pin is kept beside the old one, not in its place.
+foreach line $read_delays {
+  regsub {^set_(input|output)_delay \S+ } $line {unset_\1_delay } command
+  regsub { -reference_pin \[get_pins \{[^\}]+\}\]} $command {} command
+  regsub -all { -(add_delay|source_latency_included|network_latency_included)} $command {} command
+  eval $command
+}
+foreach line $issued_delays {
+  eval $line
+}
+
+# The delays as timed must be the delays as read, with the new reference pins.
+write_sdc -no_timestamp -digits 6 $::env(FLAT_REPORT).sdc
+set handle [open $::env(FLAT_REPORT).sdc]
+set timed_delays [lsearch -all -inline -regexp [split [read $handle] \n] {^set_(input|output)_delay }]
+close $handle
+foreach line $timed_delays {
+  set timed($line) 1
+}
+set missing [llength [lmap line $issued_delays { expr {[info exists timed($line)] ? [continue] : $line} }]]
+if {[llength $timed_delays] != [llength $issued_delays] || $missing} {
+  fail "reference: [llength $timed_delays] port delays timed, [llength $issued_delays] issued, $missing of them missing"
+} else {
+  note "port delays: [llength $issued_delays] issued against the top's references, constraints as timed in $::env(FLAT_REPORT).sdc"
+}
+
 # SLACK
 foreach {check side} {setup max hold min} {
   set slack [worst_slack -$side]
@@ -123,7 +213,9 @@ foreach {check side} {setup max hold min} {
   set total [total_negative_slack -$side]
   note [format "%-6s worst slack %9.1f ps, total negative slack %12.1f ps" $check $slack $total]
   if {$slack < 0} {
-    fail "$check: worst slack [format %.1f $slack] ps"
+    set worst [lindex [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+    fail [format "%s: worst slack %.1f ps from %s to %s" $check $slack \
+      [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
   }
 }
 report_checks -path_delay max -format full_clock_expanded -digits 1 > $::env(FLAT_REPORT).paths
