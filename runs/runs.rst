@@ -189,3 +189,21 @@ ps. Each name has a record beside this file.
      - 0
      - 0
      - same DEF as the working build
+   * - ``bist-netlist-1``
+     - both
+     - memory BIST on the final netlists, clean and with a stuck bit, 4 of 4 PASS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - final netlists of the working build
+   * - ``ir-corners-1``
+     - both
+     - peak power and IR drop at SS, TT and FF; worst 1.155% (VSS, SS) of 3% at 1.25 times peak
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - final netlists of part-signoff-3 and top-signoff-4

@@ -51,6 +51,8 @@ module dfea_part_tb;
   int seed = 1;
   bit verbose = 1'b0;
   string fault_bank = "u_bank_2.u_ram";
+  int fault_bit = -1;                        // a stuck bit is planted only where one is given
+  int fault_stuck = 1;
   logic [CODE_BITS*PART_BITS-1:0] start_code;
   int errors = 0;
   longint cycle = 0;
@@ -777,6 +779,19 @@ module dfea_part_tb;
     drain_responses();
   endtask
 
+  // One BIST run, with a stuck bit in fault_bank where fault_bit is given.
+  task automatic test_bist_single();
+    start();
+    if (fault_bit >= 0) begin
+      fakeram_fault_pkg::scope = fault_bank;
+      fakeram_fault_pkg::data_bit = fault_bit;
+      fakeram_fault_pkg::stuck_value = fault_stuck[0];
+      fakeram_fault_pkg::enable = 1'b1;
+    end
+    run_bist(fault_bit >= 0);
+    fakeram_fault_pkg::enable = 1'b0;
+  endtask
+
   task automatic test_reset();
     start(4);
     phy_mode = PHY_BURST;
@@ -878,6 +893,8 @@ module dfea_part_tb;
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
     void'($value$plusargs("fault_bank=%s", fault_bank));
+    void'($value$plusargs("fault_bit=%d", fault_bit));
+    void'($value$plusargs("fault_stuck=%d", fault_stuck));
     rng_state = rng_state ^ (longint'(seed) * 64'h2545_F491_4F6C_DD1D);
     $display("dfea_part_tb: test %s seed %0d period %0.3f ns UIS_PER_CYCLE %0d", test_name, seed, period_ns,
              UIS_PER_CYCLE);
@@ -891,6 +908,7 @@ module dfea_part_tb;
       "codes": test_codes();
       "gather": test_gather();
       "bist": test_bist();
+      "bist_single": test_bist_single();
       "reset": test_reset();
       "saturate": test_saturate();
       "random_start": test_random_start();

@@ -67,6 +67,10 @@ module dfea_top_tb;
   dfea_settings settings;
   string test_name = "workload";
   string fault_bank = "u_bank_2.u_ram";
+  int fault_part = -1;
+  int fault_bit = -1;                        // a stuck bit is planted only where one is given
+  int fault_stuck = 1;
+  logic [10:0] bist_result = 'x;             // BIST_STATUS at the end of mbist_single
   int seed = 1;
   bit verbose = 1'b0;
   int errors = 0;
@@ -1339,6 +1343,34 @@ module dfea_top_tb;
     read_every_nibble(30, 1'b0);
   endtask
 
+  // One BIST run, with a stuck bit in fault_bank of partition fault_part where fault_bit is given.
+  task automatic test_mbist_single();
+    logic [10:0] status;
+    logic [10:0] expected;
+    tap_logic_reset();
+    expected = 11'b000_0000_0011;
+    if (fault_bit >= 0) begin
+      if (fault_part < 0 || fault_part >= PARTS) fail($sformatf("no partition %0d for the fault", fault_part));
+      fakeram_fault_pkg::scope = $sformatf("u_part_%0d.%s", fault_part, fault_bank);
+      fakeram_fault_pkg::data_bit = fault_bit;
+      fakeram_fault_pkg::stuck_value = fault_stuck[0];
+      fakeram_fault_pkg::enable = 1'b1;
+      expected = {8'(1 << fault_part), 3'b111};
+    end
+    bist_set_run(1'b1, 1'b0);
+    refuse_commands = 1'b1;
+    bist_wait_done(status);
+    fakeram_fault_pkg::enable = 1'b0;
+    bist_result = status;
+    if (status !== expected) fail($sformatf("BIST_STATUS at the end of the run reads %b, expected %b", status, expected));
+    bist_set_run(1'b0, 1'b1);
+    bist_status(status);
+    if (status !== 11'h0) fail($sformatf("BIST_STATUS after run fell reads %b", status));
+    tick(20);
+    refuse_commands = 1'b0;
+    wait_not_busy();
+  endtask
+
   task automatic test_mc();
     int steps [$];
     // reserved op, then every op with the response held back
@@ -1768,6 +1800,9 @@ module dfea_top_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("fault_bank=%s", fault_bank));
+    void'($value$plusargs("fault_part=%d", fault_part));
+    void'($value$plusargs("fault_bit=%d", fault_bit));
+    void'($value$plusargs("fault_stuck=%d", fault_stuck));
     verbose = $test$plusargs("verbose");
     rng_state = rng_state ^ (longint'(seed) * 64'h2545_F491_4F6C_DD1D);
     $display("dfea_top_tb: test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
@@ -1784,6 +1819,7 @@ module dfea_top_tb;
       "sweep": test_sweep();
       "apb": test_apb();
       "mbist": test_mbist();
+      "mbist_single": test_mbist_single();
       "mc": test_mc();
       "reset_core": test_reset_core();
       "reset_apb": test_reset_apb();
