@@ -1,0 +1,190 @@
+#!/usr/bin/env python3
+"""The manifest and the check of a level's hand-off folder (mk/handoff.mk).
+
+  handoff.py manifest DIR LEVEL ROOT DB COMMAND UPSTREAM FILE...
+      writes DIR/MANIFEST.txt: for each FILE what it is, its corner or mode,
+      the run that made it and its sha256.
+  handoff.py check DIR LEVEL FILE...
+      fails unless every FILE is in DIR, not empty, and listed in
+      DIR/MANIFEST.txt with its present sha256.
+"""
+import datetime
+import hashlib
+import json
+import os
+import re
+import subprocess
+import sys
+
+PART = "dfea_part"
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as f:
+        for block in iter(lambda: f.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def git(root, *args):
+    return subprocess.run(["git", "-C", root, *args], capture_output=True, text=True, check=True).stdout
+
+
+def corner_of(lib):
+    """The corner a Liberty file states, as 'slow: 0.63 V, 100 C'."""
+    found = {}
+    with open(lib) as f:
+        for _, line in zip(range(400), f):
+            m = re.match(r"\s*nom_(voltage|temperature)\s*:\s*([-\d.]+)", line)
+            if m:
+                found.setdefault(m.group(1), float(m.group(2)))
+    name = re.search(r"_(slow|fast|typical)\.lib$", lib).group(1)
+    if len(found) < 2:
+        return f"{name}: no nom_voltage or nom_temperature in the file"
+    return f"{name}: {found['voltage']:.2f} V, {found['temperature']:.0f} C (as the file states)"
+
+
+def describe(level, name, root, upstream):
+    """(content, corner or mode, made by) of one hand-off file."""
+    rel = lambda p: os.path.relpath(p, root)
+    out = f"{root}/build/{level}"
+    views = f"{root}/build/{PART}/views"
+    part = level == PART
+    copied = "checked as built" if upstream == "as-built" else "brought up to date first"
+    if name == f"{level}.gds":
+        merged = "the standard cells' GDS" + ("" if part else " and dfea_part.gds (eight placements)")
+        return (f"layout, the flow's merged GDS ({merged}); the banks fakeram_256x64 are empty cells, "
+                "the kit has no layout for them",
+                "all corners",
+                f"copy of {rel(out)}/final/{level}.gds, written by make LEVEL={level} final (6_final.gds), {copied}")
+    if name == f"{level}.lef":
+        made = (f"copy of {rel(views)}/{PART}.lef, written by make LEVEL={PART} views (write_views.tcl, "
+                f"slow session), {copied}" if part else
+                "make handoff: write_views.tcl in the slow session (write_abstract_lef -bloat_occupied_layers)")
+        return ("abstract: pins, obstructions on the occupied layers, size", "all corners", made)
+    m = re.fullmatch(rf"{level}_(slow|fast|typical)\.lib", name)
+    if m:
+        corner = m.group(1)
+        made = (f"copy of {rel(views)}/{PART}_{corner}.lib, written by make LEVEL={PART} views: "
+                f"write_views.tcl with the {corner} libraries alone, on 6_final.odb and the flow's 6_final.spef, "
+                f"constraints {PART}_views.sdc; {copied}" if part else
+                f"make handoff: write_views.tcl with the {corner} libraries alone and "
+                f"{rel(views)}/{PART}_{corner}.lib for the partitions, on 6_final.odb and {level}.spef, "
+                f"constraints {level}_views.sdc")
+        banks = ("typical-only bank view (0.7 V) inside" if part else
+                 "the partitions' views inside rest on the typical-only bank view (0.7 V); write_timing_model "
+                 "leaves out the path exceptions with -through or -to (its warning LPN-0006), so the model "
+                 "may be tighter than the layout")
+        return (f"Liberty timing model of {level} (write_timing_model), library {level}_{corner}; {banks}",
+                None, made)
+    if name == f"{level}.v":
+        return ("final netlist, no supply pins, physical-only cells (taps, fill) left out, as 6_final.v",
+                "all corners", "make handoff: write_netlists.tcl on 6_final.odb")
+    if name == f"{level}.pg.v":
+        return ("final netlist with supply pins (VDD, VSS), physical-only cells left out",
+                "all corners", "make handoff: write_netlists.tcl on 6_final.odb")
+    if name == f"{level}.spef":
+        return ("parasitics of the routed layout: OpenROAD's extractor with rcx_patterns.rules and the "
+                "platform's via resistances (extract_openroad.tcl), as sign-off extracts",
+                "slow, fast and typical: the kit has one set of extraction rules, so one extraction serves "
+                "every corner (sign-off too reads the same file at SS, FF and TT)",
+                f"make handoff: extract_openroad.tcl (openroad) on {rel(out)}/final/{level}.def")
+    m = re.fullmatch(r"(func|shift|mbist)\.sdc", name)
+    if m:
+        return (f"constraints of mode {m.group(1)}; they source /opt/signoff/sdc.tcl, which comes with the "
+                "installed signoff command and must be present where they are read",
+                f"mode {m.group(1)}, every corner",
+                f"copy of the committed constraints/{level}/{name}")
+    if name == f"{level}_views.sdc":
+        made = (f"copy of {rel(views)}/{PART}.sdc, written by make LEVEL={PART} views (sed), {copied}" if part else
+                "make handoff: scripts/view_sdc.awk on constraints/dfea_top/func.sdc")
+        return ("constraints of the Liberty sessions: func.sdc without set_driving_cell and with scan_en free",
+                "mode func, every corner", made)
+    raise SystemExit(f"handoff.py: no description for {name}")
+
+
+def manifest(folder, level, root, db, command, upstream, names):
+    status = git(root, "status", "--porcelain").splitlines()
+    commit = git(root, "rev-parse", "--short", "HEAD").strip()
+    dirty = f"dirty ({'; '.join(line.strip() for line in status)})" if status else "clean"
+    now = datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
+    lines = [
+        f"Hand-off views of {level}",
+        "",
+        f"made by    {command}, at {now}",
+        f"commit     {commit}, work tree {dirty}",
+        f"database   {os.path.relpath(db, root)}, sha256 {sha256(db)}",
+        "layouts    " + ("make LEVEL=dfea_part final views and make LEVEL=dfea_top final ran first"
+                          if upstream == "make" else
+                          "taken as built (HANDOFF_UPSTREAM=as-built): the flow's stages were not run"),
+        f"           final/{level}.def and .gds equal to the flow's 6_final.def and .gds"
+        + ("; views.sha matches the partition's views" if level == PART else ""),
+    ]
+    report = f"{root}/build/signoff/{level}/report.json"
+    if os.path.exists(report):
+        with open(report) as f:
+            data = json.load(f)
+        keys = [k for k in data.get("inputs", {}) if k.startswith(f"build/{level}/final/")]
+        same = [k for k in keys if os.path.exists(f"{root}/{k}") and sha256(f"{root}/{k}") == data["inputs"][k]]
+        verdict = data.get("verdict", "?")
+        if keys and same == keys:
+            lines.append(f"sign-off   {', '.join(os.path.basename(k) for k in keys)} equal to the inputs of "
+                         f"build/signoff/{level}/report.json, verdict {verdict}")
+        else:
+            lines.append(f"sign-off   the layout differs from the inputs of build/signoff/{level}/report.json "
+                         f"({len(same)} of {len(keys)} equal), verdict there {verdict}")
+    lines += ["banks      fakeram_256x64 has a typical Liberty only (0.7 V): bank timing at slow and fast and "
+              "all power are estimates", ""]
+    for name in names:
+        path = os.path.join(folder, name)
+        content, corner, made = describe(level, name, root, upstream)
+        if corner is None:
+            corner = corner_of(path)
+        lines += [name, f"  content  {content}", f"  corner   {corner}", f"  made by  {made}",
+                  f"  sha256   {sha256(path)}", ""]
+    with open(os.path.join(folder, "MANIFEST.txt.new"), "w") as f:
+        f.write("\n".join(lines))
+    os.replace(os.path.join(folder, "MANIFEST.txt.new"), os.path.join(folder, "MANIFEST.txt"))
+
+
+def check(folder, level, names):
+    failures = []
+    listed = {}
+    path = os.path.join(folder, "MANIFEST.txt")
+    if not os.path.isfile(path):
+        failures.append("MANIFEST.txt missing")
+    else:
+        current = None
+        with open(path) as f:
+            for line in f:
+                if re.fullmatch(r"\S+\n?", line) and not line.startswith("Hand-off"):
+                    current = line.strip()
+                m = re.match(r"  sha256   ([0-9a-f]{64})$", line)
+                if m and current:
+                    listed[current] = m.group(1)
+    for name in names:
+        file = os.path.join(folder, name)
+        if not os.path.exists(file):
+            failures.append(f"{name} missing")
+        elif os.path.getsize(file) == 0:
+            failures.append(f"{name} empty")
+        elif listed and name not in listed:
+            failures.append(f"{name} not in MANIFEST.txt")
+        elif listed and sha256(file) != listed[name]:
+            failures.append(f"{name} differs from its sha256 in MANIFEST.txt")
+    for failure in failures:
+        print(f"FAIL handoff {level}: {failure}")
+    if failures:
+        return 1
+    print(f"PASS handoff {level}: {len(names)} files, none empty, all as MANIFEST.txt lists them")
+    return 0
+
+
+if __name__ == "__main__":
+    if len(sys.argv) > 7 and sys.argv[1] == "manifest":
+        manifest(*sys.argv[2:8], sys.argv[8:])
+    elif len(sys.argv) > 3 and sys.argv[1] == "check":
+        sys.exit(check(sys.argv[2], sys.argv[3], sys.argv[4:]))
+    else:
+        sys.exit(__doc__)
