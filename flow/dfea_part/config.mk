@@ -66,10 +66,11 @@ export POST_GLOBAL_PLACE_TCL = $(DESIGN_HOME)/flow/$(DESIGN_NAME)/scan_enable_bu
 
 # CLOCK TREE
 # Port budgets follow the tree, so the constraints are read again once it is
-# built and repair runs after that. The tree is built of LVT buffers, because
-# four levels of RVT took 235 ps from the clock pin at the slow corner, over
-# the partition's 210 ps.
-export CTS_BUF_LIST = BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+# built and repair runs after that. The tree is SLVT, in clusters of at most
+# 32 registers with edges of 40 ps. Its LVT tree took 170 ps from the pin to
+# the PHY port registers at SS, and this one takes about 130 ps.
+export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
+  -sink_clustering_size 32 -max_slew 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_HOME)/flow/$(DESIGN_NAME)/after_cts.tcl
 

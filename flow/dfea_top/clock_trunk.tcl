@@ -3,9 +3,11 @@ set block [ord::get_db_block]
 
 # TRUNK CELLS
 # The trunk and the H-tree are SLVT and placed here. The tree builder only adds the local trees below them.
-set trunk_cell BUFx16f_ASAP7_75t_SL
+set trunk_cell BUFx12f_ASAP7_75t_SL
 set local_cell BUFx12f_ASAP7_75t_L
-set trunk_y [expr {$strip_y0 + 4 * $row_height}]
+# The trunk and the H-tree run 27 um up the strip, where M6 is little used. Along the strip's south side,
+# among the gather buses, their spans were detoured onto M4 and the west half came 22 ps late.
+set trunk_y [expr {$strip_y0 + 100 * $row_height}]
 
 # Repeaters stand two rows below the nodes. At one pitch a branch's midpoint falls on a lower node's place.
 set repeater_y [expr {$trunk_y - 2 * $row_height}]
@@ -70,12 +72,32 @@ foreach iterm [$mux getITerms] {
     }
   }
 }
-foreach cell $mux_cells {
-  set slvt [[ord::get_db] findMaster [regsub {_[RL]$} [[$cell getMaster] getName] _SL]]
-  if {$slvt ne "NULL"} {
-    $cell swapMaster $slvt
+# The mux's two AND gates and its OR gate become one SLVT AO22, which takes one stage out of the clock
+# path. It has the same function and no consensus term either.
+set branches {}
+foreach iterm [$mux getITerms] {
+  if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+  lappend branches [[[$iterm getNet] getFirstOutput] getInst]
+}
+set mux_out [lmap iterm [$mux getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getNet] : [continue]} }]
+set ao22 [odb::dbInst_create $block [[ord::get_db] findMaster AO22x2_ASAP7_75t_SL] [$mux getName]_ao22]
+foreach branch $branches side {A B} {
+  set index 1
+  foreach iterm [$branch getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    [$ao22 findITerm $side$index] connect [$iterm getNet]
+    incr index
   }
 }
+[$ao22 findITerm Y] connect $mux_out
+set branch_nets [lmap branch $branches { [lindex [lmap iterm [$branch getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getNet }]
+foreach cell [concat $branches [list $mux]] {
+  odb::dbInst_destroy $cell
+}
+foreach net $branch_nets {
+  odb::dbNet_destroy $net
+}
+set mux_cells [list $ao22]
 set port [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set mux_x [expr {max(([$port xMin] + [$port xMax]) / 2, $core_x0 + round(6.0 * $dbu))}]
 foreach cell $mux_cells index [lsearch -all $mux_cells *] {
@@ -141,11 +163,11 @@ foreach pin [get_pins -of_objects [get_nets [$root_net getName]] -filter "direct
   }
 }
 # Each local root follows a short chain of LVT buffers, so that the top's registers are clocked later
-# than the partition pin by about the partition's own register latency (150 ps at SS). Without the chain
+# than the partition pin by about the partition's own register latency (130 ps at SS). Without the chain
 # they came about 40 ps at FF earlier, and every PHY input then needed that much more hold delay.
 set delay_cell BUFx4_ASAP7_75t_L
-set delay_stages 4
-set local_y [expr {$trunk_y + 2 * $row_height}]
+set delay_stages 3
+set local_y [expr {$strip_y0 + 6 * $row_height}]
 set level {}
 foreach x $leaf_x name $parts pins $loads muxes $mux_loads index [lsearch -all $leaf_x *] {
   set driven [list $name/core_clk]
@@ -167,7 +189,10 @@ foreach x $leaf_x name $parts pins $loads muxes $mux_loads index [lsearch -all $
 
 # H-TREE
 # Each node drives the pair below it from the midpoint between them, through repeaters on the longer
-# branches, so that every leaf sits at the same wire length and stage count from the root.
+# branches, so that every leaf sits at the same wire length and stage count from the root. A node is two
+# buffers side by side, one for each branch. A single buffer driving both branches was the slowest stage
+# of the tree, at 46 to 68 ps against about 37 for a repeater.
+set half_offset [expr {round(1.5 * $dbu)}]
 set depth 0
 while {[llength $level] > 1} {
   incr depth
@@ -175,11 +200,13 @@ while {[llength $level] > 1} {
   set index 0
   foreach {left right} $level {
     set x [expr {([lindex $left 0] + [lindex $right 0]) / 2}]
-    set pins {}
-    foreach child [list $left $right] side {w e} {
-      lappend pins {*}[reach [lindex $child 1] [lindex $child 0] $x $repeater_y $trunk_step $trunk_cell clk_h${depth}_${index}$side]
+    set inputs {}
+    foreach child [list $left $right] side {w e} sign {-1 1} {
+      set half [expr {$x + $sign * $half_offset}]
+      set pins [reach [lindex $child 1] [lindex $child 0] $half $repeater_y $trunk_step $trunk_cell clk_h${depth}_${index}$side]
+      lappend inputs [drive [get_pins $pins] $half $trunk_y $trunk_cell clk_h${depth}_${index}$side]
     }
-    lappend above [list $x [drive [get_pins $pins] $x $trunk_y $trunk_cell clk_h${depth}_$index]]
+    lappend above [list $x $inputs]
     incr index
   }
   set level $above
@@ -194,9 +221,11 @@ set head [reach $root_pin $root_x [expr {$mux_x - $climb}] $repeater_y $trunk_st
 drive [get_pins $head] [expr {$mux_x + round(1.5 * $dbu)}] $core_y0 $trunk_cell clk_trunk_0
 
 # WIRES
-# The trunk and the H-tree run at 0.16 um with double spacing. As clock nets they keep to M5 to M7, so
-# their long spans take M6.
-create_ndr -name clk_trunk -width {M6 0.16 M7 0.16} -spacing *2
+# The trunk and the H-tree run wide with double spacing. As clock nets they keep to M5 to M7, so their
+# long spans take M6, and M4 is in the rule for the short detours where M6 is full. Sign-off's extraction
+# takes each layer's resistance per micron whatever the width, so the spacing, which keeps the coupling
+# low, is what counts there. Without the width the tree came no faster and global routing overflowed.
+create_ndr -name clk_trunk -width {M4 0.12 M6 0.16 M7 0.16} -spacing *2
 foreach net [$block getNets] {
   if {[regexp {^clk_(trunk|h[0-9])} [$net getName]] || [$net getName] eq [$root_net getName]} {
     assign_ndr -ndr clk_trunk -net [$net getName]
