@@ -78,8 +78,8 @@ if {$part_spef eq "" || ![file readable $part_spef]} {
   incr spef_count
   note "parasitics of each partition: $part_spef"
 }
-# A driver whose net has no load (an unread input port, an adder's unused carry output) has no
-# parasitics in either SPEF and times nothing, so it is counted apart.
+# A driver whose net has no load, or that has no net at all (an unread input port, an adder's unused
+# carry output), has no parasitics in either SPEF and times nothing, so it is counted apart.
 if {$spef_count == 2} {
   with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
   set lines [split $annotation \n]
@@ -96,8 +96,10 @@ if {$spef_count == 2} {
     foreach name $names {
       set object [expr {[string first / $name] >= 0 ? [get_pins $name] : [get_ports $name]}]
       set net [expr {[llength $object] ? [get_nets -of_objects $object] : {}}]
-      if {[llength $net] && ![llength [get_pins -of_objects $net -filter "direction == input"]] &&
-          ![llength [get_ports -of_objects $net -filter "direction == output"]]} {
+      if {![llength $object]} {
+        lappend loaded $name
+      } elseif {![llength $net] || (![llength [get_pins -of_objects $net -filter "direction == input"]] &&
+          ![llength [get_ports -of_objects $net -filter "direction == output"]])} {
         incr unloaded
       } else {
         lappend loaded $name
