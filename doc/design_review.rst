@@ -1,24 +1,27 @@
 Design review
 =============
 
-The plan was reviewed twice from the requirements and the plan alone, by
+The plan was reviewed three times from the requirements and the plan alone, by
 working concrete cases through its area and pin counts, its budgets across
 boundaries and corners, its clock and power plans and the design's own
-hazards. Cases R1 to R13 come from the first review and S1 to S6 from the
-second, and each fix is in the design plan or the interface specification. A
+hazards. Cases R1 to R13 come from the first review, S1 to S6 from the
+second, and T1 to T9 from a review of the clock plan written for the
+insertion delay (section Clock tree), before it was built. Each fix is in the
+design plan or the interface specification. A
 serious case breaks function or misses a limit while a minor one costs area or
-margin, and the last column names the bench run or check that covers the case,
-with its result in the run records.
+margin. The last two columns name the bench run or check that covers the
+case and its result on the final layouts.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 27 8 32 28
+   :widths: 5 24 7 26 20 18
 
    * - case
      - failing case
      - severity
      - fix
      - covered by
+     - result
    * - R1
      - Counted from the first bank read, a code update took 13 edges to
        ``phy_code``, against 12.
@@ -28,6 +31,7 @@ with its result in the run records.
        registers fed from the ``upd_*`` pin register, for 10 edges.
      - Top bench ``workload`` (``code_latency_cycles`` for the far
        partitions), on RTL and in sign-off ``gatesim``.
+     - 10 cycles against 12; bench and ``gatesim`` PASS in top-signoff-5.
    * - R2
      - The update unit saw only counters. It could neither hold a code at 63
        nor step it from its value, and APB could not read codes back.
@@ -37,6 +41,7 @@ with its result in the run records.
        a bit's codes.
      - Partition bench ``codes``. Top bench ``apb`` (code read-back after a
        pass).
+     - PASS in part-signoff-4 and top-signoff-5.
    * - R3
      - Nothing wrote zero to the banks. X or stale contents entered the
        counts, and a second window on one step added to the first.
@@ -45,6 +50,7 @@ with its result in the run records.
        banks are cleared after ``core_rst_n`` before ``win_idle`` rises.
      - Partition bench ``reset`` (random bank contents, reset in
        mid-window) and ``hazards`` (two opposite-sign windows on one step).
+     - PASS in part-signoff-4.
    * - R4
      - An APB counter read in a sustained burst either stole flush slots
        and lost UIs or held ``apb_pready`` low for the rest of the window.
@@ -53,6 +59,7 @@ with its result in the run records.
        Otherwise they end with ``apb_pslverr``.
      - Top bench ``apb`` (accesses in the first, a middle and the last
        window cycle and during a pass, with ``lost_uis``).
+     - PASS in top-signoff-5, ``lost_uis`` 0.
    * - R5
      - The kit's bank model ORs each write into the old word and starts at
        X. March C- failed, and a flush of 3 onto 4 stored 7.
@@ -61,6 +68,7 @@ with its result in the run records.
        ports.
      - Partition bench ``bist`` (March C-) and ``hazards`` (flush with
        carry, 5 + 3).
+     - PASS in part-signoff-4.
    * - R6
      - With ``trst_n`` held and ``tck`` stopped, synchronously reset TAP
        flops kept power-up values, so BIST start could be X or 1. Test
@@ -70,6 +78,7 @@ with its result in the run records.
        goes through a synchronizer wrapper.
      - Four-state reset simulation with ``tck`` stopped during ``trst_n``.
        Sign-off ``crossings`` in ``func`` and ``mbist``.
+     - ``make reset-x`` PASS; ``crossings`` PASS in top-signoff-5.
    * - R7
      - RVT repeaters took about 450 ps on the 1,235 um path to a partition
        pin, for an insertion delay of 620 ps against 595.
@@ -78,6 +87,7 @@ with its result in the run records.
        330 ps to the partition pin and 210 ps inside.
      - Flat timing at SS (latency at each partition pin and PHY port
        register), sign-off ``clocks``, clock slew, SLVT share.
+     - 568.4 ps at SS and 17.8 ps of skew in flat timing on top-signoff-5; ``clocks`` PASS (runs/top-trunk-2.rst).
    * - R8
      - The IR split gave the top 1.4% where 2.2 to 3.1% was expected, and
        the partition 1.0% where about 0.2% was expected.
@@ -85,6 +95,7 @@ with its result in the run records.
      - 0.4% for the partition and 2.0% for the top. Wide M8 and M9 straps,
        more M8 between bump rows, pad-sized sources.
      - Sign-off ``ir`` at both levels on the first grid.
+     - partition 0.37%, top 0.66% at peak (part-signoff-4, top-signoff-5).
    * - R9
      - With 2 um halos no row was left above the 42 um banks, and the
        6.9 um gaps had to hold the north logic at 62 to 80% density.
@@ -92,6 +103,7 @@ with its result in the run records.
      - A band of rows of at least 8 um above the banks, code registers in
        the south band, outline derived with the bank height fixed.
      - CI floorplan check. Global placement density map in the run record.
+     - PASS in CI (``make test``).
    * - R10
      - Top flops on the trunk launched about 180 ps early into partition
        flops, for 3,000 to 4,000 hold buffers.
@@ -100,6 +112,7 @@ with its result in the run records.
        H-tree leaf at the partition's register latency.
      - Sign-off ``timing`` (hold at SS and FF) and the hold buffer count in
        the run table.
+     - hold +13.9 ps in top-signoff-5; 2,995 hold buffers (top-route-24).
    * - R11
      - Adding 3 mW per bank on top of its Liberty power counted bank power
        twice.
@@ -107,6 +120,7 @@ with its result in the run records.
      - Bank power from Liberty, plus only a shortfall to 3 mW that the power
        report shows.
      - Sign-off ``power``, per-bank figures.
+     - 2.966 mW per bank, topped up to 3 mW in ``make ir-corners``; ``power`` PASS.
    * - R12
      - 475 + 475 + 30 ps exceeds the 952 ps period, so a combinational
        path from ``mc_req_valid`` to ``mc_req_ready`` fails.
@@ -114,6 +128,7 @@ with its result in the run records.
      - ``mc_*`` outputs come from flops, with a four-command queue that
        drops ready while fewer than two places are free.
      - Sign-off ``timing`` on the ``mc_*`` ports. Top bench ``mc``.
+     - ``slack`` PASS in top-signoff-5; bench ``mc`` PASS.
    * - R13
      - Timed from the end of the window, a pass included the drain of about
        22 cycles and missed 180.
@@ -121,6 +136,7 @@ with its result in the run records.
      - A pass is timed from its first gather request. The drain belongs to
        the window.
      - Top bench ``workload`` (``update_pass_cycles``).
+     - 172 cycles against 180 in top-signoff-5.
    * - S1
      - After a gap in reads, the tap products used decisions from an older
        burst.
@@ -129,12 +145,14 @@ with its result in the run records.
        the previous cycle was valid. Tap k then adds zero for its first k
        UIs after a gap.
      - Partition bench ``gaps``.
+     - PASS in part-signoff-4.
    * - S2
      - Back-to-back windows mixed their UIs in the pre-accumulators, while
        one sum can go to only one step.
      - serious
      - A window starts only while every partition shows ``win_idle``.
      - Partition bench ``hazards``. Top bench ``sweep``.
+     - PASS in part-signoff-4 and top-signoff-5.
    * - S3
      - A sweep window could count samples sliced with the previous step's
        codes.
@@ -142,6 +160,7 @@ with its result in the run records.
      - ``SETTLE`` register. The sequencer opens a window ``SETTLE`` cycles
        after its last code update reaches ``phy_code``.
      - Top bench ``sweep``.
+     - PASS in top-signoff-5.
    * - S4
      - Resetting one clock domain alone lost settings (core copy reset while
        APB still shows the value) or hung APB (core forgets a request in
@@ -153,6 +172,7 @@ with its result in the run records.
        reset settings to the core.
      - Top bench ``reset_core``, ``reset_apb`` and ``reset_min``. Four-state reset simulation. Sign-off
        ``crossings``.
+     - bench and ``crossings`` PASS in top-signoff-5; ``make reset-x`` PASS.
    * - S5
      - Windows and APB reads could start while BIST owned the banks, and
        BIST could start during the clear after reset.
@@ -162,6 +182,7 @@ with its result in the run records.
        accesses end with ``apb_pslverr``, and ``win_idle`` stays low during
        the clear and BIST.
      - Top bench ``mbist`` and ``reset_core``. Partition bench ``bist``.
+     - PASS in top-signoff-5 and part-signoff-4.
    * - S6
      - The TAP ignored the first two ``tck`` edges after ``trst_n`` release,
        because its reset went through a synchronizer.
@@ -170,3 +191,86 @@ with its result in the run records.
        safe because ``jtag_tms`` is held at 1 during it.
      - Top bench ``reset_tap``, and every top run, which loads an instruction from the first ``tck`` edge after ``trst_n``.
        Four-state reset simulation.
+     - PASS in top-signoff-5; ``make reset-x`` PASS.
+   * - T1
+     - The budget took 130 ps from the partition pin to the PHY port
+       registers where 170 ps had been measured, with no change named that
+       would bring it. At 170 ps the sum was 600 ps.
+     - serious
+     - The partition's tree is rebuilt in SLVT cells with clusters of at
+       most 32 registers, and the plan names it. It measured 130 ps before
+       the budget was kept.
+     - Flat timing at SS, and the clock stage report of runs/top-trunk-2.rst.
+     - 134.5 ps from the pin in top-signoff-5 with part-signoff-4 (``make clock-stages``).
+   * - T2
+     - The repeater table was taken without the 5% late derate and did not
+       match the measured spans, and the wide rule buys nothing at sign-off.
+     - serious
+     - The table is marked as taken without derate, and every budget is
+       judged on flat timing with sign-off's extraction and the derate. The
+       rule without width was built and came no faster, and global routing
+       overflowed, so the width stays for its spacing.
+     - runs/top-trunk-2.rst (attempts 1 and 2).
+     - attempt 2 came 2 ps slower with an overflow; the width stays.
+   * - T3
+     - The LVT delay chain ahead of each local root tracks an SLVT partition
+       tree only at SS. At FF the strip's registers come early and the paths
+       into the partitions need more hold buffers.
+     - minor
+     - The chain is trimmed to the mean of the local roots, and hold is
+       repaired at FF after the tree and in the layout ECO. The hold buffer
+       count is kept in the run table.
+     - Sign-off ``timing`` (hold at SS and FF), flat timing, hold buffer
+       count.
+     - hold +13.9 ps in top-signoff-5 and +12.4 ps in flat timing.
+   * - T4
+     - The plan gave no clock source for the update unit, sequencer and
+       memory-controller interface, so the reference of the port budgets
+       could move against the partitions.
+     - serious
+     - Every register of the top on ``core_clk`` hangs from the local root
+       nearest to it, so the reference moves with the partitions' registers.
+       The plan says so.
+     - Sign-off ``timing`` on the ``mc_*`` and ``phy_*`` ports, flat timing.
+     - ``slack`` and ``clocks`` PASS in top-signoff-5; flat timing PASS in every mode.
+   * - T5
+     - The tap point of the APB and TAP test clocks was not defined, and a
+       third load on an H-tree node would slow every partition.
+     - minor
+     - The test inputs of the APB and TAP clock muxes are driven by a
+       buffer of their own behind the local root's delay chain, not by an
+       H-tree node. The plan says so.
+     - Sign-off ``timing`` in mode ``shift``, scan shift simulation.
+     - shift setup +177.1 ps and hold +13.9 ps in top-signoff-5; ``make scan-shift`` PASS.
+   * - T6
+     - The case against clock gates was argued from a stage that a leaf gate
+       need not add, and from stopping ``core_clk`` at the chip, which the
+       specification does not allow for.
+     - minor
+     - No clock gates, stated as a choice with its cost in idle power. The
+       claim about stopping the clock is dropped.
+     - Idle power report in runs/top-trunk-2.rst.
+     - 22.97 mW idle against 29.8 mW at peak (``make idle-power``).
+   * - T7
+     - The plan's power section still used the estimate of 24 mW a
+       partition, where sign-off power gave 29.8 mW.
+     - serious
+     - Power and IR are taken from the measured peak at SS, TT and FF, both
+       levels added.
+     - runs/ir-corners-1.rst, ``make ir-corners``.
+     - see runs/ir-corners-1.rst and ``make ir-corners`` on the final layouts.
+   * - T8
+     - No slew limit was budgeted for the clock spans.
+     - minor
+     - The limit is sign-off's clock-pin slew at the typical corner (60 ps
+       on ASAP7) at the registers. The spans' slews are in the stage report.
+     - Sign-off ``clocks``.
+     - ``clocks`` PASS, 24.3 ps at TT in top-signoff-5.
+   * - T9
+     - Figures without their run, and a local root described as the H-tree
+       leaf itself.
+     - minor
+     - Each figure names its run. The north-edge budget describes the local
+       roots.
+     - Reading of the plan.
+     - the plan was revised.

@@ -501,63 +501,225 @@ bank sees one two-word read in 40 cycles.
 Clock tree
 ----------
 
-``core_clk`` enters on the west edge at the south-west corner and passes the
-test clock mux. A placed trunk runs north through the west margin to the
-strip's south side and east along it to the middle, on M7 and M6 with a wide
-non-default rule (about 0.16 um). From the middle a balanced H-tree of equal
-wire length runs along the strip's south side to the eight partition clock
-pins in the middle of their north edges.
+``core_clk`` enters on the west edge at the south-west corner, passes a port
+buffer and the test clock mux, and runs as a placed trunk north through the
+west margin into the strip and east to the middle, 27 um above the strip's
+south edge. From the middle a balanced H-tree of equal wire length runs along
+the same rows and drops to the eight partition clock pins in the middle of
+their north edges.
+The path to the far partition's pin is about 1,295 um, 60 um more than the
+shortest path from the port to it, because the trunk climbs to the rows where
+M6 is free and the leaves drop back to the pins. The balanced tree costs the
+far partitions no other wire.
 
-The trunk is about 99 + 599 = 698 um. The outermost H-tree branch is
-3.5 x 149.9 = 525 um plus a drop of about 5 um through the band to the pin.
-Each partition pin is therefore about 1,230 um of wire from the port. With RVT
-repeaters this path takes about 450 ps (estimate), more than the whole budget
-to the partition pin, so the trunk and H-tree use SLVT buffers at about
-305 ps (estimate). They are a few dozen cells against the cap of 28% of
-cells.
+.. image:: images/dfea_top_clock.png
+   :width: 100%
+
+The core clock of the final layout (top-route-24), drawn by
+``make clock-image``: the trunk from the port in the south-west corner, the
+H-tree with its buffers, and the eight partition clock pins. The insertion delay is measured at the partitions' PHY port registers,
+at SS with the 5% late derate, on sign-off's parasitics.
+
+Trunk and H-tree wires
+~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's extractor takes each layer's unit resistance whatever the wire's
+width. A trunk span of 141 um on M6 at 0.16 um read 1,977 ohm and 18.7 fF on
+top-signoff-4, which is 14.0 ohm/um and 0.133 fF/um with its via stacks, about
+what the same span has at the default width. A wide rule therefore gains
+nothing at sign-off. The trunk keeps its 0.16 um rule with double spacing,
+because the spacing keeps the coupling low, but every delay below is
+computed with sign-off's figures.
+
+We compared repeaters on a uniform wire with these figures (repeater study in
+runs/top-trunk-2.rst). Rising delay per stage at SS, without the derate:
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 18 36
+   :widths: 28 18 18 18 18
 
-   * - clock path, SS with 5% late derate
+   * - SLVT repeater
+     - 100 um
+     - 125 um
+     - 150 um
+     - 175 um
+   * - ``BUFx12f``
+     - 31.6 ps
+     - 37.9 ps
+     - 45.1 ps
+     - 52.8 ps
+   * - ``BUFx16f``
+     - 33.7 ps
+     - 40.1 ps
+     - 47.4 ps
+     - 55.3 ps
+   * - ``BUFx24``
+     - 38.1 ps
+     - 44.7 ps
+     - 52.3 ps
+     - 60.7 ps
+   * - ``INVx11``
+     - 30.2 ps
+     - 38.4 ps
+     - 47.3 ps
+     - 57.6 ps
+
+``BUFx12f`` at 150 to 175 um is the fastest, about 300 ps/mm. Inverters are
+no faster at these spans and leave slews near 100 ps. Larger buffers are
+slower, because their input loads the previous span's resistance.
+
+Topology
+~~~~~~~~
+
+* The port buffer and the test clock mux are SLVT and stand beside the
+  port. The mux's two AND gates and its OR gate are mapped to one AO22 cell
+  in the layout, which has the same function, no consensus term, and one
+  stage less. It drives the first trunk buffer beside it.
+* The first trunk buffer and four repeaters drive five spans of about
+  147 um to the H-tree root, 130 um up the west margin and 606 um east. The
+  spans keep their length, which is already near the fastest, and take
+  ``BUFx12f`` in place of ``BUFx16f``.
+* The trunk and the H-tree run 27 um up the strip. Along its south side,
+  among the gather buses, M6 carries over 1,700 um of wire per um of height
+  and the spans were detoured onto M4. From 117 to 147 um it carries under
+  700, and the spans read 14 to 18 fF in place of 18 to 23 fF
+  (runs/top-trunk-2.rst).
+* Each H-tree node is two buffers side by side, one for each branch, so that
+  every stage drives one wire. A node that drove both of its branches took
+  46 to 68 ps, and splitting the nodes gave 27 ps on the router's parasitics
+  (top-trunk-1).
+* The root's branches of 302 um have a repeater at their midpoint. The
+  spans below the root are 151 um, one partition pitch, and the last one
+  runs 76 um along the strip and 31 um down to the partition pin.
+* Each partition pin is driven by its H-tree leaf alone, apart from the
+  input of the local root beside it (see below).
+* Inside the partition the tree builder makes an SLVT tree with clusters of
+  at most 32 registers and 40 ps edges. The PHY port registers are the
+  farthest sinks, in the south band about 90 um from the pin. This tree took
+  134 ps from the pin in four levels, where the LVT tree took 170 ps
+  (runs/top-trunk-2.rst).
+
+Delay budget
+~~~~~~~~~~~~
+
+The budget sums to 560 ps, which leaves 35 ps of the 595 ps limit for the
+difference between the placed tree and the routed one. Rising delays at SS,
+sign-off's parasitics, 5% late derate, to partition 0, with the figures of
+the layout signed off in top-signoff-4 and of the final one:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 10 12 14 14
+
+   * - segment
+     - wire
+     - stages
      - budget
-     - limit
-   * - ``core_clk`` port to partition clock pin
-     - 330 ps
-     -
-   * - partition clock pin to flops
+     - top-signoff-4
+     - top-route-24
+   * - port buffer and test clock mux
+     - a few um
+     - 3
+     - 50 ps
+     - 59.1 ps
+     - 42.9 ps
+   * - trunk, to the last repeater before the root
+     - 735 um
+     - 5
      - 210 ps
-     -
+     - 209.3 ps
+     - 179.4 ps
+   * - H-tree, root to partition pin
+     - 560 um
+     - 4
+     - 170 ps
+     - 258.3 ps
+     - 206.6 ps
+   * - partition pin to PHY port registers
+     - up to 160 um
+     - 4
+     - 130 ps
+     - 169.5 ps
+     - 134.5 ps
    * - insertion delay
-     - 540 ps
-     - 595 ps
-   * - skew across partitions
-     - 100 ps
-     - 100 ps
+     -
+     -
+     - 560 ps
+     - 696.2 ps
+     - 563.3 ps
 
-The top's flops that exchange data with a partition (crossbar and return
-stages, request, window, reset and BIST registers beside it) are clocked from
-that partition's H-tree leaf at the partition's register latency. Those
-paths see little skew and need few hold buffers.
+On the final layout (top-route-24 with part-route-4, ``make clock-stages`` on
+the sign-off runs top-signoff-5 and part-signoff-4) the insertion delay to
+partition 0 is 563.3 ps, 31.7 ps inside the limit. The trunk and mux came in
+under their budgets and the H-tree over its own, because each of its spans
+carries a via stack at both ends and, in the last stage, the partition's own
+wire from its pin to its root buffer. Flat timing over all eight partitions
+reads 568.4 ps at SS, at partition 2, and the skew across the partitions 17.8 ps.
 
-Port budgets count from the mean clock arrival at the registers, and their
-minimum delays are 0. A partition whose clock arrives ``d`` after the mean
-therefore needs a minimum delay of ``d`` plus 8 ps plus the flop's hold time
-on each south input at FF, and an early partition needs the same on each
-south output. Because the partition is placed eight times, this delay goes
-into the top's PHY port buffers and not into the partition. The equal-length
-H-tree is meant to keep ``d`` to a few tens of ps, well inside the skew
-limit.
+The skew across partitions is set by the equal wire lengths and stage counts
+of the H-tree. It was 25 ps on top-signoff-4 against the limit of 100 ps, and
+we budget 40 ps. The clock-pin slew limit is sign-off's, 60 ps at the
+typical corner at the registers. The spans end with slews of 25 to 70 ps at
+SS, which the stage report lists.
+
+Cells are SLVT on the trunk, the H-tree and the partition's tree, about 1,500
+cells in all against the cap of 28% of about 257,000.
+
+Registers at the partition boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every register of the top on ``core_clk`` is clocked from the local root
+nearest to it, one beside each partition's pin. This includes the registers
+that exchange data with a partition (crossbar and return stages, request,
+window, reset and BIST registers beside it) and those of the update unit,
+the sequencer and the memory-controller interface near the middle. The local root's input is on the
+leaf's wire at the pin, and a chain of LVT buffers ahead of its own tree
+stands in for the partition's pin-to-register latency. Its registers are
+thus clocked within a few tens of ps of the partition's registers, and the
+paths across the boundary need few hold buffers. The chain's length follows
+the partition's latency (134 ps in place of 170 ps, one buffer fewer). After the tree is built each chain is trimmed so that every local
+root's registers come at the mean of all of them, which is the reference of
+the port budgets.
+
+The top's port budgets count from the mean arrival at its registers, which
+moves earlier with the faster trunk. Because every register of the top sits
+behind a local root, the reference moves with all of them and with the
+partitions' registers, and the ``mc_*`` and ``phy_*`` port paths keep their
+budgets. The paths between the top's registers and the partitions do
+move, by the difference between the chain and the partition's tree, and the
+repair after the tree and the layout ECO close them.
+
+Test clocks
+~~~~~~~~~~~
 
 In the test modes ``tck`` passes the core clock mux and the trunk like
-``core_clk``. The APB and TAP clock muxes take their test clock from the core
-clock root, not from the ``tck`` port, so that every register sees ``tck``
-through the trunk. With ``tck`` fed to the APB and TAP trees straight from
-the port, those registers were clocked about 550 ps before the core's, and
-the paths between the domains missed hold by up to 637 ps in mode ``shift``.
-The muxes are kept as modules in synthesis, which else merges the APB and
-TAP muxes with the core mux.
+``core_clk``. The APB and TAP clock muxes take their test clock from the
+core clock tree, not from the ``tck`` port, so that every register sees
+``tck`` through the trunk. Their test inputs are driven by a buffer of their
+own behind the delay chain of the nearest local root, not by an H-tree node. With ``tck`` fed to the APB and TAP trees straight
+from the port, those registers were clocked about 550 ps before the core's,
+and the paths between the domains missed hold by up to 637 ps in mode
+``shift``. The muxes are kept as modules in synthesis, which else merges the
+APB and TAP muxes with the core mux.
+
+Clock gates
+~~~~~~~~~~~
+
+The design has no clock gates. This is a choice: the specification sets no
+idle power target, and the correlators and flush units are written in most
+cycles of a burst. Gates behind a wrapper on the code registers and the pin
+registers would save most of the idle power of the registers, at the cost of
+an RTL change after the freeze and of gated branches that the tree builder
+balances only coarsely against free ones.
+
+The cost is idle power. With ``core_clk`` running and every other net held,
+a partition draws 23.0 mW at the typical corner, against 29.8 mW at peak
+(sign-off power on top-signoff-4's partition, part-signoff-3): 14.8 mW in the
+banks, whose view charges each clock edge whether or not the bank is
+enabled, 5.5 mW in the registers and 2.7 mW in the clock tree (idle power
+report, runs/top-trunk-2.rst). Gating the registers and the tree would save
+up to 8 mW a partition, 66 mW for the engine, and gating the banks' clocks
+another 14 mW a partition on this view, which is an estimate.
 
 Power and IR drop
 -----------------
@@ -585,17 +747,178 @@ grid for every corner. Static drop is linear in current, so the limit is
      - 3% at 1.25 times peak
 
 Peak power is a sustained burst on all 160 bits with random data, with every
-bank busy each cycle on flush reads and writes. The top bench's ``workload``
-run drives it and gives the activity for power and IR. A partition peaks near
-24 mW on 12,700 um2, about 1.9 W/mm2 (estimate).
+bank busy each cycle on flush reads and writes. The ``workload`` runs of the
+benches drive it on the final netlists and give the activity for power and
+IR. Sign-off takes both at the typical corner only. ``make power-corners``
+repeats sign-off's power step at SS, TT and FF on the same netlists,
+parasitics, port loads and activity, and ``make ir-corners`` solves both
+grids at each corner's power with sign-off's feed points and resistances.
 
 Bank power is counted once, from the bank's Liberty view. It charges 1.345 pJ
-on each clock edge, which is 2 x 1.345 pJ x 1,050 MHz = 2.82 mW, plus
-0.129 mW of leakage, about 2.95 mW per bank. We add power for a bank only for
-a shortfall that the power report shows against 3 mW per busy bank. The view
-charges this energy whenever the clock runs, busy or not. The view has only a
-typical corner (0.7 V), and the timing and power figures that rest on the
-banks are estimates.
+on each clock edge, 2.838 mW at the workload's 0.952 ns, plus 0.129 mW of
+leakage, 2.966 mW per bank. Against 3 mW per busy bank that is 0.034 mW
+short, which is added to each bank at every corner, so that each bank draws
+3.000 mW plus 0.055 to 0.098 mW in the read-data nets that it drives. The
+view has only a typical corner (0.7 V) and serves SS and FF as well, so bank
+power is the same at every corner. At SS this overstates the banks, which at
+0.63 V would draw less.
+
+Peak power of the run ir-corners-1 (sign-off runs part-signoff-3 and
+top-signoff-4, final netlists with sha256 ``58c94b47`` for ``dfea_part`` and
+``d06cc735`` for ``dfea_top``), in mW:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 16 16 16 14 14
+
+   * - corner
+     - supply
+     - partition
+     - partition cell leakage
+     - top's own cells
+     - macro
+     - current
+   * - SS
+     - 0.63 V
+     - 26.99
+     - 0.073
+     - 7.14
+     - 223.0
+     - 354.0 mA
+   * - TT
+     - 0.70 V
+     - 29.98
+     - 0.008
+     - 8.79
+     - 248.6
+     - 355.2 mA
+   * - FF
+     - 0.77 V
+     - 34.35
+     - 0.006
+     - 11.33
+     - 286.1
+     - 371.6 mA
+
+The macro draws the most power and current at FF. The banks draw about
+120 mW at every corner, about half of the total, and the cells' dynamic
+power grows with the supply. Cell leakage is eight to ten times higher at SS
+(100 C) than at TT, but it stays under 0.4% of the total at every corner. A
+partition draws 30.0 mW at TT on 14,248 um2, 2.1 W/mm2, against the estimate
+of 24 mW.
+Without the bank top-up the typical figures are sign-off's own, 29.815 and
+247.307 mW.
+
+Static drop at 1.25 times each corner's peak power, in % of that corner's
+supply (ir-corners-1):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 16 16 16 18
+
+   * - corner
+     - level
+     - VDD
+     - VSS
+     - limit
+     - VDD, VSS in mV
+   * - SS
+     - partition
+     - 0.230
+     - 0.226
+     - 0.50
+     - 1.45, 1.42
+   * - SS
+     - top
+     - 0.760
+     - 0.929
+     - 2.50
+     - 4.79, 5.85
+   * - SS
+     - both levels
+     - 0.990
+     - 1.155
+     - 3.00
+     -
+   * - TT
+     - partition
+     - 0.237
+     - 0.233
+     - 0.50
+     - 1.66, 1.63
+   * - TT
+     - top
+     - 0.741
+     - 0.835
+     - 2.50
+     - 5.19, 5.85
+   * - TT
+     - both levels
+     - 0.978
+     - 1.068
+     - 3.00
+     -
+   * - FF
+     - partition
+     - 0.257
+     - 0.252
+     - 0.50
+     - 1.98, 1.94
+   * - FF
+     - top
+     - 0.796
+     - 0.841
+     - 2.50
+     - 6.13, 6.48
+   * - FF
+     - both levels
+     - 1.053
+     - 1.093
+     - 3.00
+     -
+
+Both levels are added as their worst drops, wherever these lie. The worst is
+1.155% on VSS at SS, well inside the 3% limit. In percent the drop is
+largest at SS although the current is largest at FF, because the current is
+nearly the same at SS and TT and the supply is lowest at SS. The top's worst
+VSS drop is at a clock trunk buffer in the south-west corner, its worst VDD
+drop at an H-tree buffer in the middle of the strip, and the partition's at
+a clock buffer in its west part. Added where they meet,
+at each partition's supply pins, the two levels come to 1.025% (VSS, SS,
+``u_part_0``).
+
+At TT the partition's worst drop equals sign-off's (1.329 and 1.305 mV) and
+the top's is within 0.4% of it (4.150 against 4.148 mV, 4.677 against
+4.660 mV), the difference being the bank top-up. The check allows 2%.
+Sign-off gives M8 and M9 the kit's M7 resistance, 0.401 ohm per square,
+which these runs keep. With the flow's own values for M8 and M9 (0.336 and
+0.356 ohm per square) the top's typical drop at 1.25 times peak falls from
+0.741 to 0.725% on VDD and from 0.835 to 0.783% on VSS.
+
+.. figure:: images/ir_total_VSS.png
+
+   VSS drop at 1.25 times peak at SS, both levels added, from 0 (blue) to the
+   3% limit (red) and beyond (magenta, none). Each partition's own drop is
+   added to the top's drop at its supply pins (ir-corners-1).
+
+.. figure:: images/ir_total_VDD.png
+
+   VDD drop at 1.25 times peak at SS, both levels added, on the same scale
+   (ir-corners-1).
+
+.. figure:: images/ir_part_VSS.png
+
+   VSS drop of the partition alone at 1.25 times peak at SS, from 0 to its
+   0.5% share (ir-corners-1).
+
+.. figure:: images/ir_part_VDD.png
+
+   VDD drop of the partition alone at 1.25 times peak at SS, from 0 to its
+   0.5% share (ir-corners-1).
+
+The pictures are written by ``make ir-images`` from the corner with the
+highest drop. The map of a level is drawn from the solver's voltage at each
+cell's supply pin.
 
 Port budgets
 ------------
@@ -641,8 +964,8 @@ pins, counted from the mean clock arrival at its registers like the top's.
    * - ``win_*``, ``gth_*``, ``upd_*``, ``bist_*``, ``core_rst_n``
      - north
      - 476 ps
-     - half the period, because the strip registers on the other side sit on
-       the partition's H-tree leaf. Each side keeps 476 - 30 = 446 ps.
+     - half the period, because the strip registers on the other side hang
+       from the partition's local root. Each side keeps 476 - 30 = 446 ps.
    * - ``scan_in``, ``scan_out``, ``scan_en``
      - north
      - 4.5 ns
@@ -657,6 +980,17 @@ pins, counted from the mean clock arrival at its registers like the top's.
 registered inside. Its fan-out to the partition's flops must fit in the
 446 ps.
 
+In the flat timing check both netlists are linked, so a partition's own ports
+become internal nets and carry no budget there. The top's ports keep the
+reference of the top's sign-off, in which each partition is a Liberty view.
+That reference is the mean clock arrival over the top's own registers on the
+rising edge of their clock. Read into the flat design, the top's SDC would
+also average over the partitions' registers, so the check issues every port
+delay of that SDC again once the parasitics are read. Each delay keeps its
+value, clock and edge, and is referred to the top register whose late arrival
+is nearest that mean. The check fails if the delays as timed differ from those
+read in anything but the reference pin.
+
 Test
 ----
 
@@ -665,8 +999,8 @@ Chains are stitched by location: eight in each partition and four in the top,
 each on its own top port pair. Partition ``p`` uses ``scan_in`` and
 ``scan_out`` bits ``8p`` to ``8p + 7``, and the top uses bits 64 to 67. Within
 a level the longest chain is at most 5% longer than the mean. The reset
-synchronizers and the TAP are not scanned. Clock gates use the kit's ICG with
-its test enable on ``scan_en``. In mode ``shift``, ``tck`` clocks all scan
+synchronizers and the TAP are not scanned. The design has no clock gates
+(section Clock tree). In mode ``shift``, ``tck`` clocks all scan
 flops at 100 MHz through the test clock muxes.
 
 Memory BIST runs March C- at speed in mode ``mbist``, started from the TAP. All
@@ -773,16 +1107,11 @@ the scan plan.
 Estimates and risks
 -------------------
 
-These figures are estimates until the named run replaces them:
-
-* the instance counts and the 3,200 um2 of partition cells, and with them both
-  outlines, until the first synthesis,
-* the strip height, until the first top route shows the track use,
-* the clock delays of 450 and 305 ps, until the first top clock tree,
-* the 40 ps of the top's PHY port buffer and wire, until the first flat
-  timing,
-* the 24 mW partition peak, until sign-off power on the workload's activity,
-* the bank timing and power figures, which rest on a typical-only model.
+The figures that rest on the typical-only bank model are estimates: the bank
+paths at SS and FF, and bank power and the IR drop that follows from it at
+every corner. The plan's other estimates were replaced by runs: the outlines
+by the first synthesis (runs/sizing.rst), the clock delays by
+runs/top-trunk-2.rst and the peak power by runs/ir-corners-1.rst.
 
 The main risks are these:
 

@@ -18,3 +18,12 @@ $(CLOCK_IMAGE): FORCE
 	. $(FLOW_VARS) && QT_QPA_PLATFORM=offscreen \
 	  $(PYTHON_EXE) $(ROOT)/scripts/clock_image.py $(CLOCK_IMAGE_DEF) $@.new $(CLOCK_IMAGE_WIDTH)
 	mv $@.new $@
+
+# LAYOUT PICTURES
+# The pictures of both levels' final GDS, for the README and the plan.
+.PHONY: layout-images
+layout-images:
+	$(MAKE) --no-print-directory LEVEL=dfea_part image
+	$(MAKE) --no-print-directory LEVEL=dfea_top image
+	cp $(ROOT)/$(BUILD_DIR)/dfea_part/final/dfea_part.png $(ROOT)/doc/images/dfea_part.png
+	cp $(ROOT)/$(BUILD_DIR)/dfea_top/final/dfea_top.png $(ROOT)/doc/images/dfea_top.png

@@ -15,3 +15,11 @@ there are the design that both levels were built from and signed off with
 A later change to ``rtl/`` or ``model/`` needs a reason from a report, a
 review case or a failing test, named in its commit, and the runs of both
 levels again.
+
+The clock closure (runs/top-trunk-2.rst) changed no file in ``rtl/`` or
+``model/``. The layout maps the core clock mux's two AND gates and its OR
+gate to one AO22 cell of the same function (``flow/dfea_top/clock_trunk.tcl``),
+and sign-off's equivalence, RTL and crossing checks read that netlist against
+the frozen RTL in top-signoff-5. The testbenches gained the BIST runs on the
+final netlists (``tb/bist_netlist_tb.sv`` and one test in each bench), which
+changes no design file.

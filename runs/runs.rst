@@ -207,3 +207,57 @@ ps. Each name has a record beside this file.
      - n/a
      - n/a
      - final netlists of part-signoff-3 and top-signoff-4
+   * - ``top-trunk-2``
+     - ``dfea_top``
+     - clock redesign, four attempts in copies; 584.0 ps at partition 0 in the fourth
+     - n/a
+     - n/a
+     - n/a
+     - 1 to 6 (attempts 2 to 4)
+     - 0
+     - n/a
+   * - ``part-route-4``
+     - ``dfea_part``
+     - final, SLVT clock tree in clusters of 32
+     - +85.1
+     - 0
+     - +12.9 (FF)
+     - 0
+     - 0
+     - 28,888 cells
+   * - ``top-route-23``
+     - ``dfea_top``
+     - final, split H-tree nodes, AO22 mux; insertion 623.3 ps
+     - +21.9
+     - 0
+     - +21.1 (FF)
+     - 0
+     - 0
+     - 25,638 cells
+   * - ``top-route-24``
+     - ``dfea_top``
+     - final, trunk and H-tree 27 um up the strip; insertion 563.3 ps
+     - +33.6
+     - 0
+     - +22.2 (FF)
+     - 0
+     - 0
+     - 25,431 cells
+   * - ``part-signoff-4``
+     - ``dfea_part``
+     - sign-off, PASS (part-route-4)
+     - +90.7
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 28,888 cells
+   * - ``top-signoff-5``
+     - ``dfea_top``
+     - sign-off, PASS (top-route-24)
+     - +27.2
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - 25,431 cells
