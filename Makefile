@@ -87,7 +87,8 @@ FLOW_SDC = $(ROOT)/constraints/$(LEVEL)/func.sdc
 REPORT_SCRIPTS = $(addprefix $(ROOT)/scripts/,write_placed.tcl report_timing.tcl route_trial.tcl save_image.tcl)
 
 $(STAMPS)/synth.sha: FORCE
-	$(call stamp,$(sort $(wildcard $(ROOT)/rtl/*.sv)) $(FLOW_SDC) $(FLOW_CONFIG) $(ROOT)/tools/synth.tcl $(ROOT)/tools/tools.mk)
+	$(call stamp,$(sort $(wildcard $(ROOT)/rtl/*.sv)) $(FLOW_SDC) $(FLOW_CONFIG) $(ROOT)/tools/synth.tcl $(ROOT)/tools/tools.mk \
+	  $(if $(filter dfea_top,$(LEVEL)),$(TOP_PART_LIBS)))
 
 $(STAMPS)/floorplan.sha: FORCE
 	$(call stamp,$(SYNTH_NETLIST) $(FLOW_SDC) $(LEVEL_FLOW_FILES) $(ROOT)/tools/tools.mk)
@@ -186,9 +187,13 @@ $(TOP_PART_LEF): $(ROOT)/$(BUILD_DIR)/dfea_part/views/dfea_part.lef $(ROOT)/scri
 	mkdir -p $(@D)
 	python3 $(ROOT)/scripts/part_pin_access.py $< $@
 
+# The top's synthesis and layout also time the partition by its Liberty views,
+# so a new view redoes them.
+TOP_PART_LIBS = $(foreach corner,$(VIEW_CORNERS),$(ROOT)/$(BUILD_DIR)/dfea_part/views/dfea_part_$(corner).lib)
+
 ifeq ($(LEVEL),dfea_top)
 $(STAMPS)/synth.sha: $(TOP_PART_LEF)
-LEVEL_FLOW_FILES += $(TOP_PART_LEF)
+LEVEL_FLOW_FILES += $(TOP_PART_LEF) $(TOP_PART_LIBS)
 endif
 
 MODE_SDCS = $(foreach mode,$(MODES),$(ROOT)/constraints/$(LEVEL)/$(mode).sdc)

@@ -593,8 +593,11 @@ Topology
   runs 76 um along the strip and 31 um down to the partition pin.
 * Each partition pin is driven by its H-tree leaf alone, apart from the
   input of the local root beside it (see below).
-* Inside the partition the tree builder makes an SLVT tree with clusters of
-  at most 32 registers and 40 ps edges. The PHY port registers are the
+* Inside the partition the tree builder makes an SLVT tree of ``BUFx12f``
+  and ``BUFx16f`` with clusters of at most 32 registers and 40 ps edges.
+  ``BUFx24`` is left out, because at the leaves it drew the block's largest
+  local current and the partition's drop at FF came over its share
+  (runs/part-ir-1.rst). The PHY port registers are the
   farthest sinks, in the south band about 90 um from the pin. This tree took
   134 ps from the pin in four levels, where the LVT tree took 170 ps
   (runs/top-trunk-2.rst).

@@ -68,8 +68,10 @@ export POST_GLOBAL_PLACE_TCL = $(DESIGN_HOME)/flow/$(DESIGN_NAME)/scan_enable_bu
 # Port budgets follow the tree, so the constraints are read again once it is
 # built and repair runs after that. The tree is SLVT, in clusters of at most
 # 32 registers with edges of 40 ps. Its LVT tree took 170 ps from the pin to
-# the PHY port registers at SS, and this one takes about 130 ps.
-export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
+# the PHY port registers at SS, and this one takes about 130 ps. BUFx24 is
+# left out: at the leaves it drew the block's largest local current, and the
+# partition's VSS drop at FF came over its share.
+export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
   -sink_clustering_size 32 -max_slew 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_HOME)/flow/$(DESIGN_NAME)/after_cts.tcl
