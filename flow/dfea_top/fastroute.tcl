@@ -6,11 +6,11 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 # there stayed one track over, and at 0.05 one M2 edge beside the update unit (x = 456 or 608 um) still
 # came a track over the adjusted capacity with free tracks on it. M2 is 10% used, so it keeps its full
 # capacity.
-# With the clock trunk up the strip, one M4 and one M6 edge at the mouth of the middle channel came a track
-# over at 0.1, where the router then had room.
+# With the clock trunk up the strip, M4 and M6 edges beside the middle channel at x = 605 um came a track
+# over at 0.1 and again at 0.05, where the router then had room. M4 and M6 keep their full capacity too.
 set_global_routing_layer_adjustment M2 0.0
-set_global_routing_layer_adjustment M4 0.05
-set_global_routing_layer_adjustment M6 0.05
+set_global_routing_layer_adjustment M4 0.0
+set_global_routing_layer_adjustment M6 0.0
 
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
