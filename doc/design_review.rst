@@ -31,7 +31,7 @@ case and its result on the final layouts.
        registers fed from the ``upd_*`` pin register, for 10 edges.
      - Top bench ``workload`` (``code_latency_cycles`` for the far
        partitions), on RTL and in sign-off ``gatesim``.
-     - 10 cycles against 12; bench and ``gatesim`` PASS in top-signoff-5.
+     - 10 cycles against 12; bench and ``gatesim`` PASS in clean-signoff-2.
    * - R2
      - The update unit saw only counters. It could neither hold a code at 63
        nor step it from its value, and APB could not read codes back.
@@ -41,7 +41,7 @@ case and its result on the final layouts.
        a bit's codes.
      - Partition bench ``codes``. Top bench ``apb`` (code read-back after a
        pass).
-     - PASS in part-signoff-4 and top-signoff-5.
+     - PASS in clean-signoff-2.
    * - R3
      - Nothing wrote zero to the banks. X or stale contents entered the
        counts, and a second window on one step added to the first.
@@ -50,7 +50,7 @@ case and its result on the final layouts.
        banks are cleared after ``core_rst_n`` before ``win_idle`` rises.
      - Partition bench ``reset`` (random bank contents, reset in
        mid-window) and ``hazards`` (two opposite-sign windows on one step).
-     - PASS in part-signoff-4.
+     - PASS in clean-signoff-2.
    * - R4
      - An APB counter read in a sustained burst either stole flush slots
        and lost UIs or held ``apb_pready`` low for the rest of the window.
@@ -59,7 +59,7 @@ case and its result on the final layouts.
        Otherwise they end with ``apb_pslverr``.
      - Top bench ``apb`` (accesses in the first, a middle and the last
        window cycle and during a pass, with ``lost_uis``).
-     - PASS in top-signoff-5, ``lost_uis`` 0.
+     - PASS in clean-signoff-2, ``lost_uis`` 0.
    * - R5
      - The kit's bank model ORs each write into the old word and starts at
        X. March C- failed, and a flush of 3 onto 4 stored 7.
@@ -68,7 +68,7 @@ case and its result on the final layouts.
        ports.
      - Partition bench ``bist`` (March C-) and ``hazards`` (flush with
        carry, 5 + 3).
-     - PASS in part-signoff-4.
+     - PASS in clean-signoff-2.
    * - R6
      - With ``trst_n`` held and ``tck`` stopped, synchronously reset TAP
        flops kept power-up values, so BIST start could be X or 1. Test
@@ -78,7 +78,7 @@ case and its result on the final layouts.
        goes through a synchronizer wrapper.
      - Four-state reset simulation with ``tck`` stopped during ``trst_n``.
        Sign-off ``crossings`` in ``func`` and ``mbist``.
-     - ``make reset-x`` PASS; ``crossings`` PASS in top-signoff-5.
+     - ``make reset-x`` PASS; ``crossings`` PASS in clean-signoff-2.
    * - R7
      - RVT repeaters took about 450 ps on the 1,235 um path to a partition
        pin, for an insertion delay of 620 ps against 595.
@@ -87,7 +87,7 @@ case and its result on the final layouts.
        330 ps to the partition pin and 210 ps inside.
      - Flat timing at SS (latency at each partition pin and PHY port
        register), sign-off ``clocks``, clock slew, SLVT share.
-     - 568.4 ps at SS and 17.8 ps of skew in flat timing on top-signoff-5; ``clocks`` PASS (runs/top-trunk-2.rst).
+     - 578.5 ps at SS and 32.8 ps of skew in flat timing on clean-signoff-2; ``clocks`` PASS (runs/top-trunk-2.rst).
    * - R8
      - The IR split gave the top 1.4% where 2.2 to 3.1% was expected, and
        the partition 1.0% where about 0.2% was expected.
@@ -95,7 +95,7 @@ case and its result on the final layouts.
      - 0.4% for the partition and 2.0% for the top. Wide M8 and M9 straps,
        more M8 between bump rows, pad-sized sources.
      - Sign-off ``ir`` at both levels on the first grid.
-     - partition 0.37%, top 0.66% at peak (part-signoff-4, top-signoff-5).
+     - partition 0.25%, top 0.65% at peak (clean-signoff-2).
    * - R9
      - With 2 um halos no row was left above the 42 um banks, and the
        6.9 um gaps had to hold the north logic at 62 to 80% density.
@@ -112,7 +112,7 @@ case and its result on the final layouts.
        H-tree leaf at the partition's register latency.
      - Sign-off ``timing`` (hold at SS and FF) and the hold buffer count in
        the run table.
-     - hold +13.9 ps in top-signoff-5; 2,995 hold buffers (top-route-24).
+     - hold +15.1 ps in clean-signoff-2; 2,710 hold buffers (top-route-25).
    * - R11
      - Adding 3 mW per bank on top of its Liberty power counted bank power
        twice.
@@ -128,7 +128,7 @@ case and its result on the final layouts.
      - ``mc_*`` outputs come from flops, with a four-command queue that
        drops ready while fewer than two places are free.
      - Sign-off ``timing`` on the ``mc_*`` ports. Top bench ``mc``.
-     - ``slack`` PASS in top-signoff-5; bench ``mc`` PASS.
+     - ``slack`` PASS in clean-signoff-2; bench ``mc`` PASS.
    * - R13
      - Timed from the end of the window, a pass included the drain of about
        22 cycles and missed 180.
@@ -136,7 +136,7 @@ case and its result on the final layouts.
      - A pass is timed from its first gather request. The drain belongs to
        the window.
      - Top bench ``workload`` (``update_pass_cycles``).
-     - 172 cycles against 180 in top-signoff-5.
+     - 172 cycles against 180 in clean-signoff-2.
    * - S1
      - After a gap in reads, the tap products used decisions from an older
        burst.
@@ -145,14 +145,14 @@ case and its result on the final layouts.
        the previous cycle was valid. Tap k then adds zero for its first k
        UIs after a gap.
      - Partition bench ``gaps``.
-     - PASS in part-signoff-4.
+     - PASS in clean-signoff-2.
    * - S2
      - Back-to-back windows mixed their UIs in the pre-accumulators, while
        one sum can go to only one step.
      - serious
      - A window starts only while every partition shows ``win_idle``.
      - Partition bench ``hazards``. Top bench ``sweep``.
-     - PASS in part-signoff-4 and top-signoff-5.
+     - PASS in clean-signoff-2.
    * - S3
      - A sweep window could count samples sliced with the previous step's
        codes.
@@ -160,7 +160,7 @@ case and its result on the final layouts.
      - ``SETTLE`` register. The sequencer opens a window ``SETTLE`` cycles
        after its last code update reaches ``phy_code``.
      - Top bench ``sweep``.
-     - PASS in top-signoff-5.
+     - PASS in clean-signoff-2.
    * - S4
      - Resetting one clock domain alone lost settings (core copy reset while
        APB still shows the value) or hung APB (core forgets a request in
@@ -172,7 +172,7 @@ case and its result on the final layouts.
        reset settings to the core.
      - Top bench ``reset_core``, ``reset_apb`` and ``reset_min``. Four-state reset simulation. Sign-off
        ``crossings``.
-     - bench and ``crossings`` PASS in top-signoff-5; ``make reset-x`` PASS.
+     - bench and ``crossings`` PASS in clean-signoff-2; ``make reset-x`` PASS.
    * - S5
      - Windows and APB reads could start while BIST owned the banks, and
        BIST could start during the clear after reset.
@@ -182,7 +182,7 @@ case and its result on the final layouts.
        accesses end with ``apb_pslverr``, and ``win_idle`` stays low during
        the clear and BIST.
      - Top bench ``mbist`` and ``reset_core``. Partition bench ``bist``.
-     - PASS in top-signoff-5 and part-signoff-4.
+     - PASS in clean-signoff-2.
    * - S6
      - The TAP ignored the first two ``tck`` edges after ``trst_n`` release,
        because its reset went through a synchronizer.
@@ -191,7 +191,7 @@ case and its result on the final layouts.
        safe because ``jtag_tms`` is held at 1 during it.
      - Top bench ``reset_tap``, and every top run, which loads an instruction from the first ``tck`` edge after ``trst_n``.
        Four-state reset simulation.
-     - PASS in top-signoff-5; ``make reset-x`` PASS.
+     - PASS in clean-signoff-2; ``make reset-x`` PASS.
    * - T1
      - The budget took 130 ps from the partition pin to the PHY port
        registers where 170 ps had been measured, with no change named that
@@ -201,7 +201,7 @@ case and its result on the final layouts.
        most 32 registers, and the plan names it. It measured 130 ps before
        the budget was kept.
      - Flat timing at SS, and the clock stage report of runs/top-trunk-2.rst.
-     - 134.5 ps from the pin in top-signoff-5 with part-signoff-4 (``make clock-stages``).
+     - 130.5 to 134.4 ps from the pin in clean-signoff-2 (``make clock-stages``).
    * - T2
      - The repeater table was taken without the 5% late derate and did not
        match the measured spans, and the wide rule buys nothing at sign-off.
@@ -222,7 +222,7 @@ case and its result on the final layouts.
        count is kept in the run table.
      - Sign-off ``timing`` (hold at SS and FF), flat timing, hold buffer
        count.
-     - hold +13.9 ps in top-signoff-5 and +12.4 ps in flat timing.
+     - hold +15.1 ps in clean-signoff-2 and +13.8 ps in flat timing.
    * - T4
      - The plan gave no clock source for the update unit, sequencer and
        memory-controller interface, so the reference of the port budgets
@@ -232,7 +232,7 @@ case and its result on the final layouts.
        nearest to it, so the reference moves with the partitions' registers.
        The plan says so.
      - Sign-off ``timing`` on the ``mc_*`` and ``phy_*`` ports, flat timing.
-     - ``slack`` and ``clocks`` PASS in top-signoff-5; flat timing PASS in every mode.
+     - ``slack`` and ``clocks`` PASS in clean-signoff-2; flat timing PASS in every mode.
    * - T5
      - The tap point of the APB and TAP test clocks was not defined, and a
        third load on an H-tree node would slow every partition.
@@ -241,7 +241,7 @@ case and its result on the final layouts.
        buffer of their own behind the local root's delay chain, not by an
        H-tree node. The plan says so.
      - Sign-off ``timing`` in mode ``shift``, scan shift simulation.
-     - shift setup +177.1 ps and hold +13.9 ps in top-signoff-5; ``make scan-shift`` PASS.
+     - shift setup +136.5 ps and hold +15.1 ps in clean-signoff-2; ``make scan-shift`` PASS.
    * - T6
      - The case against clock gates was argued from a stage that a leaf gate
        need not add, and from stopping ``core_clk`` at the chip, which the
@@ -250,7 +250,7 @@ case and its result on the final layouts.
      - No clock gates, stated as a choice with its cost in idle power. The
        claim about stopping the clock is dropped.
      - Idle power report in runs/top-trunk-2.rst.
-     - 22.97 mW idle against 29.8 mW at peak (``make idle-power``).
+     - 23.6 mW idle against 30.3 mW at peak (``make idle-power`` in clean-signoff-2).
    * - T7
      - The plan's power section still used the estimate of 24 mW a
        partition, where sign-off power gave 29.8 mW.
@@ -265,7 +265,7 @@ case and its result on the final layouts.
      - The limit is sign-off's clock-pin slew at the typical corner (60 ps
        on ASAP7) at the registers. The spans' slews are in the stage report.
      - Sign-off ``clocks``.
-     - ``clocks`` PASS, 24.3 ps at TT in top-signoff-5.
+     - ``clocks`` PASS, 29.5 ps at TT in clean-signoff-2.
    * - T9
      - Figures without their run, and a local root described as the H-tree
        leaf itself.

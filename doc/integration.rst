@@ -110,9 +110,9 @@ it is an estimate:
   in the top's, which see the partition through them; the bank arcs there
   are the typical ones with the 10% derate of ``constraints/dfea_part/``;
 * the slack of such paths in the partition's and the top's sign-off
-  (``part-signoff-3``, ``top-signoff-4``) and in ``make flat-timing``;
-* all power, and the IR drops that follow from it (``part-signoff-3``,
-  ``top-signoff-4``, ``make ir-map``).
+  (clean-signoff-2) and in ``make flat-timing``;
+* all power, and the IR drops that follow from it (clean-signoff-2,
+  ``make ir-map``, ``make ir-corners``).
 
 Clocks and resets
 -----------------
@@ -182,7 +182,7 @@ Clock at the PHY port registers
 The PHY's clocking must match the engine's insertion delay at the registers
 beside the PHY pins, the partitions' sample and ``phy_code`` registers. Flat
 timing over both levels on sign-off's parasitics, with the 5% late derate at
-SS (``make flat-timing`` on top-signoff-5 and part-signoff-4):
+SS (``make flat-timing`` in clean-signoff-2):
 
 .. list-table::
    :header-rows: 1
@@ -193,13 +193,13 @@ SS (``make flat-timing`` on top-signoff-5 and part-signoff-4):
      - earliest register
      - skew across partitions
    * - SS (0.63 V, 100 C)
-     - 568.4 ps
-     - 550.7 ps
-     - 17.8 ps
+     - 578.5 ps
+     - 545.6 ps
+     - 32.8 ps
    * - FF (0.77 V, 0 C)
-     - 421.9 ps
-     - 404.7 ps
-     - 17.2 ps
+     - 434.6 ps
+     - 401.2 ps
+     - 33.4 ps
 
 The limits are 595 ps at SS and 100 ps of skew across the partitions. The
 clock passes a port buffer, the test clock mux, a trunk of five buffers, four
@@ -320,7 +320,7 @@ east in bit order, starting 1 um inside each partition. From west to east a
 span holds ``phy_valid[m]`` if the bit is the first of global nibble ``m``,
 then ``phy_dec[8*i +: 8]``, ``phy_err[8*i +: 8]`` and ``phy_code[36*i +: 36]``
 with the index rising to the east. A lane's samples and codes are therefore
-adjacent. The positions are those of the final layout (top-route-24).
+adjacent. The positions are those of the final layout (top-route-25).
 
 Bumps and straps
 ----------------
@@ -487,8 +487,8 @@ The top reaches the partitions' supply pins as follows:
 The limit is a static drop of 3% per rail at 1.25 times peak power, shared
 at peak as 2.0% in the top and 0.4% in each partition. At 1.25 times the
 peak power of the slow corner, the worst over both levels, the two levels
-add up to at most 1.16% (VSS). The figures of each corner and the maps are
-in the design plan, section Power and IR drop.
+add up to at most 1.19% (VSS, clean-signoff-2). The figures of each corner
+and the maps are in the design plan, section Power and IR drop.
 
 What the chip provides
 ----------------------

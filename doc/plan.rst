@@ -515,10 +515,12 @@ far partitions no other wire.
 .. image:: images/dfea_top_clock.png
    :width: 100%
 
-The core clock of the final layout (top-route-24), drawn by
+The core clock of the final layout (top-route-25), drawn by
 ``make clock-image``: the trunk from the port in the south-west corner, the
-H-tree with its buffers, and the eight partition clock pins. The insertion delay is measured at the partitions' PHY port registers,
-at SS with the 5% late derate, on sign-off's parasitics.
+H-tree with its buffers, and the eight partition clock pins.
+
+The insertion delay is measured at the partitions' PHY port registers, at SS
+with the 5% late derate, on sign-off's parasitics.
 
 Trunk and H-tree wires
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -607,8 +609,8 @@ Delay budget
 
 The budget sums to 560 ps, which leaves 35 ps of the 595 ps limit for the
 difference between the placed tree and the routed one. Rising delays at SS,
-sign-off's parasitics, 5% late derate, to partition 0, with the figures of
-the layout signed off in top-signoff-4 and of the final one:
+sign-off's parasitics, 5% late derate, with the figures of the layout signed
+off in top-signoff-4 and of the final one:
 
 .. list-table::
    :header-rows: 1
@@ -619,7 +621,7 @@ the layout signed off in top-signoff-4 and of the final one:
      - stages
      - budget
      - top-signoff-4
-     - top-route-24
+     - top-route-25
    * - port buffer and test clock mux
      - a few um
      - 3
@@ -631,33 +633,35 @@ the layout signed off in top-signoff-4 and of the final one:
      - 5
      - 210 ps
      - 209.3 ps
-     - 179.4 ps
+     - 180.5 ps
    * - H-tree, root to partition pin
      - 560 um
      - 4
      - 170 ps
      - 258.3 ps
-     - 206.6 ps
+     - 220.7 ps
    * - partition pin to PHY port registers
      - up to 160 um
      - 4
      - 130 ps
      - 169.5 ps
-     - 134.5 ps
+     - 134.4 ps
    * - insertion delay
      -
      -
      - 560 ps
      - 696.2 ps
-     - 563.3 ps
+     - 578.5 ps
 
-On the final layout (top-route-24 with part-route-4, ``make clock-stages`` on
-the sign-off runs top-signoff-5 and part-signoff-4) the insertion delay to
-partition 0 is 563.3 ps, 31.7 ps inside the limit. The trunk and mux came in
-under their budgets and the H-tree over its own, because each of its spans
-carries a via stack at both ends and, in the last stage, the partition's own
-wire from its pin to its root buffer. Flat timing over all eight partitions
-reads 568.4 ps at SS, at partition 2, and the skew across the partitions 17.8 ps.
+The top-signoff-4 column is partition 0, the latest then, and the
+top-route-25 column partition 4, the latest of the final layout
+(``make clock-stages`` on clean-signoff-2, with part-route-5). The final
+insertion delay is 578.5 ps, 16.5 ps inside the limit. The trunk and mux came
+in under their budgets and the H-tree over its own, because each of its spans
+carries a via stack at both ends and the last stage also drives the
+partition's own wire from its pin to its root buffer. Partition 4's leaf wire
+takes 42.9 ps against about 22 ps at the others, which makes it 20 ps later
+than the rest; the skew across the partitions is 32.8 ps.
 
 The skew across partitions is set by the equal wire lengths and stage counts
 of the H-tree. It was 25 ps on top-signoff-4 against the limit of 100 ps, and
@@ -716,12 +720,12 @@ an RTL change after the freeze and of gated branches that the tree builder
 balances only coarsely against free ones.
 
 The cost is idle power. With ``core_clk`` running and every other net held,
-a partition draws 23.0 mW at the typical corner, against 29.8 mW at peak
-(sign-off power on top-signoff-4's partition, part-signoff-3): 14.8 mW in the
-banks, whose view charges each clock edge whether or not the bank is
-enabled, 5.5 mW in the registers and 2.7 mW in the clock tree (idle power
-report, runs/top-trunk-2.rst). Gating the registers and the tree would save
-up to 8 mW a partition, 66 mW for the engine, and gating the banks' clocks
+a partition of the final layout draws 23.6 mW at the typical corner, against
+30.3 mW at peak (``make idle-power`` and sign-off power in clean-signoff-2):
+14.8 mW in the banks, whose view charges each clock edge whether or not the
+bank is enabled, 5.5 mW in the registers and 3.3 mW in the clock tree.
+Gating the registers and the tree would save up to 8.8 mW a partition, 70 mW
+for the engine, and gating the banks' clocks
 another 14 mW a partition on this view, which is an estimate.
 
 Power and IR drop
@@ -766,9 +770,9 @@ view has only a typical corner (0.7 V) and serves SS and FF as well, so bank
 power is the same at every corner. At SS this overstates the banks, which at
 0.63 V would draw less.
 
-Peak power of the run ir-corners-1 (sign-off runs part-signoff-3 and
-top-signoff-4, final netlists with sha256 ``58c94b47`` for ``dfea_part`` and
-``d06cc735`` for ``dfea_top``), in mW:
+Peak power of the final layouts (``make power-corners`` in clean-signoff-2,
+final netlists with sha256 ``eaacae45`` for ``dfea_part`` and ``4391a7fc`` for
+``dfea_top``), in mW:
 
 .. list-table::
    :header-rows: 1
@@ -779,41 +783,39 @@ top-signoff-4, final netlists with sha256 ``58c94b47`` for ``dfea_part`` and
      - partition
      - partition cell leakage
      - top's own cells
-     - macro
+     - top in all
      - current
    * - SS
      - 0.63 V
-     - 26.99
-     - 0.073
-     - 7.14
-     - 223.0
-     - 354.0 mA
+     - 27.61
+     - 0.123
+     - 6.82
+     - 227.7
+     - 361.4 mA
    * - TT
      - 0.70 V
-     - 29.98
-     - 0.008
-     - 8.79
-     - 248.6
-     - 355.2 mA
+     - 30.52
+     - 0.016
+     - 8.37
+     - 252.5
+     - 360.7 mA
    * - FF
      - 0.77 V
-     - 34.35
-     - 0.006
-     - 11.33
-     - 286.1
-     - 371.6 mA
+     - 35.15
+     - 0.010
+     - 10.77
+     - 292.0
+     - 379.2 mA
 
-The macro draws the most power and current at FF. The banks draw about
+The engine draws the most power and current at FF. The banks draw about
 120 mW at every corner, about half of the total, and the cells' dynamic
-power grows with the supply. Cell leakage is eight to ten times higher at SS
-(100 C) than at TT, but it stays under 0.4% of the total at every corner. A
-partition draws 30.0 mW at TT on 14,248 um2, 2.1 W/mm2, against the estimate
-of 24 mW.
-Without the bank top-up the typical figures are sign-off's own, 29.815 and
-247.307 mW.
+power grows with the supply. Cell leakage is about eight times higher at SS
+(100 C) than at TT, but it stays under 0.5% of the total at every corner. A
+partition draws 30.5 mW at TT on 14,248 um2, 2.1 W/mm2, against the estimate
+of 24 mW. Without the bank top-up the typical figures are sign-off's own.
 
 Static drop at 1.25 times each corner's peak power, in % of that corner's
-supply (ir-corners-1):
+supply (``make ir-corners`` in clean-signoff-2):
 
 .. list-table::
    :header-rows: 1
@@ -827,97 +829,95 @@ supply (ir-corners-1):
      - VDD, VSS in mV
    * - SS
      - partition
-     - 0.230
-     - 0.226
+     - 0.322
+     - 0.288
      - 0.50
-     - 1.45, 1.42
+     - 2.03, 1.81
    * - SS
      - top
-     - 0.760
-     - 0.929
+     - 0.771
+     - 0.900
      - 2.50
-     - 4.79, 5.85
+     - 4.86, 5.67
    * - SS
      - both levels
-     - 0.990
-     - 1.155
-     - 3.00
-     -
-   * - TT
-     - partition
-     - 0.237
-     - 0.233
-     - 0.50
-     - 1.66, 1.63
-   * - TT
-     - top
-     - 0.741
-     - 0.835
-     - 2.50
-     - 5.19, 5.85
-   * - TT
-     - both levels
-     - 0.978
-     - 1.068
-     - 3.00
-     -
-   * - FF
-     - partition
-     - 0.257
-     - 0.252
-     - 0.50
-     - 1.98, 1.94
-   * - FF
-     - top
-     - 0.796
-     - 0.841
-     - 2.50
-     - 6.13, 6.48
-   * - FF
-     - both levels
-     - 1.053
      - 1.093
+     - 1.188
+     - 3.00
+     -
+   * - TT
+     - partition
+     - 0.310
+     - 0.286
+     - 0.50
+     - 2.17, 2.00
+   * - TT
+     - top
+     - 0.690
+     - 0.811
+     - 2.50
+     - 4.83, 5.68
+   * - TT
+     - both levels
+     - 1.001
+     - 1.097
+     - 3.00
+     -
+   * - FF
+     - partition
+     - 0.343
+     - 0.313
+     - 0.50
+     - 2.64, 2.41
+   * - FF
+     - top
+     - 0.731
+     - 0.801
+     - 2.50
+     - 5.63, 6.17
+   * - FF
+     - both levels
+     - 1.074
+     - 1.114
      - 3.00
      -
 
 Both levels are added as their worst drops, wherever these lie. The worst is
-1.155% on VSS at SS, well inside the 3% limit. In percent the drop is
+1.188% on VSS at SS, well inside the 3% limit. In percent the drop is
 largest at SS although the current is largest at FF, because the current is
 nearly the same at SS and TT and the supply is lowest at SS. The top's worst
-VSS drop is at a clock trunk buffer in the south-west corner, its worst VDD
-drop at an H-tree buffer in the middle of the strip, and the partition's at
-a clock buffer in its west part. Added where they meet,
-at each partition's supply pins, the two levels come to 1.025% (VSS, SS,
-``u_part_0``).
+VSS drop is at the first clock trunk buffer in the south-west corner, and
+the partition's worst drops at clock buffers of its tree. Added where they
+meet, at each partition's supply pins, the two levels come to 1.104% (VSS,
+SS, ``u_part_0``). The first run of these checks, on part-signoff-4, found
+the partition's VSS drop at FF over its share at a ``BUFx24`` leaf of the
+clock tree (runs/part-ir-1.rst).
 
-At TT the partition's worst drop equals sign-off's (1.329 and 1.305 mV) and
-the top's is within 0.4% of it (4.150 against 4.148 mV, 4.677 against
-4.660 mV), the difference being the bank top-up. The check allows 2%.
+At TT the partition's worst drop equals sign-off's and the top's is within
+0.1% of it, the difference being the bank top-up. The check allows 2%.
 Sign-off gives M8 and M9 the kit's M7 resistance, 0.401 ohm per square,
-which these runs keep. With the flow's own values for M8 and M9 (0.336 and
-0.356 ohm per square) the top's typical drop at 1.25 times peak falls from
-0.741 to 0.725% on VDD and from 0.835 to 0.783% on VSS.
+which these runs keep (runs/ir-corners-1.rst compares the flow's own values).
 
 .. figure:: images/ir_total_VSS.png
 
    VSS drop at 1.25 times peak at SS, both levels added, from 0 (blue) to the
    3% limit (red) and beyond (magenta, none). Each partition's own drop is
-   added to the top's drop at its supply pins (ir-corners-1).
+   added to the top's drop at its supply pins (clean-signoff-2).
 
 .. figure:: images/ir_total_VDD.png
 
    VDD drop at 1.25 times peak at SS, both levels added, on the same scale
-   (ir-corners-1).
+   (clean-signoff-2).
 
 .. figure:: images/ir_part_VSS.png
 
    VSS drop of the partition alone at 1.25 times peak at SS, from 0 to its
-   0.5% share (ir-corners-1).
+   0.5% share (clean-signoff-2).
 
 .. figure:: images/ir_part_VDD.png
 
    VDD drop of the partition alone at 1.25 times peak at SS, from 0 to its
-   0.5% share (ir-corners-1).
+   0.5% share (clean-signoff-2).
 
 The pictures are written by ``make ir-images`` from the corner with the
 highest drop. The map of a level is drawn from the solver's voltage at each
@@ -1114,7 +1114,8 @@ The figures that rest on the typical-only bank model are estimates: the bank
 paths at SS and FF, and bank power and the IR drop that follows from it at
 every corner. The plan's other estimates were replaced by runs: the outlines
 by the first synthesis (runs/sizing.rst), the clock delays by
-runs/top-trunk-2.rst and the peak power by runs/ir-corners-1.rst.
+runs/top-trunk-2.rst and the peak power by the power and IR runs of
+clean-signoff-2.
 
 The main risks are these:
 

@@ -32,7 +32,7 @@ $(CHECKS)/idle_power/dfea_part.rpt: FORCE
 	  IDLE_LEFS="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" IDLE_LIBS="$$TYPICAL_LIB_FILES" \
 	  IDLE_DEF=$(ROOT)/$(BUILD_DIR)/dfea_part/final/dfea_part.def IDLE_SPEF=$(PART_PARASITICS)/TT.spef \
 	  IDLE_SDC=$(CONSTRAINTS)/dfea_part/func.sdc IDLE_REPORT=$@ \
-	  openroad -no_init -no_splash -exit $(ROOT)/scripts/idle_power.tcl > $(@:.rpt=.log) 2>&1 || { tail -20 $(@:.rpt=.log); exit 1; }
+	  $(LAYOUT_SHELL) $(ROOT)/scripts/idle_power.tcl > $(@:.rpt=.log) 2>&1 || { tail -20 $(@:.rpt=.log); exit 1; }
 	grep -q '^Total' $@ || { echo "idle power: no total in $@"; exit 1; }
 	cat $@
 

@@ -87,14 +87,15 @@ read 14 to 17 fF in place of 18 to 23 fF. One west span still took M4 for
 Idle power
 ----------
 
-``make idle-power`` runs the partition of part-signoff-3 with ``core_clk``
-toggling and every other net held, at TT on sign-off's parasitics::
+``make idle-power`` runs the partition with ``core_clk`` toggling and every
+other net held, at TT on sign-off's parasitics. On the final partition
+(part-route-5, clean-signoff-2)::
 
     Group        Internal   Switching   Leakage     Total
-    Sequential   5.461 mW   0           0.003 mW    5.464 mW
-    Clock        0.919 mW   1.814 mW    0.001 mW    2.733 mW
+    Sequential   5.481 mW   0           0.003 mW    5.484 mW
+    Clock        1.387 mW   1.903 mW    0.007 mW    3.297 mW
     Macro       14.128 mW   0           0.645 mW   14.773 mW
-    Total                                          22.972 mW
+    Total                                          23.558 mW
 
-Sign-off power on the workload's activity gave 29.8 mW for the same
-partition (part-signoff-3).
+Sign-off power on the workload's activity gave 30.35 mW for the same
+partition.
