@@ -261,3 +261,48 @@ ps. Each name has a record beside this file.
      - 0
      - 0
      - 25,431 cells
+   * - ``part-ir-1``
+     - ``dfea_part``
+     - IR drop at SS, TT and FF on part-signoff-4: VSS 0.518% at FF against its 0.5% share; fixed without BUFx24
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``part-route-5``
+     - ``dfea_part``
+     - final, SLVT tree of BUFx12f and BUFx16f (built in clean-signoff-2)
+     - +80.8
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 28,729 cells
+   * - ``top-route-25``
+     - ``dfea_top``
+     - final, M4 and M6 at full global-route capacity (built in clean-signoff-2); insertion 578.5 ps
+     - +1.6
+     - 0
+     - +19.6 (FF)
+     - 0
+     - 0
+     - 25,441 cells
+   * - ``clean-signoff-2``
+     - both
+     - ``make signoff`` from a clean clone; partition PASS, top PASS but ``record`` (figures recorded since); own checks PASS
+     - +19.9
+     - 0
+     - +15.1
+     - 0
+     - 0
+     - 28,729 and 25,441 cells
+   * - ``release-1.0``
+     - both
+     - ``signoff run --release`` in the clean clone, on commit 4ea05f4
+     - +19.9
+     - 0
+     - +15.1
+     - 0
+     - 0
+     - same layouts
