@@ -106,7 +106,8 @@ port                  dir    meaning
 ``upd_value[35:0]``   in     value for code ``c`` at ``[6*c +: 6]``, for load
 ``bist_run``          in     memory BIST request, a level
 ``bist_done``         out    BIST finished; held until ``bist_run`` falls
-``bist_fail``         out    a bank failed; valid with ``bist_done``
+``bist_fail``         out    fail flag of bank 0 to 4, one a cycle, in the first
+                             five cycles of ``bist_done``; low after
 ``scan_in[7:0]``      in     scan chain inputs
 ``scan_out[7:0]``     out    scan chain outputs
 ``scan_en``           in     scan shift enable
@@ -172,9 +173,12 @@ BIST
 A rising ``bist_run`` starts March C- over all five banks in parallel at the
 core clock: up (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0);
 up (r0), with all-zero and all-one words. It takes 2,560 cycles, then the
-banks are cleared (256 cycles), then ``bist_done`` rises with ``bist_fail``
-set if any read differed. Both stay until ``bist_run`` falls, and ``win_idle`` rises at the edge after that; the banks
-are not cleared a second time. If ``bist_run`` falls before the end, the run
+banks are cleared (256 cycles), then ``bist_done`` rises. In the first five
+cycles of ``bist_done``, ``bist_fail`` gives the fail flag of bank 0, 1, 2, 3
+and 4 in turn (bank n is the bank of nibble n), high if any read of that bank differed, and it is low from the
+sixth cycle on. ``bist_done`` stays until ``bist_run`` falls, and
+``win_idle`` rises at the edge after that. The banks are not cleared a second
+time, and the flags are cleared when the next run starts. If ``bist_run`` falls before the end, the run
 stops, the banks are cleared and ``win_idle`` rises. ``bist_run`` is raised
 only while ``win_idle`` is high.
 
@@ -370,17 +374,34 @@ instruction  code    data register
 ===========  ======  ===========================================================
 BYPASS       1111    1 bit, captures 0
 BIST_CTRL    1000    1 bit: run. Captures the current value; update sets it.
-BIST_STATUS  1001    11 bits, read only: [0] active, [1] done, [2] any fail,
-                     [10:3] fail of partition 0 to 7
+BIST_STATUS  1001    51 bits, read only, bit 0 shifted out first; see below
 ===========  ======  ===========================================================
+
+========  ==================================================================
+bits      BIST_STATUS field
+========  ==================================================================
+0         active: BIST has the banks
+1         done: every partition has reported
+2         any fail: OR of bits 50 to 3
+10:3      partition p failed, at bit 3 + p (OR of its five bank flags)
+50:11     bank b of partition p failed, at bit 11 + 5p + b
+========  ==================================================================
 
 Setting run to 1 asks for BIST. The sequencer grants it at the first cycle
 at which it is idle and no memory-controller command is queued. While BIST
 runs, commands are refused and core accesses end with ``apb_pslverr``. When
-every partition is done, done is set with the fail bits, and the engine
-stays in BIST until run is set to 0; done and the fail bits then clear and
-the banks have been cleared. Setting run to 0 before the end stops BIST in
-the same way.
+every partition has given its five bank flags, done is set together with
+the fail bits, and the engine stays in BIST until run is set to 0; done and
+the fail bits then clear and the banks have been cleared. Setting run to 0
+before the end stops BIST in the same way.
+
+The status is captured in Capture-DR, through two-flop synchronizers for
+active and done. Every fail bit reads 0 while the captured done is 0, so a
+read during a run, after run has been set to 0, or before the first run
+gives active and zeros. A read with done at 1 gives the flags of the last
+run, which stay until run is set to 0 and are cleared when the next run
+starts. Bits 10 to 0 are those of release 1.0, so a read of the first 11
+bits is unchanged.
 
 Resets
 ~~~~~~

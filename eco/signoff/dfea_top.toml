@@ -1,0 +1,84 @@
+include = ["signoff/dfea_top.limits.toml", "signoff/dfea_top.bumps.toml", "signoff/dfea_top.lists.toml"]
+design = "eco/designs/dfea_top.json"
+patience = 3
+
+[files]
+synth = "build/eco/dfea_top/synth/dfea_top.v"
+def = "build/eco/dfea_top/final/dfea_top.def"
+gds = "build/eco/dfea_top/final/dfea_top.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["build/eco/source/model/fakeram_256x64.sv"]
+
+[[macro]]
+name = "dfea_part"
+lef = "build/eco/dfea_top/views/dfea_part.lef"
+gds = "build/eco/dfea_part/final/dfea_part.gds"
+lib = { slow = "build/eco/dfea_part/views/dfea_part_slow.lib", fast = "build/eco/dfea_part/views/dfea_part_fast.lib", typical = "build/eco/dfea_part/views/dfea_part_typical.lib" }
+report = "build/signoff/dfea_part/report.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dfea_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dfea_top/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/dfea_top/mbist.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# PORTS THAT THE LIMITS LEAVE OUT
+# Clock and reset ports carry no interface prefix; scan and test ports are
+# quiet outside shift, and every port is timed against tck in shift.
+[[timing.port]]
+name = ["core_clk", "core_rst_n"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["pclk", "presetn", "tck", "trst_n"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.476]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["core_rst_n", "presetn"]
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "phy_*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "mc_*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
