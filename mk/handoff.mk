@@ -16,6 +16,11 @@
 # as they stand. Either way they are checked first: the copies in final/ must
 # equal the flow's results and the partition's views must be those of its
 # final layout, func.sdc and write_views.tcl (stamp views.sha).
+#
+# The manifest names the sign-off run that passed the layout, by default the
+# level's release run. It is refused unless that run's report.json is a
+# SIGNOFF PASS of a --release run whose judged GDS, DEF and views have the
+# sha256 of those handed off.
 HANDOFF = $(ROOT)/$(BUILD_DIR)/handoff
 HANDOFF_UPSTREAM ?= make
 HANDOFF_COMMAND = make handoff THREADS=$(THREADS) HANDOFF_UPSTREAM=$(HANDOFF_UPSTREAM)
@@ -48,6 +53,7 @@ HANDOFF_LOGS = $(HANDOFF_WORK)/logs/$(PLATFORM)/$(LEVEL)/base
 HANDOFF_STAMP = $(HANDOFF)/stamps/$(LEVEL).sha
 HANDOFF_DB = $(FLOW_RESULTS)/6_final.odb
 HANDOFF_FILES = $(call handoff_files,$(LEVEL))
+HANDOFF_REPORT_DIR ?= $(SIGNOFF_OUT)/$(LEVEL).release
 PART_VIEWS_DIR = $(ROOT)/$(BUILD_DIR)/dfea_part/views
 PART_VIEW_FILES = $(addprefix $(PART_VIEWS_DIR)/dfea_part,.lef .sdc $(foreach corner,$(VIEW_CORNERS),_$(corner).lib))
 
@@ -141,15 +147,35 @@ $(HANDOFF_OUT)/$(LEVEL).lef: $(HANDOFF_OUT)/$(LEVEL)_slow.lib
 endif
 
 # MANIFEST
-$(HANDOFF_OUT)/MANIFEST.txt: $(addprefix $(HANDOFF_OUT)/,$(HANDOFF_FILES)) $(ROOT)/scripts/handoff.py
+# Written every time, since the sign-off report it names can change without
+# a hand-off file changing.
+$(HANDOFF_OUT)/MANIFEST.txt: $(addprefix $(HANDOFF_OUT)/,$(HANDOFF_FILES)) $(ROOT)/scripts/handoff.py FORCE
 	python3 $(ROOT)/scripts/handoff.py manifest $(HANDOFF_OUT) $(LEVEL) $(ROOT) $(HANDOFF_DB) \
-	  "$(HANDOFF_COMMAND)" $(HANDOFF_UPSTREAM) $(HANDOFF_FILES)
+	  "$(HANDOFF_COMMAND)" $(HANDOFF_UPSTREAM) $(HANDOFF_REPORT_DIR) $(HANDOFF_FILES)
 
-# The check must fail on a hand-off of the top without its fast Liberty view.
-handoff-bad:
-	rm -rf $(HANDOFF)/bad
+# The check must fail on a hand-off of the top without its fast Liberty view,
+# and the manifest must be refused on a copy of the top's release report
+# whose verdict is FAIL.
+.PHONY: handoff-report-bad
+HANDOFF_BAD_REPORT = $(SIGNOFF_OUT)/dfea_top.release/report.json
+
+handoff-bad: handoff-report-bad
+	rm -rf $(HANDOFF)/bad/dfea_top
 	mkdir -p $(HANDOFF)/bad/dfea_top
 	for file in $(HANDOFF)/dfea_top/*; do ln -s $$file $(HANDOFF)/bad/dfea_top/; done
 	rm $(HANDOFF)/bad/dfea_top/dfea_top_fast.lib
 	$(call expect-failure,python3 $(ROOT)/scripts/handoff.py check $(HANDOFF)/bad/dfea_top dfea_top \
 	  $(call handoff_files,dfea_top),$(HANDOFF)/bad/check.log,FAIL handoff dfea_top: dfea_top_fast.lib missing)
+
+handoff-report-bad:
+	test -s $(HANDOFF_BAD_REPORT) || { echo "$@: no report $(HANDOFF_BAD_REPORT) to copy"; exit 1; }
+	rm -rf $(HANDOFF)/bad/report
+	mkdir -p $(HANDOFF)/bad/report/run $(HANDOFF)/bad/report/dfea_top
+	sed 's/^ "verdict": "PASS",$$/ "verdict": "FAIL",/' $(HANDOFF_BAD_REPORT) > $(HANDOFF)/bad/report/run/report.json
+	grep -q '^ "verdict": "FAIL",$$' $(HANDOFF)/bad/report/run/report.json || { echo "$@: no verdict changed"; exit 1; }
+	for file in $(HANDOFF)/dfea_top/*; do ln -s $$file $(HANDOFF)/bad/report/dfea_top/; done
+	rm -f $(HANDOFF)/bad/report/dfea_top/MANIFEST.txt
+	$(call expect-failure,python3 $(ROOT)/scripts/handoff.py manifest $(HANDOFF)/bad/report/dfea_top dfea_top $(ROOT) \
+	  $(ROOT)/$(BUILD_DIR)/dfea_top/flow/results/$(PLATFORM)/dfea_top/base/6_final.odb "$@" as-built \
+	  $(HANDOFF)/bad/report/run $(call handoff_files,dfea_top),$(HANDOFF)/bad/report.log,FAIL handoff dfea_top: refused.* has verdict SIGNOFF FAIL)
+	test ! -e $(HANDOFF)/bad/report/dfea_top/MANIFEST.txt || { echo "$@: a manifest was written"; exit 1; }

@@ -223,6 +223,35 @@ foreach {check side} {setup max hold min} {
 report_checks -path_delay max -format full_clock_expanded -digits 1 > $::env(FLAT_REPORT).paths
 report_checks -path_delay min -format full_clock_expanded -digits 1 >> $::env(FLAT_REPORT).paths
 
+# PARTITION BOUNDARY
+# The worst path of each side whose start and end lie in different
+# hierarchies, for the run records. A path that leaves a partition and comes
+# back into the same one does not count, so the search goes past the first.
+set boundary_pins [get_pins -quiet [lmap part $partition_names { string cat $part /* }]]
+close [open $::env(FLAT_REPORT).boundary w]
+foreach {check side} {setup max hold min} {
+  set crossing {}
+  if {[llength $boundary_pins]} {
+    foreach path [find_timing_paths -path_delay $side -through $boundary_pins -group_path_count 100 \
+        -endpoint_path_count 5 -sort_by_slack] {
+      set start [get_full_name [get_property $path startpoint]]
+      set end [get_full_name [get_property $path endpoint]]
+      if {[lsearch -inline -exact $partition_names [lindex [split $start /] 0]] ne
+          [lsearch -inline -exact $partition_names [lindex [split $end /] 0]]} {
+        set crossing $path
+        break
+      }
+    }
+  }
+  if {$crossing eq ""} {
+    note "boundary $check: no path across a partition boundary"
+    continue
+  }
+  note [format "boundary %-6s worst slack %9.1f ps from %s to %s" $check [get_property $crossing slack] $start $end]
+  report_checks -path_delay $side -from [get_property $crossing startpoint] -to [get_property $crossing endpoint] \
+    -format full_clock_expanded -digits 1 >> $::env(FLAT_REPORT).boundary
+}
+
 # CLOCK AT THE PHY PORT REGISTERS
 # The registers beside the partitions' PHY pins take their samples and drive
 # their codes. The specification bounds the core clock's late arrival there

@@ -1,12 +1,15 @@
 #!/usr/bin/env python3
 """The manifest and the check of a level's hand-off folder (mk/handoff.mk).
 
-  handoff.py manifest DIR LEVEL ROOT DB COMMAND UPSTREAM FILE...
-      writes DIR/MANIFEST.txt: for each FILE what it is, its corner or mode,
-      the run that made it and its sha256.
+  handoff.py manifest DIR LEVEL ROOT DB COMMAND UPSTREAM SIGNOFF_RUN FILE...
+      writes DIR/MANIFEST.txt: the sign-off run that passed the layout, and
+      for each FILE what it is, its corner or mode, the run that made it and
+      its sha256. It refuses unless SIGNOFF_RUN/report.json is a SIGNOFF PASS
+      of a --release run that judged the files handed off.
   handoff.py check DIR LEVEL FILE...
       fails unless every FILE is in DIR, not empty, and listed in
-      DIR/MANIFEST.txt with its present sha256.
+      DIR/MANIFEST.txt with its present sha256, and the manifest names a
+      passing release run.
 """
 import datetime
 import hashlib
@@ -104,7 +107,72 @@ def describe(level, name, root, upstream):
     raise SystemExit(f"handoff.py: no description for {name}")
 
 
-def manifest(folder, level, root, db, command, upstream, names):
+def signoff_run(folder, level, root, run):
+    """The manifest's lines on the sign-off run, which must be a passing release run that judged the
+    layout handed off. The report records the sha256 of each file it judged under build/."""
+    report = os.path.join(run, "report.json")
+
+    def shown(path):
+        inside = os.path.abspath(path).startswith(os.path.abspath(root) + os.sep)
+        return os.path.relpath(path, root) if inside else path
+
+    def refuse(reason):
+        return SystemExit(f"FAIL handoff {level}: refused, {reason}")
+
+    try:
+        with open(report) as f:
+            data = json.load(f)
+    except (OSError, ValueError) as error:
+        raise refuse(f"no readable sign-off report {report} ({error})")
+    if data.get("verdict") != "PASS":
+        raise refuse(f"{shown(report)} has verdict SIGNOFF {data.get('verdict')}, not SIGNOFF PASS")
+    if data.get("release") is not True:
+        raise refuse(f"{shown(report)} is not of a --release run (release: {data.get('release')})")
+    if data.get("name") != level:
+        raise refuse(f"{shown(report)} is the run of {data.get('name')}, not of {level}")
+    checks = data.get("checks", {})
+    odd = data.get("not_run", []) + [f"{name} ({check.get('status')})" for name, check in checks.items()
+                                     if check.get("status") not in ("pass", "n/a")]
+    if odd or not checks:
+        raise refuse(f"{shown(report)} has checks not run or not passed: {', '.join(odd) or 'no checks'}")
+
+    # The GDS as handed off and the DEF that the SPEF is extracted from, then every other layout and view
+    # the run read: for the top, the partition's GDS, Liberty views and abstract.
+    inputs = data.get("inputs", {})
+    gds = f"build/{level}/final/{level}.gds"
+    judged = {gds: os.path.join(folder, f"{level}.gds"),
+              f"build/{level}/final/{level}.def": os.path.join(root, "build", level, "final", f"{level}.def")}
+    judged.update({key: os.path.join(root, key) for key in sorted(inputs)
+                   if re.match(r"build/[^/]+/(final|views)/", key) and key not in judged})
+    for key, path in judged.items():
+        if key not in inputs:
+            raise refuse(f"{shown(report)} records no {key}")
+        if not os.path.isfile(path):
+            raise refuse(f"no {path}")
+        if sha256(path) != inputs[key]:
+            raise refuse(f"{shown(path)} is not the {key} that {shown(report)} judged (sha256 differs)")
+
+    date = next((str(data[key]) for key in ("date", "started", "finished") if key in data), None)
+    if date is None:
+        written = datetime.datetime.fromtimestamp(os.path.getmtime(report), datetime.timezone.utc)
+        date = f"not in report.json, which was written at {written.strftime('%Y-%m-%d %H:%M UTC')}"
+    passed = [name for name, check in checks.items() if check.get("status") == "pass"]
+    empty = [name for name, check in checks.items() if check.get("status") == "n/a"]
+    return [
+        f"sign-off   SIGNOFF PASS, release run (--release), signoff {data.get('version')}, {shown(report)}",
+        f"           date {date}",
+        f"           {len(passed)} checks passed: {', '.join(passed)}",
+        f"           {len(empty)} with nothing to judge (n/a): {', '.join(empty) or 'none'}",
+        f"           {', '.join(f'{level}.gds (the copy here)' if key == gds else key for key in judged)} "
+        "equal to the files the run judged (sha256 in report.json)",
+    ]
+
+
+def manifest(folder, level, root, db, command, upstream, run, names):
+    # A refused hand-off leaves no manifest behind, so that its check fails too.
+    if os.path.exists(os.path.join(folder, "MANIFEST.txt")):
+        os.remove(os.path.join(folder, "MANIFEST.txt"))
+    signoff = signoff_run(folder, level, root, run)
     status = git(root, "status", "--porcelain").splitlines()
     commit = git(root, "rev-parse", "--short", "HEAD").strip()
     dirty = f"dirty ({'; '.join(line.strip() for line in status)})" if status else "clean"
@@ -121,19 +189,7 @@ def manifest(folder, level, root, db, command, upstream, names):
         f"           final/{level}.def and .gds equal to the flow's 6_final.def and .gds"
         + ("; views.sha matches the partition's views" if level == PART else ""),
     ]
-    report = f"{root}/build/signoff/{level}/report.json"
-    if os.path.exists(report):
-        with open(report) as f:
-            data = json.load(f)
-        keys = [k for k in data.get("inputs", {}) if k.startswith(f"build/{level}/final/")]
-        same = [k for k in keys if os.path.exists(f"{root}/{k}") and sha256(f"{root}/{k}") == data["inputs"][k]]
-        verdict = data.get("verdict", "?")
-        if keys and same == keys:
-            lines.append(f"sign-off   {', '.join(os.path.basename(k) for k in keys)} equal to the inputs of "
-                         f"build/signoff/{level}/report.json, verdict {verdict}")
-        else:
-            lines.append(f"sign-off   the layout differs from the inputs of build/signoff/{level}/report.json "
-                         f"({len(same)} of {len(keys)} equal), verdict there {verdict}")
+    lines += signoff
     lines += ["banks      fakeram_256x64 has a typical Liberty only (0.7 V): bank timing at slow and fast and "
               "all power are estimates", ""]
     for name in names:
@@ -163,6 +219,9 @@ def check(folder, level, names):
                 m = re.match(r"  sha256   ([0-9a-f]{64})$", line)
                 if m and current:
                     listed[current] = m.group(1)
+        with open(path) as f:
+            if not re.search(r"^sign-off   SIGNOFF PASS, release run", f.read(), re.M):
+                failures.append("MANIFEST.txt names no passing release run of sign-off")
     for name in names:
         file = os.path.join(folder, name)
         if not os.path.exists(file):
@@ -182,8 +241,8 @@ def check(folder, level, names):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) > 7 and sys.argv[1] == "manifest":
-        manifest(*sys.argv[2:8], sys.argv[8:])
+    if len(sys.argv) > 8 and sys.argv[1] == "manifest":
+        manifest(*sys.argv[2:9], sys.argv[9:])
     elif len(sys.argv) > 3 and sys.argv[1] == "check":
         sys.exit(check(sys.argv[2], sys.argv[3], sys.argv[4:]))
     else:

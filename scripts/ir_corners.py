@@ -99,7 +99,8 @@ def total_map(path, corner, rail, origins, folder):
         ys.append(part_y + y0)
         drops.append(part_drop + at_part[name])
     scaled = 100.0 * numpy.concatenate(drops) * PEAK_SCALE / supply
-    draw(path, numpy.concatenate(xs), numpy.concatenate(ys), scaled / TOTAL_PCT)
+    draw(path, numpy.concatenate(xs), numpy.concatenate(ys), scaled / TOTAL_PCT, supply, TOTAL_PCT,
+         f"{corner} {rail}, both levels added")
     worst = max(at_part, key=at_part.get)
     return 100.0 * (at_part[worst] + part_drop.max()) * PEAK_SCALE / supply, worst
 

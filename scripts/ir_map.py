@@ -53,6 +53,68 @@ def read_rail(path, supply, rail):
 
 
 # PICTURE
+# A 5 x 7 pixel font for the labels, one string of rows for each character.
+GLYPHS = {
+    " ": "..... ..... ..... ..... ..... ..... .....",
+    "0": ".###. #...# #..## #.#.# ##..# #...# .###.",
+    "1": "..#.. .##.. ..#.. ..#.. ..#.. ..#.. .###.",
+    "2": ".###. #...# ....# ...#. ..#.. .#... #####",
+    "3": "####. ....# ....# .###. ....# ....# ####.",
+    "4": "...#. ..##. .#.#. #..#. ##### ...#. ...#.",
+    "5": "##### #.... ####. ....# ....# #...# .###.",
+    "6": "..##. .#... #.... ####. #...# #...# .###.",
+    "7": "##### ....# ...#. ..#.. .#... .#... .#...",
+    "8": ".###. #...# #...# .###. #...# #...# .###.",
+    "9": ".###. #...# #...# .#### ....# ...#. .##..",
+    ".": "..... ..... ..... ..... ..... .##.. .##..",
+    ",": "..... ..... ..... ..... .##.. ..#.. .#...",
+    "%": "##... ##..# ...#. ..#.. .#... #..## ...##",
+    "-": "..... ..... ..... ##### ..... ..... .....",
+    "+": "..... ..#.. ..#.. ##### ..#.. ..#.. .....",
+    "(": "...#. ..#.. .#... .#... .#... ..#.. ...#.",
+    ")": ".#... ..#.. ...#. ...#. ...#. ..#.. .#...",
+    ":": "..... .##.. .##.. ..... .##.. .##.. .....",
+    "_": "..... ..... ..... ..... ..... ..... #####",
+    "D": "###.. #..#. #...# #...# #...# #..#. ###..",
+    "F": "##### #.... #.... ####. #.... #.... #....",
+    "L": "#.... #.... #.... #.... #.... #.... #####",
+    "S": ".#### #.... #.... .###. ....# ....# ####.",
+    "T": "##### ..#.. ..#.. ..#.. ..#.. ..#.. ..#..",
+    "V": "#...# #...# #...# #...# #...# .#.#. ..#..",
+    "a": "..... ..... .###. ....# .#### #...# .####",
+    "b": "#.... #.... #.##. ##..# #...# #...# ####.",
+    "c": "..... ..... .###. #.... #.... #...# .###.",
+    "d": "....# ....# .##.# #..## #...# #...# .####",
+    "e": "..... ..... .###. #...# ##### #.... .###.",
+    "f": "..##. .#..# .#... ###.. .#... .#... .#...",
+    "g": "..... .#### #...# #...# .#### ....# .###.",
+    "h": "#.... #.... #.##. ##..# #...# #...# #...#",
+    "i": "..#.. ..... .##.. ..#.. ..#.. ..#.. .###.",
+    "j": "...#. ..... ..##. ...#. ...#. #..#. .##..",
+    "k": "#.... #.... #..#. #.#.. ##... #.#.. #..#.",
+    "l": ".##.. ..#.. ..#.. ..#.. ..#.. ..#.. .###.",
+    "m": "..... ..... ##.#. #.#.# #.#.# #...# #...#",
+    "n": "..... ..... #.##. ##..# #...# #...# #...#",
+    "o": "..... ..... .###. #...# #...# #...# .###.",
+    "p": "..... ..... ####. #...# ####. #.... #....",
+    "q": "..... ..... .##.# #..## .#### ....# ....#",
+    "r": "..... ..... #.##. ##..# #.... #.... #....",
+    "s": "..... ..... .###. #.... .###. ....# ####.",
+    "t": ".#... .#... ###.. .#... .#... .#..# ..##.",
+    "u": "..... ..... #...# #...# #...# #..## .##.#",
+    "v": "..... ..... #...# #...# #...# .#.#. ..#..",
+    "w": "..... ..... #...# #...# #.#.# #.#.# .#.#.",
+    "x": "..... ..... #...# .#.#. ..#.. .#.#. #...#",
+    "y": "..... ..... #...# #...# .#### ....# .###.",
+    "z": "..... ..... ##### ...#. ..#.. .#... #####",
+}
+NO_BREAK = "\u00a0"
+TEXT_SCALE = 2
+LINE = 7 * TEXT_SCALE
+BAR_TOP = 1.2
+TICKS = (0.0, 0.25, 0.5, 0.75, 1.0, BAR_TOP)
+
+
 def colours(fraction):
     """Blue through green and yellow to red at the limit, magenta above it."""
     fraction = numpy.clip(fraction, 0.0, None)
@@ -63,6 +125,37 @@ def colours(fraction):
     result = ramp[low] * (1 - weight) + ramp[low + 1] * weight
     result[fraction > 1.0] = [230, 40, 230]
     return result.astype(numpy.uint8)
+
+
+def text_mask(text):
+    rows = [GLYPHS[" " if character == NO_BREAK else character].split() for character in text]
+    mask = numpy.array([[cell == "#" for glyph in rows for cell in glyph[line] + "."] for line in range(7)])
+    return mask.repeat(TEXT_SCALE, axis=0).repeat(TEXT_SCALE, axis=1)
+
+
+def put_text(picture, text, top, left, colour=(0, 0, 0), box=False):
+    """Writes text with its top left corner at (top, left), kept inside the picture."""
+    mask = text_mask(text)
+    height, width = mask.shape
+    top = int(min(max(top, 2), picture.shape[0] - height - 2))
+    left = int(min(max(left, 2), picture.shape[1] - width - 2))
+    if box:
+        picture[top - 2:top + height + 2, left - 2:left + width + 1] = [255, 255, 255]
+    picture[top:top + height, left:left + width][mask] = colour
+
+
+def wrap(text, width):
+    lines = [""]
+    for word in text.split(" "):
+        if lines[-1] and len(lines[-1]) + 1 + len(word) > width // (6 * TEXT_SCALE):
+            lines.append(word)
+        else:
+            lines[-1] = f"{lines[-1]} {word}".strip()
+    return lines
+
+
+def figure(value, places):
+    return f"{value:.{places}f}".rstrip("0").rstrip(".")
 
 
 def write_png(path, pixels):
@@ -80,8 +173,9 @@ def write_png(path, pixels):
         handle.write(chunk(b"IEND", b""))
 
 
-def draw(path, xs, ys, fraction):
-    """Worst fraction of the limit in each pixel, with a scale bar from 0 to the limit and beyond."""
+def draw(path, xs, ys, fraction, supply, limit_pct, title):
+    """Worst fraction of the limit in each pixel, the worst pin marked, and a scale bar from 0 to the
+    limit and beyond, labelled in mV and in % of the supply."""
     span_x = max(xs.max() - xs.min(), 1e-3)
     span_y = max(ys.max() - ys.min(), 1e-3)
     width = MAP_WIDTH
@@ -102,9 +196,44 @@ def draw(path, xs, ys, fraction):
 
     picture = colours(worst)
     picture[worst < 0] = [235, 235, 235]
-    bar = numpy.tile(numpy.linspace(0.0, 1.2, width), (16, 1))
+
+    # WORST PIN
+    # A white frame keeps the marker whole when the worst pin is on the edge.
+    frame = 14
+    picture = numpy.pad(picture, ((frame, frame), (frame, frame), (0, 0)), constant_values=255)
+    height, width, _ = picture.shape
+    index = int(numpy.argmax(fraction))
+    centre_row, centre_column = row[index] + frame, column[index] + frame
+    distance = numpy.hypot(*numpy.ogrid[-centre_row:height - centre_row, -centre_column:width - centre_column])
+    picture[(distance >= 8.5) & (distance < 11.5)] = [0, 0, 0]
+    picture[(distance >= 11.5) & (distance < 13.5)] = [255, 255, 255]
+    percent = fraction[index] * limit_pct
+    label = f"worst {10.0 * percent * supply:.2f} mV, {percent:.3f}%"
+    label_width = len(label) * 6 * TEXT_SCALE
+    left = centre_column + 18 if centre_column + 18 + label_width < width else centre_column - 18 - label_width
+    put_text(picture, label, centre_row - LINE // 2, left, box=True)
+
+    # SCALE
+    margin = 6 * TEXT_SCALE
+    span = width - 2 * margin
+    bar = numpy.full((16, width), -1.0)
+    bar[:, margin:width - margin] = numpy.linspace(0.0, BAR_TOP, span)
+    bar_pixels = colours(bar)
+    bar_pixels[bar < 0] = [255, 255, 255]
+    caption = wrap(f"{title}: static drop at {PEAK_SCALE} x peak power, in mV and in % of the {supply:.2f}{NO_BREAK}V "
+                   f"supply. Limit {figure(limit_pct, 3)}% at the red end, magenta above.", width - 2 * margin)
+    scale = numpy.full((6 + 2 * (LINE + 4) + 6 + len(caption) * (LINE + 4) + 4, width, 3), 255, dtype=numpy.uint8)
+    for tick in TICKS:
+        at = margin + int(round(tick / BAR_TOP * (span - 1)))
+        scale[0:5, at - 1:at + 1] = [0, 0, 0]
+        percent = tick * limit_pct
+        for line, text in enumerate((f"{figure(10.0 * percent * supply, 2)} mV", f"{figure(percent, 3)}%")):
+            put_text(scale, text, 7 + line * (LINE + 4), at - len(text) * 3 * TEXT_SCALE)
+    for line, text in enumerate(caption):
+        put_text(scale, text, 7 + 2 * (LINE + 4) + 6 + line * (LINE + 4), margin)
+
     gap = numpy.full((4, width, 3), 255, dtype=numpy.uint8)
-    write_png(path, numpy.concatenate([picture, gap, colours(bar)]))
+    write_png(path, numpy.concatenate([picture, gap, bar_pixels, scale]))
 
 
 # CHECK
@@ -137,7 +266,7 @@ def main():
             lines.append(f"{level:10} {rail:4} {len(drops):8d} {1e3 * drops[index]:8.2f} "
                          f"{100.0 * drops[index] / supply:7.3f} {scaled[index]:8.3f} {limit:6.2f}  "
                          f"{names[index]} ({xs[index]:.1f}, {ys[index]:.1f})")
-            draw(output / f"{level}_{rail}.png", xs, ys, scaled / limit)
+            draw(output / f"{level}_{rail}.png", xs, ys, scaled / limit, supply, limit, f"{level} {rail}")
             if scaled[index] > limit:
                 failures.append(f"{level} {rail}: {scaled[index]:.3f}% at 1.25 times peak, over {limit:.2f}%")
 
