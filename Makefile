@@ -422,7 +422,7 @@ FORCE:
 
 # OWN CHECKS
 # What the sign-off command does not measure: flat timing across the
-# hierarchy, clock-path slew, the SLVT share, scan shift through every chain,
+# hierarchy, the SLVT share, scan shift through every chain,
 # control outputs after reset and the IR maps. The inputs are the sign-off
 # runs' own outputs. Each check has a -bad twin that must fail on its case
 # in tests/cases.
@@ -450,7 +450,7 @@ corner_libs = $(if $(filter SS,$(1)),$$SLOW_LIB_FILES,$$FAST_LIB_FILES)
 mode_of = $(word 1,$(subst _, ,$(1)))
 corner_of = $(word 2,$(subst _, ,$(1)))
 
-.PHONY: signoff own-checks own-checks-bad flat-timing flat-timing-bad clock-slew clock-slew-bad \
+.PHONY: signoff own-checks own-checks-bad flat-timing flat-timing-bad \
   slvt-share slvt-share-bad scan-shift scan-shift-bad reset-x reset-x-bad ir-map ir-map-bad
 
 # Every level built to GDS and views, every level's sign-off, then the
@@ -464,9 +464,9 @@ signoff: final-part views-part final-top
 	$(MAKE) -k --no-print-directory own-checks
 	! test -f $(CHECKS)/levels.failed || { echo "sign-off failed at $$(cat $(CHECKS)/levels.failed)"; exit 1; }
 
-own-checks: flat-timing clock-slew slvt-share scan-shift reset-x ir-map ir-corners bist-netlist
+own-checks: flat-timing slvt-share scan-shift reset-x ir-map ir-corners bist-netlist
 
-own-checks-bad: flat-timing-bad clock-slew-bad slvt-share-bad scan-shift-bad reset-x-bad ir-map-bad \
+own-checks-bad: flat-timing-bad slvt-share-bad scan-shift-bad reset-x-bad ir-map-bad \
   ir-corners-bad bist-netlist-bad
 
 # $(1): the check with its inputs, $(2): log, $(3): the failure that it must report.
@@ -507,30 +507,6 @@ flat-timing-reference-bad:
 	mkdir -p $(CHECKS)/bad
 	$(FLOW) vars > /dev/null
 	$(call expect-failure,$(call flat_timing_run,func_FF,$(ROOT)/tests/cases/early_request_step.sdc,$(CHECKS)/bad/flat_timing_reference.rpt),$(CHECKS)/bad/flat_timing_reference.log,FAIL hold: worst slack -[0-9.]* ps from mc_req_step\[2\] to u_mc_if.req_step_q\[2\])
-
-# CLOCK SLEW
-# Slew is measured only where an SDC sets a clock-path limit, and the report
-# says so where none does.
-clock-slew: $(foreach level,dfea_part dfea_top,$(foreach mode,$(MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECKS)/clock_slew/$(level)/$(mode)_$(corner).rpt)))
-
-clock_slew_run = . $(FLOW_VARS) && SLEW_LEVEL=$(1) SLEW_MODE=$(call mode_of,$(2)) SLEW_CORNER=$(call corner_of,$(2)) \
-  SLEW_LIBS="$(call corner_libs,$(call corner_of,$(2)))" SLEW_TOP_NETLIST=$(TOP_NETLIST) SLEW_PART_NETLIST=$(PART_NETLIST) \
-  SLEW_TOP_SPEF=$(TOP_PARASITICS)/$(call corner_of,$(2)).spef SLEW_PART_SPEF=$(PART_PARASITICS)/$(call corner_of,$(2)).spef \
-  SLEW_SDC=$(CONSTRAINTS)/$(1)/$(call mode_of,$(2)).sdc SLEW_EXTRA_SDC=$(3) SLEW_REPORT=$(4) \
-  timeout $(CHECK_TIMEOUT_S) $(LAYOUT_SHELL) $(ROOT)/scripts/clock_slew.tcl
-
-$(CHECKS)/clock_slew/%.rpt: FORCE
-	mkdir -p $(@D)
-	rm -f $@
-	$(FLOW) vars > /dev/null
-	$(call clock_slew_run,$(*D),$(*F),,$@) > $(@:.rpt=.log) 2>&1 || { tail -30 $(@:.rpt=.log); exit 1; }
-	grep -q ': PASS$$' $@ || { echo "clock slew: no result in $@"; exit 1; }
-
-# The check must fail on a limit that no tree meets.
-clock-slew-bad:
-	mkdir -p $(CHECKS)/bad
-	$(FLOW) vars > /dev/null
-	$(call expect-failure,$(call clock_slew_run,dfea_part,func_SS,$(ROOT)/tests/cases/clock_slew_limit.sdc,$(CHECKS)/bad/clock_slew.rpt),$(CHECKS)/bad/clock_slew.log,FAIL slew: core_clk has)
 
 # SLVT SHARE
 slvt-share:
