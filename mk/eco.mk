@@ -19,3 +19,178 @@ $(ECO)/stamps/source.sha: FORCE
 	  for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE).new < $$patch || exit 1; done && \
 	  rm -rf $(ECO_SOURCE) && mv $(ECO_SOURCE).new $(ECO_SOURCE) && echo "eco-source: $(notdir $(ECO_PATCHES)) applied"; \
 	fi
+
+# RELEASE 1.1 LAYOUTS
+# Each level's 1.1 layout is an ECO on its routed 1.0 database: the new RTL
+# is synthesized as 1.0 was, the registers whose next state changed get the
+# new netlist's cones, and only the new cells are placed and only the nets
+# whose pins changed are routed again. The partition goes first, since the
+# top's ECO reads its new views.
+ECO_OUT = $(ECO)/$(LEVEL)
+ECO_STAMPS = $(ECO_OUT)/stamps
+ECO_FLOW_WORK = $(ECO_OUT)/flow
+ECO_FLOW = $(FLOW) WORK_HOME=$(ECO_FLOW_WORK) $(if $(filter dfea_top,$(LEVEL)),PART_VIEWS=$(ECO)/dfea_part/views PART_LEF=$(ECO)/dfea_top/views/dfea_part.lef)
+ECO_VARS = $(ECO_FLOW_WORK)/objects/$(PLATFORM)/$(LEVEL)/base/vars.sh
+ECO_SYNTH = $(ECO_OUT)/synth/$(LEVEL).v
+ECO_PART_LIBS = $(foreach corner,$(VIEW_CORNERS),$(ECO)/dfea_part/views/dfea_part_$(corner).lib)
+
+.PHONY: eco-synth
+
+eco-synth: $(ECO_SYNTH)
+
+# SYNTHESIS
+# The flow's variables are written as for 1.0, and the RTL files are then
+# taken from the patched copy.
+$(ECO_STAMPS)/synth.sha: FORCE
+	$(call stamp,$(ECO)/stamps/source.sha $(FLOW_SDC) $(FLOW_CONFIG) $(ROOT)/tools/synth.tcl $(ROOT)/tools/tools.mk \
+	  $(if $(filter dfea_top,$(LEVEL)),$(ECO_PART_LIBS)))
+
+$(ECO_STAMPS)/synth.sha: $(ECO)/stamps/source.sha
+
+ifeq ($(LEVEL),dfea_top)
+$(ECO_STAMPS)/synth.sha: $(ECO)/dfea_top/views/dfea_part.lef
+endif
+
+$(ECO_SYNTH): $(ECO_STAMPS)/synth.sha
+	rm -f $@
+	$(ECO_FLOW) vars > /dev/null
+	sed -i '/^export VERILOG_FILES=/s#$(ROOT)/rtl/#$(ECO_SOURCE)/rtl/#g' $(ECO_VARS)
+	grep -q '^export VERILOG_FILES=.*$(ECO_SOURCE)/rtl/' $(ECO_VARS) || { echo "eco: VERILOG_FILES not redirected in $(ECO_VARS)"; exit 1; }
+	$(call run-synthesis,$(ECO_OUT)/synth,$(ECO_VARS))
+	$(call synthesis-summary,$(ECO_OUT)/synth)
+
+# PATCH
+# The registers and pins whose next-state function changed, and the new
+# netlist's cones behind them, as commands on the layout's cells and nets.
+ECO_RESULTS = $(ECO_FLOW_WORK)/results/$(PLATFORM)/$(LEVEL)/base
+ECO_LOGS = $(ECO_FLOW_WORK)/logs/$(PLATFORM)/$(LEVEL)/base
+ECO_PATCH = $(ECO_OUT)/patch.tcl
+
+.PHONY: eco-patch eco-route eco-final eco-views
+
+eco-patch: $(ECO_PATCH)
+
+$(ECO_STAMPS)/patch.sha: FORCE
+	$(call stamp,$(SYNTH_NETLIST) $(ECO_SYNTH) $(FLOW_RESULTS)/6_final.v $(ROOT)/scripts/eco_patch.py)
+
+$(ECO_STAMPS)/patch.sha: $(ECO_SYNTH) $(FLOW_RESULTS)/6_final.odb
+
+$(ECO_PATCH): $(ECO_STAMPS)/patch.sha
+	rm -f $@
+	$(FLOW) vars > /dev/null
+	. $(FLOW_VARS) && python3 $(ROOT)/scripts/eco_patch.py $(SYNTH_NETLIST) $(ECO_SYNTH) $(FLOW_RESULTS)/6_final.v \
+	  $(LEVEL) $@ $(ECO_OUT)/patch.rpt $$SLOW_LIB_FILES
+
+# LAYOUT
+# The patch and the spare cells on the routed 1.0 database, before fill.
+# SPARE_PITCH_UM is the grid of spare groups, and a grid point gets a group
+# where a logic cell lies within SPARE_REACH_UM of it in x and y.
+SPARE_PITCH_UM = $(if $(filter dfea_top,$(LEVEL)),50,36)
+SPARE_REACH_UM = $(if $(filter dfea_top,$(LEVEL)),25,36)
+
+eco-route: $(ECO_RESULTS)/5_2_route.odb
+
+$(ECO_STAMPS)/route.sha: FORCE
+	$(call stamp,$(ECO_PATCH) $(FLOW_RESULTS)/5_2_route.odb $(ROOT)/scripts/eco_layout.tcl)
+
+$(ECO_STAMPS)/route.sha: $(ECO_PATCH)
+
+$(ECO_RESULTS)/5_2_route.odb: $(ECO_STAMPS)/route.sha
+	rm -f $@
+	mkdir -p $(ECO_RESULTS) $(ECO_OUT)/reports
+	cp $(FLOW_RESULTS)/*.sdc $(ECO_RESULTS)/
+	$(ECO_FLOW) run RUN_SCRIPT=$(ROOT)/scripts/eco_layout.tcl RUN_LOG_NAME_STEM=5_2_eco \
+	  ECO_START_DB=$(FLOW_RESULTS)/5_2_route.odb ECO_DB=$@.new ECO_PATCH=$(ECO_PATCH) \
+	  ECO_REPORT=$(ECO_OUT)/reports/eco.rpt ECO_DRC_REPORT=$(ECO_OUT)/reports/eco_drc.rpt \
+	  SPARE_PITCH_UM=$(SPARE_PITCH_UM) SPARE_REACH_UM=$(SPARE_REACH_UM) > /dev/null
+	grep -E '^eco:|Number of violations' $(ECO_LOGS)/5_2_eco.log | tail -12
+	grep -q 'Number of violations = 0' $(ECO_LOGS)/5_2_eco.log || { echo "eco: the router left violations"; exit 1; }
+	mv $@.new $@
+
+# FINAL LAYOUT
+# Fill, the final database, extraction and GDS by the flow's own steps.
+eco-final: $(ECO_OUT)/final/$(LEVEL).def $(ECO_OUT)/final/$(LEVEL).gds
+
+$(ECO_STAMPS)/final.sha: FORCE
+	$(call stamp,$(ECO_STAMPS)/route.sha $(if $(filter dfea_top,$(LEVEL)),$(ECO)/dfea_part/final/dfea_part.gds))
+
+$(ECO_STAMPS)/final.sha: $(ECO_RESULTS)/5_2_route.odb
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_STAMPS)/final.sha
+	rm -f $@
+	$(ECO_FLOW) $(if $(filter dfea_top,$(LEVEL)),ADDITIONAL_GDS=$(ECO)/dfea_part/final/dfea_part.gds) \
+	  do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+$(ECO_OUT)/final/$(LEVEL).def: $(ECO_RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	cp $(ECO_RESULTS)/6_final.def $@
+
+$(ECO_OUT)/final/$(LEVEL).gds: $(ECO_RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	cp $(ECO_RESULTS)/6_final.gds $@
+
+# VIEWS
+# The partition's abstract and Liberty views of its 1.1 layout, as for 1.0,
+# and the top's notched copy of the abstract.
+eco-views: $(ECO_OUT)/views/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(ECO_OUT)/views/$(LEVEL)_$(corner).lib)
+
+$(ECO_STAMPS)/views.sha: FORCE
+	$(call stamp,$(ECO_STAMPS)/final.sha $(FLOW_SDC) $(ROOT)/scripts/write_views.tcl)
+
+$(ECO_STAMPS)/views.sha: $(ECO_RESULTS)/6_final.odb
+
+$(ECO_OUT)/views/$(LEVEL).sdc: $(ECO_STAMPS)/views.sha
+	mkdir -p $(@D)
+	sed -e '/^set_driving_cell/d' -e '/^set_case_analysis .*scan_en/d' $(FLOW_SDC) > $@
+
+$(ECO_OUT)/views/$(LEVEL)_%.lib: $(ECO_OUT)/views/$(LEVEL).sdc
+	rm -f $@
+	$(ECO_FLOW) run RUN_SCRIPT=$(ROOT)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$* \
+	  VIEW_CORNER=$* VIEW_SDC=$< VIEW_LIB=$@ FINAL_DB=$(ECO_RESULTS)/6_final.odb \
+	  FINAL_SPEF=$(ECO_RESULTS)/6_final.spef $(if $(filter slow,$*),VIEW_LEF=$(ECO_OUT)/views/$(LEVEL).lef) > /dev/null
+	test -s $@
+
+$(ECO_OUT)/views/$(LEVEL).lef: $(ECO_OUT)/views/$(LEVEL)_slow.lib
+	test -s $@
+
+$(ECO)/dfea_top/views/dfea_part.lef: $(ECO)/dfea_part/views/dfea_part.lef $(ROOT)/scripts/part_pin_access.py
+	mkdir -p $(@D)
+	python3 $(ROOT)/scripts/part_pin_access.py $< $@
+
+# BOTH LEVELS
+# layouts-1.0 rebuilds release 1.0 from its own sources; eco-layouts builds
+# release 1.1 on it.
+.PHONY: layouts-1.0 eco-layouts
+
+layouts-1.0:
+	$(MAKE) --no-print-directory LEVEL=dfea_part final views
+	$(MAKE) --no-print-directory LEVEL=dfea_top final
+
+eco-layouts: layouts-1.0
+	$(MAKE) --no-print-directory LEVEL=dfea_part eco-final eco-views
+	$(MAKE) --no-print-directory LEVEL=dfea_top eco-final
+
+# SPARE TRIAL
+# One NAND2 of the partition's patch rebuilt from the nearest spare NAND2, by
+# wiring alone, on the 1.1 layout; sign-off's frozen check then compares the
+# result with the 1.1 layout, keeping its base layers. The result is recorded
+# whether it passes or fails.
+SPARE_TRIAL = $(ECO)/spare_trial
+SPARE_TRIAL_MASTER = NAND2x1_ASAP7_75t_R
+
+.PHONY: spare-trial
+
+spare-trial:
+	mkdir -p $(SPARE_TRIAL)
+	$(MAKE) --no-print-directory LEVEL=dfea_part spare-trial-layout
+	signoff run eco/signoff/spare_trial/dfea_part.toml --only frozen -v --out $(BUILD_DIR)/signoff/spare_trial \
+	  2>&1 | tee $(SPARE_TRIAL)/frozen.log
+
+.PHONY: spare-trial-layout
+spare-trial-layout:
+	rm -f $(SPARE_TRIAL)/dfea_part.def
+	$(ECO_FLOW) run RUN_SCRIPT=$(ROOT)/scripts/spare_trial.tcl RUN_LOG_NAME_STEM=spare_trial \
+	  TRIAL_START_DB=$(ECO_RESULTS)/6_final.odb TRIAL_MASTER=$(SPARE_TRIAL_MASTER) TRIAL_DEF=$(SPARE_TRIAL)/dfea_part.def \
+	  TRIAL_DRC_REPORT=$(SPARE_TRIAL)/drc.rpt > /dev/null
+	grep -E '^trial:|Number of violations' $(ECO_LOGS)/spare_trial.log | tail -6
+	grep -q 'Number of violations = 0' $(ECO_LOGS)/spare_trial.log || { echo "spare trial: the router left violations"; exit 1; }

@@ -7,6 +7,15 @@ synth = "build/eco/dfea_part/synth/dfea_part.v"
 def = "build/eco/dfea_part/final/dfea_part.def"
 gds = "build/eco/dfea_part/final/dfea_part.gds"
 
+# ECO
+# Release 1.1 is an ECO on the routed 1.0 layout, which make builds from the
+# 1.0 sources in build/dfea_part.
+[frozen]
+start = "build/dfea_part/final/dfea_part.def"
+keep = ["ports", "placement", "clock_tree", "pins", "outline"]
+except = ["_45638_", "_45639_", "_45640_", "_45925_", "_45927_", "_45928_", "u_bist.fail*", "spare_*"]
+reason = "the six gates of the old bist_fail and fail cones are removed by the patch; the new registers u_bist.fail[1] to [4] join the clock tree; the spare groups are new"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["build/eco/source/model/fakeram_256x64.sv"]
@@ -55,3 +64,13 @@ input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# ECO TARGETS
+# No cell of release 1.0 moves or changes size.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0

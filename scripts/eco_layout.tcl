@@ -1,0 +1,348 @@
+# LAYOUT
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(ECO_START_DB)
+source $::env(LAYER_PARASITICS_FILE)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+set micron [$block getDbUnitsPerMicron]
+
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+if {[info exists ::env(FASTROUTE_TCL)] && [file exists $::env(FASTROUTE_TCL)]} {
+  source $::env(FASTROUTE_TCL)
+}
+global_route -start_incremental
+
+# PATCH
+# The patch names the cells to remove, the pins to detach and the new cells
+# with their connections. Every net that gains or loses a pin is routed again.
+set touched [dict create]
+set created {}
+set removed {}
+set clock_peers [dict create]
+set tie_count 0
+
+proc touch {net} {
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    dict set ::touched [$net getName] 1
+  }
+}
+
+proc cell {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no cell $name"
+  }
+  return $inst
+}
+
+proc term {name pin} {
+  set iterm [[cell $name] findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "eco: no pin $name/$pin"
+  }
+  return $iterm
+}
+
+proc eco_remove {name} {
+  set inst [cell $name]
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+  }
+  lappend ::removed [list $name [[$inst getMaster] getName]]
+  odb::dbInst_destroy $inst
+}
+
+proc eco_disconnect {name pin} {
+  set iterm [term $name $pin]
+  touch [$iterm getNet]
+  $iterm disconnect
+}
+
+proc eco_create {master name} {
+  set cell_master [$::db findMaster $master]
+  if {$cell_master eq "NULL"} {
+    error "eco: no master $master"
+  }
+  set inst [odb::dbInst_create $::block $cell_master $name]
+  lappend ::created $inst
+  return $inst
+}
+
+proc eco_net {name} {
+  odb::dbNet_create $::block $name
+}
+
+proc eco_connect {name pin net_name} {
+  set net [$::block findNet $net_name]
+  if {$net eq "NULL"} {
+    error "eco: no net $net_name"
+  }
+  set iterm [term $name $pin]
+  $iterm connect $net
+  touch $net
+}
+
+# A constant input gets a tie cell of its own beside the gate.
+proc eco_tie {name pin value} {
+  incr ::tie_count
+  set master [expr {$value ? "TIEHIx1_ASAP7_75t_R" : "TIELOx1_ASAP7_75t_R"}]
+  set tie [eco_create $master eco_tie_$::tie_count]
+  set net [odb::dbNet_create $::block eco_tie_net_$::tie_count]
+  [$tie findITerm [expr {$value ? "H" : "L"}]] connect $net
+  [term $name $pin] connect $net
+}
+
+proc eco_clock {name peers} {
+  dict set ::clock_peers $name $peers
+}
+
+source $::env(ECO_PATCH)
+puts "eco: [llength $created] cells created, [llength $removed] removed"
+
+# SPARE CELLS
+# Groups on a grid over the level's logic, each near the grid point. The
+# inputs are tied low by the group's own tie cell, the outputs are open, and
+# every spare is kept from repair by dont_touch. The flops' clock pins are
+# tied too, so they are neither scan nor clock sinks.
+set spare_masters {
+  DFFHQNx1_ASAP7_75t_R DFFHQNx1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R
+  NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R
+  AO22x1_ASAP7_75t_R INVx2_ASAP7_75t_R INVx2_ASAP7_75t_R BUFx4_ASAP7_75t_R
+}
+set spares {}
+set pitch [expr {round($::env(SPARE_PITCH_UM) * $micron)}]
+set reach [expr {round($::env(SPARE_REACH_UM) * $micron)}]
+set core [$block getCoreArea]
+set logic_points {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} continue
+  if {[string match "*TAPCELL*" [$master getName]] || [string match "FILLER*" [$master getName]]} continue
+  lappend logic_points [lindex [$inst getLocation] 0] [lindex [$inst getLocation] 1]
+}
+
+proc near_logic {x y reach} {
+  foreach {px py} $::logic_points {
+    if {abs($px - $x) <= $reach && abs($py - $y) <= $reach} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set group 0
+for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
+  for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
+    if {![near_logic $x $y $reach]} continue
+    incr group
+    set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_R] spare_${group}_tie]
+    set low [odb::dbNet_create $block spare_${group}_low]
+    [$tie findITerm L] connect $low
+    lappend spares $tie
+    set index 0
+    foreach master $spare_masters {
+      incr index
+      set inst [odb::dbInst_create $block [$db findMaster $master] spare_${group}_$index]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm connect $low
+        }
+      }
+      lappend spares $inst
+    }
+    foreach inst [lrange $spares end-[llength $spare_masters] end] {
+      $inst setLocation [expr {$x / $site_width * $site_width}] [expr {$y / $row_height * $row_height}]
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+puts "eco: $group spare groups of [expr {[llength $spare_masters] + 1}] cells"
+
+# PLACEMENT
+# A new cell starts at the mean place of the cells that it connects to; one
+# that meets only other new cells follows them in later passes. Every start
+# cell is locked while the new ones are legalized in free sites.
+proc neighbours {inst placed} {
+  set xs 0
+  set ys 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[llength [$net getITerms]] > 40} continue
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour eq $inst || ![dict exists $placed [$neighbour getName]]} continue
+      lassign [dict get $placed [$neighbour getName]] x y
+      incr xs $x
+      incr ys $y
+      incr count
+    }
+  }
+  if {!$count} {
+    return {}
+  }
+  return [list [expr {$xs / $count}] [expr {$ys / $count}]]
+}
+
+set placed [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]]} {
+    dict set placed [$inst getName] [$inst getLocation]
+  }
+}
+set waiting $created
+for {set pass 0} {$pass < 6 && [llength $waiting]} {incr pass} {
+  set later {}
+  foreach inst $waiting {
+    set point [neighbours $inst $placed]
+    if {$point eq ""} {
+      lappend later $inst
+      continue
+    }
+    lassign $point x y
+    $inst setLocation [expr {$x / $site_width * $site_width}] [expr {$y / $row_height * $row_height}]
+    $inst setPlacementStatus PLACED
+    dict set placed [$inst getName] [list $x $y]
+  }
+  set waiting $later
+}
+if {[llength $waiting]} {
+  error "eco: [llength $waiting] new cells have no placed neighbour"
+}
+
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+foreach inst $spares {
+  $inst setDoNotTouch 1
+}
+check_placement -verbose
+
+# CLOCKS OF NEW REGISTERS
+# Each new register joins the leaf net of the nearest register of its own
+# clock, so that the tree's balance is kept.
+dict for {name peers} $clock_peers {
+  set inst [cell $name]
+  lassign [$inst getLocation] x y
+  set best ""
+  foreach peer $peers {
+    set other [cell $peer]
+    lassign [$other getLocation] px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $other $distance]
+    }
+  }
+  set clock [[[lindex $best 0] findITerm CLK] getNet]
+  [$inst findITerm CLK] connect $clock
+  touch $clock
+  puts "eco: $name clocked from [[lindex $best 0] getName] ([$clock getName]), [format %.1f [expr {[lindex $best 1] / double($micron)}]] um away"
+}
+
+# FIGURES
+set moved 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_cells $name]} continue
+  lassign [dict get $start_cells $name] master location orient
+  if {$master ne [[$inst getMaster] getName]} {
+    incr resized
+  } elseif {$location ne [$inst getLocation]} {
+    incr moved
+    puts "eco: moved $name"
+  }
+}
+set spare_area 0
+foreach inst $spares {
+  set spare_area [expr {$spare_area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
+}
+set spare_points {}
+for {set index 1} {$index <= $group} {incr index} {
+  set xs 0
+  set ys 0
+  set members 0
+  foreach inst $spares {
+    if {![string match "spare_${index}_*" [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    incr xs $x
+    incr ys $y
+    incr members
+  }
+  lappend spare_points [expr {$xs / $members}] [expr {$ys / $members}]
+}
+set farthest 0
+foreach {px py} $logic_points {
+  set nearest ""
+  foreach {sx sy} $spare_points {
+    set distance [expr {hypot($px - $sx, $py - $sy)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  if {$nearest ne "" && $nearest > $farthest} {
+    set farthest $nearest
+  }
+}
+
+# WIRES
+# The nets whose pins changed lose their wires and are routed again. A net
+# left with no pin is deleted.
+set rerouted 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(ECO_DRC_REPORT) -verbose 0
+
+set report [open $::env(ECO_REPORT) w]
+puts $report "cells_added [expr {[llength $created] + [llength $spares]}]"
+puts $report "cells_added_patch [llength $created]"
+puts $report "cells_added_spare [llength $spares]"
+puts $report "cells_removed [llength $removed]"
+puts $report "cells_resized $resized"
+puts $report "cells_moved $moved"
+puts $report "nets_rerouted $rerouted"
+puts $report "spare_groups $group"
+puts $report "spare_cells [llength $spares]"
+puts $report "spare_area_um2 [format %.2f [expr {$spare_area / double($micron * $micron)}]]"
+puts $report "spare_farthest_um [format %.1f [expr {$farthest / double($micron)}]]"
+foreach inst $created {
+  puts $report "added [$inst getName] [[$inst getMaster] getName]"
+}
+foreach entry $removed {
+  puts $report "removed [lindex $entry 0] [lindex $entry 1]"
+}
+close $report
+write_db $::env(ECO_DB)
