@@ -4,28 +4,50 @@
 # fast and typical corners, the final netlist with and without supply pins,
 # the SPEF, the SDC of each mode and a manifest, which a check then reads.
 #
-# The partition's LEF and Liberty are those of the Makefile's views target.
-# The top's are written the same way, each corner in a session of its own with
-# that corner's libraries and the matching partition view alone, on the
-# hand-off SPEF, which OpenROAD's extractor makes once per level as in the
-# ECO and sign-off: the kit has one set of extraction rules.
+# HANDOFF_RELEASE selects the layouts: 1.1 (the default) takes the ECO
+# layouts in build/eco/LEVEL and the partition's 1.1 views, 1.0 those in
+# build/LEVEL. Both releases write to the same hand-off folders, and the
+# manifest states which one they hold.
 #
-# HANDOFF_UPSTREAM=make (the default) first runs make LEVEL=dfea_part final
-# views and make LEVEL=dfea_top final, which redo whatever their stamps ask
-# for. HANDOFF_UPSTREAM=as-built takes the layouts and the partition's views
-# as they stand. Either way they are checked first: the copies in final/ must
+# The partition's LEF and Liberty are those of its release's views target
+# (views or eco-views). The top's are written here, each corner in a session
+# of its own with that corner's libraries and the matching partition view
+# alone, on the hand-off SPEF, which OpenROAD's extractor makes once per
+# level as in the ECO and sign-off: the kit has one set of extraction rules.
+#
+# HANDOFF_UPSTREAM=make (the default) first runs make layouts-1.0 or make
+# eco-layouts, which redo whatever their stamps ask for.
+# HANDOFF_UPSTREAM=as-built takes the layouts and the partition's views as
+# they stand. Either way they are checked first: the copies in final/ must
 # equal the flow's results and the partition's views must be those of its
 # final layout, func.sdc and write_views.tcl (stamp views.sha).
 #
 # The manifest names the sign-off run that passed the layout, by default the
 # level's release run. It is refused unless that run's report.json is a
-# SIGNOFF PASS of a --release run whose judged GDS, DEF and views have the
-# sha256 of those handed off.
+# SIGNOFF PASS of a --release run whose judged GDS, DEF and views are those
+# of the release handed off, with the sha256 of the files handed off.
 HANDOFF = $(ROOT)/$(BUILD_DIR)/handoff
+HANDOFF_RELEASE ?= 1.1
 HANDOFF_UPSTREAM ?= make
-HANDOFF_COMMAND = make handoff THREADS=$(THREADS) HANDOFF_UPSTREAM=$(HANDOFF_UPSTREAM)
+HANDOFF_COMMAND = make handoff THREADS=$(THREADS) HANDOFF_RELEASE=$(HANDOFF_RELEASE) HANDOFF_UPSTREAM=$(HANDOFF_UPSTREAM)
+
+# RELEASES
+ifeq ($(HANDOFF_RELEASE),1.0)
+HANDOFF_LAYOUTS = $(ROOT)/$(BUILD_DIR)
+HANDOFF_UPSTREAM_TARGET = layouts-1.0
+HANDOFF_FINAL_TARGET = final
+HANDOFF_VIEWS_TARGET = views
+else ifeq ($(HANDOFF_RELEASE),1.1)
+HANDOFF_LAYOUTS = $(ECO)
+HANDOFF_UPSTREAM_TARGET = eco-layouts
+HANDOFF_FINAL_TARGET = eco-final
+HANDOFF_VIEWS_TARGET = eco-views
+else
+$(error HANDOFF_RELEASE is 1.0 or 1.1, not $(HANDOFF_RELEASE))
+endif
 
 # $(1): level.
+handoff_db = $(HANDOFF_LAYOUTS)/$(1)/flow/results/$(PLATFORM)/$(1)/base/6_final.odb
 handoff_files = $(1).gds $(1).lef $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib) $(1).v $(1).pg.v \
   $(1).spef $(addsuffix .sdc,$(MODES)) $(1)_views.sdc
 
@@ -37,8 +59,7 @@ handoff: handoff-upstream
 
 handoff-upstream:
 ifeq ($(HANDOFF_UPSTREAM),make)
-	$(MAKE) --no-print-directory LEVEL=dfea_part final views
-	$(MAKE) --no-print-directory LEVEL=dfea_top final
+	$(MAKE) --no-print-directory $(HANDOFF_UPSTREAM_TARGET)
 else ifneq ($(HANDOFF_UPSTREAM),as-built)
 	@echo "handoff: HANDOFF_UPSTREAM is make or as-built, not $(HANDOFF_UPSTREAM)"; exit 1
 endif
@@ -51,33 +72,41 @@ HANDOFF_OUT = $(HANDOFF)/$(LEVEL)
 HANDOFF_WORK = $(HANDOFF)/work/$(LEVEL)
 HANDOFF_LOGS = $(HANDOFF_WORK)/logs/$(PLATFORM)/$(LEVEL)/base
 HANDOFF_STAMP = $(HANDOFF)/stamps/$(LEVEL).sha
-HANDOFF_DB = $(FLOW_RESULTS)/6_final.odb
+HANDOFF_LAYOUT = $(HANDOFF_LAYOUTS)/$(LEVEL)
+HANDOFF_RESULTS = $(HANDOFF_LAYOUT)/flow/results/$(PLATFORM)/$(LEVEL)/base
+HANDOFF_DB = $(call handoff_db,$(LEVEL))
 HANDOFF_FILES = $(call handoff_files,$(LEVEL))
 HANDOFF_REPORT_DIR ?= $(SIGNOFF_OUT)/$(LEVEL).release
-PART_VIEWS_DIR = $(ROOT)/$(BUILD_DIR)/dfea_part/views
+PART_VIEWS_DIR = $(HANDOFF_LAYOUTS)/dfea_part/views
 PART_VIEW_FILES = $(addprefix $(PART_VIEWS_DIR)/dfea_part,.lef .sdc $(foreach corner,$(VIEW_CORNERS),_$(corner).lib))
+HANDOFF_PART_LEF = $(HANDOFF_LAYOUTS)/dfea_top/views/dfea_part.lef
 
 # The flow's run target, as in the Makefile, with its logs under the hand-off's
-# work folder.
-HANDOFF_FLOW = $(FLOW) WORK_HOME=$(HANDOFF_WORK)
+# work folder. The top's config defaults to the 1.0 partition views, so the
+# release's views are named here.
+HANDOFF_FLOW = $(FLOW) WORK_HOME=$(HANDOFF_WORK) \
+  $(if $(filter dfea_top,$(LEVEL)),PART_VIEWS=$(PART_VIEWS_DIR) PART_LEF=$(HANDOFF_PART_LEF))
 
-HANDOFF_INPUTS = $(HANDOFF_DB) $(OUT)/final/$(LEVEL).def $(OUT)/final/$(LEVEL).gds $(MODE_SDCS) \
+HANDOFF_INPUTS = $(HANDOFF_DB) $(HANDOFF_LAYOUT)/final/$(LEVEL).def $(HANDOFF_LAYOUT)/final/$(LEVEL).gds $(MODE_SDCS) \
   $(EXTRACTION_SCRIPT) $(ROOT)/scripts/write_netlists.tcl \
   $(if $(filter dfea_part,$(LEVEL)),$(PART_VIEW_FILES), \
-    $(filter %.lib,$(PART_VIEW_FILES)) $(TOP_PART_LEF) $(ROOT)/scripts/view_sdc.awk $(ROOT)/scripts/write_views.tcl)
+    $(filter %.lib,$(PART_VIEW_FILES)) $(HANDOFF_PART_LEF) $(ROOT)/scripts/view_sdc.awk $(ROOT)/scripts/write_views.tcl)
 
 handoff-level: $(HANDOFF_OUT)/MANIFEST.txt
-	python3 $(ROOT)/scripts/handoff.py check $(HANDOFF_OUT) $(LEVEL) $(HANDOFF_FILES)
+	python3 $(ROOT)/scripts/handoff.py check $(HANDOFF_OUT) $(LEVEL) $(HANDOFF_RELEASE) $(HANDOFF_FILES)
 
-# The layout as the flow left it, and for the partition its current views.
+# The release's layout as the flow left it, and for the partition its current
+# views.
 handoff-inputs:
-	for file in $(HANDOFF_INPUTS); do test -s $$file || { echo "handoff: no $$file; make LEVEL=$(LEVEL) final first"; exit 1; }; done
-	cmp $(OUT)/final/$(LEVEL).def $(FLOW_RESULTS)/6_final.def
-	cmp $(OUT)/final/$(LEVEL).gds $(FLOW_RESULTS)/6_final.gds
-	$(if $(filter dfea_part,$(LEVEL)),sha256sum $(STAMPS)/final.sha $(FLOW_SDC) $(ROOT)/scripts/write_views.tcl | \
-	  cmp -s - $(STAMPS)/views.sha || { echo "handoff: the partition's views are not those of its final layout; make views-part"; exit 1; })
+	for file in $(HANDOFF_INPUTS); do test -s $$file || \
+	  { echo "handoff: no $$file of release $(HANDOFF_RELEASE); make LEVEL=$(LEVEL) $(HANDOFF_FINAL_TARGET) first"; exit 1; }; done
+	cmp $(HANDOFF_LAYOUT)/final/$(LEVEL).def $(HANDOFF_RESULTS)/6_final.def
+	cmp $(HANDOFF_LAYOUT)/final/$(LEVEL).gds $(HANDOFF_RESULTS)/6_final.gds
+	$(if $(filter dfea_part,$(LEVEL)),sha256sum $(HANDOFF_LAYOUT)/stamps/final.sha $(FLOW_SDC) $(ROOT)/scripts/write_views.tcl | \
+	  cmp -s - $(HANDOFF_LAYOUT)/stamps/views.sha || \
+	  { echo "handoff: the partition's views are not those of its $(HANDOFF_RELEASE) layout; make LEVEL=dfea_part $(HANDOFF_VIEWS_TARGET)"; exit 1; })
 	$(if $(filter dfea_part,$(LEVEL)),for view in $(PART_VIEW_FILES); do test $$view -nt $(HANDOFF_DB) || \
-	  { echo "handoff: $$view is older than $(HANDOFF_DB); make views-part"; exit 1; }; done)
+	  { echo "handoff: $$view is older than $(HANDOFF_DB); make LEVEL=dfea_part $(HANDOFF_VIEWS_TARGET)"; exit 1; }; done)
 
 $(HANDOFF_STAMP): handoff-inputs FORCE
 	$(call stamp,$(HANDOFF_INPUTS))
@@ -85,7 +114,7 @@ $(HANDOFF_STAMP): handoff-inputs FORCE
 # Copies.
 $(HANDOFF_OUT)/$(LEVEL).gds: $(HANDOFF_STAMP)
 	mkdir -p $(@D)
-	cp $(OUT)/final/$(LEVEL).gds $@
+	cp $(HANDOFF_LAYOUT)/final/$(LEVEL).gds $@
 
 $(addprefix $(HANDOFF_OUT)/,$(addsuffix .sdc,$(MODES))): $(HANDOFF_OUT)/%.sdc: $(HANDOFF_STAMP)
 	mkdir -p $(@D)
@@ -110,12 +139,12 @@ $(HANDOFF_OUT)/$(LEVEL).spef: $(HANDOFF_STAMP)
 	mkdir -p $(@D)
 	rm -f $@
 	$(HANDOFF_FLOW) run RUN_SCRIPT=$(EXTRACTION_SCRIPT) RUN_LOG_NAME_STEM=extract OPENROAD_EXE=$(EXTRACTION_EXE) \
-	  EXTRACT_DEF=$(OUT)/final/$(LEVEL).def EXTRACT_SPEF=$@ > /dev/null || { tail -20 $(HANDOFF_LOGS)/extract.log; exit 1; }
+	  EXTRACT_DEF=$(HANDOFF_LAYOUT)/final/$(LEVEL).def EXTRACT_SPEF=$@ > /dev/null || { tail -20 $(HANDOFF_LOGS)/extract.log; exit 1; }
 	test -s $@
 
 ifeq ($(LEVEL),dfea_part)
 # VIEWS OF THE PARTITION
-# Those of the views target.
+# Those of the release's views target.
 $(HANDOFF_OUT)/dfea_part.lef $(HANDOFF_OUT)/dfea_part_views.sdc: $(HANDOFF_OUT)/dfea_part%: $(HANDOFF_STAMP)
 	mkdir -p $(@D)
 	cp $(PART_VIEWS_DIR)/dfea_part$(subst _views,,$*) $@
@@ -150,7 +179,7 @@ endif
 # Written every time, since the sign-off report it names can change without
 # a hand-off file changing.
 $(HANDOFF_OUT)/MANIFEST.txt: $(addprefix $(HANDOFF_OUT)/,$(HANDOFF_FILES)) $(ROOT)/scripts/handoff.py FORCE
-	python3 $(ROOT)/scripts/handoff.py manifest $(HANDOFF_OUT) $(LEVEL) $(ROOT) $(HANDOFF_DB) \
+	python3 $(ROOT)/scripts/handoff.py manifest $(HANDOFF_OUT) $(LEVEL) $(HANDOFF_RELEASE) $(ROOT) $(HANDOFF_DB) \
 	  "$(HANDOFF_COMMAND)" $(HANDOFF_UPSTREAM) $(HANDOFF_REPORT_DIR) $(HANDOFF_FILES)
 
 # The check must fail on a hand-off of the top without its fast Liberty view,
@@ -164,7 +193,7 @@ handoff-bad: handoff-report-bad
 	mkdir -p $(HANDOFF)/bad/dfea_top
 	for file in $(HANDOFF)/dfea_top/*; do ln -s $$file $(HANDOFF)/bad/dfea_top/; done
 	rm $(HANDOFF)/bad/dfea_top/dfea_top_fast.lib
-	$(call expect-failure,python3 $(ROOT)/scripts/handoff.py check $(HANDOFF)/bad/dfea_top dfea_top \
+	$(call expect-failure,python3 $(ROOT)/scripts/handoff.py check $(HANDOFF)/bad/dfea_top dfea_top $(HANDOFF_RELEASE) \
 	  $(call handoff_files,dfea_top),$(HANDOFF)/bad/check.log,FAIL handoff dfea_top: dfea_top_fast.lib missing)
 
 handoff-report-bad:
@@ -175,7 +204,7 @@ handoff-report-bad:
 	grep -q '^ "verdict": "FAIL",$$' $(HANDOFF)/bad/report/run/report.json || { echo "$@: no verdict changed"; exit 1; }
 	for file in $(HANDOFF)/dfea_top/*; do ln -s $$file $(HANDOFF)/bad/report/dfea_top/; done
 	rm -f $(HANDOFF)/bad/report/dfea_top/MANIFEST.txt
-	$(call expect-failure,python3 $(ROOT)/scripts/handoff.py manifest $(HANDOFF)/bad/report/dfea_top dfea_top $(ROOT) \
-	  $(ROOT)/$(BUILD_DIR)/dfea_top/flow/results/$(PLATFORM)/dfea_top/base/6_final.odb "$@" as-built \
+	$(call expect-failure,python3 $(ROOT)/scripts/handoff.py manifest $(HANDOFF)/bad/report/dfea_top dfea_top \
+	  $(HANDOFF_RELEASE) $(ROOT) $(call handoff_db,dfea_top) "$@" as-built \
 	  $(HANDOFF)/bad/report/run $(call handoff_files,dfea_top),$(HANDOFF)/bad/report.log,FAIL handoff dfea_top: refused.* has verdict SIGNOFF FAIL)
 	test ! -e $(HANDOFF)/bad/report/dfea_top/MANIFEST.txt || { echo "$@: a manifest was written"; exit 1; }

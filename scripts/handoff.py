@@ -1,15 +1,15 @@
 #!/usr/bin/env python3
 """The manifest and the check of a level's hand-off folder (mk/handoff.mk).
 
-  handoff.py manifest DIR LEVEL ROOT DB COMMAND UPSTREAM SIGNOFF_RUN FILE...
-      writes DIR/MANIFEST.txt: the sign-off run that passed the layout, and
-      for each FILE what it is, its corner or mode, the run that made it and
-      its sha256. It refuses unless SIGNOFF_RUN/report.json is a SIGNOFF PASS
-      of a --release run that judged the files handed off.
-  handoff.py check DIR LEVEL FILE...
+  handoff.py manifest DIR LEVEL RELEASE ROOT DB COMMAND UPSTREAM SIGNOFF_RUN FILE...
+      writes DIR/MANIFEST.txt: the release, the sign-off run that passed the
+      layout, and for each FILE what it is, its corner or mode, the run that
+      made it and its sha256. It refuses unless SIGNOFF_RUN/report.json is a
+      SIGNOFF PASS of a --release run that judged the files handed off.
+  handoff.py check DIR LEVEL RELEASE FILE...
       fails unless every FILE is in DIR, not empty, and listed in
-      DIR/MANIFEST.txt with its present sha256, and the manifest names a
-      passing release run.
+      DIR/MANIFEST.txt with its present sha256, and the manifest is of
+      RELEASE and names a passing release run.
 """
 import datetime
 import hashlib
@@ -20,6 +20,17 @@ import subprocess
 import sys
 
 PART = "dfea_part"
+TOP = "dfea_top"
+CORNERS = ("slow", "fast", "typical")
+
+# Where each release's layouts are, the make targets that build them and its
+# sign-off configurations.
+RELEASES = {
+    "1.0": {"build": "build", "final": "final", "views": "views", "signoff": "signoff",
+            "upstream": "layouts-1.0", "layouts": "the layouts in build/"},
+    "1.1": {"build": "build/eco", "final": "eco-final", "views": "eco-views", "signoff": "eco/signoff",
+            "upstream": "eco-layouts", "layouts": "the ECO layouts in build/eco/, on the routed 1.0 layouts"},
+}
 
 
 def sha256(path):
@@ -48,28 +59,31 @@ def corner_of(lib):
     return f"{name}: {found['voltage']:.2f} V, {found['temperature']:.0f} C (as the file states)"
 
 
-def describe(level, name, root, upstream):
+def describe(level, name, root, upstream, release):
     """(content, corner or mode, made by) of one hand-off file."""
     rel = lambda p: os.path.relpath(p, root)
-    out = f"{root}/build/{level}"
-    views = f"{root}/build/{PART}/views"
+    paths = RELEASES[release]
+    out = f"{root}/{paths['build']}/{level}"
+    views = f"{root}/{paths['build']}/{PART}/views"
     part = level == PART
     copied = "checked as built" if upstream == "as-built" else "brought up to date first"
     if name == f"{level}.gds":
-        merged = "the standard cells' GDS" + ("" if part else " and dfea_part.gds (eight placements)")
-        return (f"layout, the flow's merged GDS ({merged}); the banks fakeram_256x64 are empty cells, "
-                "the kit has no layout for them",
+        merged = "the standard cells' GDS" + (
+            "" if part else f" and {paths['build']}/{PART}/final/{PART}.gds (eight placements)")
+        return (f"layout of release {release}, the flow's merged GDS ({merged}); the banks fakeram_256x64 "
+                "are empty cells, the kit has no layout for them",
                 "all corners",
-                f"copy of {rel(out)}/final/{level}.gds, written by make LEVEL={level} final (6_final.gds), {copied}")
+                f"copy of {rel(out)}/final/{level}.gds, written by make LEVEL={level} {paths['final']} "
+                f"(6_final.gds), {copied}")
     if name == f"{level}.lef":
-        made = (f"copy of {rel(views)}/{PART}.lef, written by make LEVEL={PART} views (write_views.tcl, "
+        made = (f"copy of {rel(views)}/{PART}.lef, written by make LEVEL={PART} {paths['views']} (write_views.tcl, "
                 f"slow session), {copied}" if part else
                 "make handoff: write_views.tcl in the slow session (write_abstract_lef -bloat_occupied_layers)")
         return ("abstract: pins, obstructions on the occupied layers, size", "all corners", made)
     m = re.fullmatch(rf"{level}_(slow|fast|typical)\.lib", name)
     if m:
         corner = m.group(1)
-        made = (f"copy of {rel(views)}/{PART}_{corner}.lib, written by make LEVEL={PART} views: "
+        made = (f"copy of {rel(views)}/{PART}_{corner}.lib, written by make LEVEL={PART} {paths['views']}: "
                 f"write_views.tcl with the {corner} libraries alone, on 6_final.odb and the flow's 6_final.spef, "
                 f"constraints {PART}_views.sdc; {copied}" if part else
                 f"make handoff: write_views.tcl with the {corner} libraries alone and "
@@ -100,16 +114,17 @@ def describe(level, name, root, upstream):
                 f"mode {m.group(1)}, every corner",
                 f"copy of the committed constraints/{level}/{name}")
     if name == f"{level}_views.sdc":
-        made = (f"copy of {rel(views)}/{PART}.sdc, written by make LEVEL={PART} views (sed), {copied}" if part else
+        made = (f"copy of {rel(views)}/{PART}.sdc, written by make LEVEL={PART} {paths['views']} (sed), {copied}"
+                if part else
                 "make handoff: scripts/view_sdc.awk on constraints/dfea_top/func.sdc")
         return ("constraints of the Liberty sessions: func.sdc without set_driving_cell and with scan_en free",
                 "mode func, every corner", made)
     raise SystemExit(f"handoff.py: no description for {name}")
 
 
-def signoff_run(folder, level, root, run):
+def signoff_run(folder, level, release, root, run):
     """The manifest's lines on the sign-off run, which must be a passing release run that judged the
-    layout handed off. The report records the sha256 of each file it judged under build/."""
+    release's layout handed off. The report records the sha256 of each file it judged under build/."""
     report = os.path.join(run, "report.json")
 
     def shown(path):
@@ -136,14 +151,28 @@ def signoff_run(folder, level, root, run):
     if odd or not checks:
         raise refuse(f"{shown(report)} has checks not run or not passed: {', '.join(odd) or 'no checks'}")
 
-    # The GDS as handed off and the DEF that the SPEF is extracted from, then every other layout and view
-    # the run read: for the top, the partition's GDS, Liberty views and abstract.
+    # Both releases' runs write to the same folder, so the report must have judged this release's layout.
     inputs = data.get("inputs", {})
-    gds = f"build/{level}/final/{level}.gds"
+    build = RELEASES[release]["build"]
+    gds = f"{build}/{level}/final/{level}.gds"
+    if gds not in inputs:
+        other = [name for name, paths in RELEASES.items() if f"{paths['build']}/{level}/final/{level}.gds" in inputs]
+        judged = f"is a run on the release {other[0]} layout" if other else "judged neither release's GDS"
+        config = f"{RELEASES[release]['signoff']}/{level}.toml"
+        raise refuse(f"{shown(report)} {judged}, not on {gds}, so it is no release {release} sign-off of "
+                     f"{level} (signoff run {config} --release --out {shown(run)} writes that)")
+
+    # The GDS as handed off and the DEF that the SPEF is extracted from, then every other layout and view
+    # the run read. The top's run must have read the release's partition: its GDS, Liberty views and the
+    # notched abstract.
     judged = {gds: os.path.join(folder, f"{level}.gds"),
-              f"build/{level}/final/{level}.def": os.path.join(root, "build", level, "final", f"{level}.def")}
+              f"{build}/{level}/final/{level}.def": os.path.join(root, build, level, "final", f"{level}.def")}
+    if level == TOP:
+        judged.update({key: os.path.join(root, key) for key in
+                       [f"{build}/{PART}/final/{PART}.gds", f"{build}/{TOP}/views/{PART}.lef"]
+                       + [f"{build}/{PART}/views/{PART}_{corner}.lib" for corner in CORNERS]})
     judged.update({key: os.path.join(root, key) for key in sorted(inputs)
-                   if re.match(r"build/[^/]+/(final|views)/", key) and key not in judged})
+                   if re.match(r"build/(eco/)?[^/]+/(final|views)/", key) and key not in judged})
     for key, path in judged.items():
         if key not in inputs:
             raise refuse(f"{shown(report)} records no {key}")
@@ -168,33 +197,36 @@ def signoff_run(folder, level, root, run):
     ]
 
 
-def manifest(folder, level, root, db, command, upstream, run, names):
+def manifest(folder, level, release, root, db, command, upstream, run, names):
     # A refused hand-off leaves no manifest behind, so that its check fails too.
     if os.path.exists(os.path.join(folder, "MANIFEST.txt")):
         os.remove(os.path.join(folder, "MANIFEST.txt"))
-    signoff = signoff_run(folder, level, root, run)
+    if release not in RELEASES:
+        raise SystemExit(f"FAIL handoff {level}: no release {release}, only {', '.join(RELEASES)}")
+    paths = RELEASES[release]
+    signoff = signoff_run(folder, level, release, root, run)
     status = git(root, "status", "--porcelain").splitlines()
     commit = git(root, "rev-parse", "--short", "HEAD").strip()
     dirty = f"dirty ({'; '.join(line.strip() for line in status)})" if status else "clean"
     now = datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
     lines = [
-        f"Hand-off views of {level}",
+        f"Hand-off views of {level}, release {release}",
         "",
+        f"release    {release}, {paths['layouts']}",
         f"made by    {command}, at {now}",
         f"commit     {commit}, work tree {dirty}",
         f"database   {os.path.relpath(db, root)}, sha256 {sha256(db)}",
-        "layouts    " + ("make LEVEL=dfea_part final views and make LEVEL=dfea_top final ran first"
-                          if upstream == "make" else
+        "layouts    " + (f"make {paths['upstream']} ran first" if upstream == "make" else
                           "taken as built (HANDOFF_UPSTREAM=as-built): the flow's stages were not run"),
-        f"           final/{level}.def and .gds equal to the flow's 6_final.def and .gds"
-        + ("; views.sha matches the partition's views" if level == PART else ""),
+        f"           {paths['build']}/{level}/final/{level}.def and .gds equal to the flow's 6_final.def and .gds"
+        + (f"; {paths['build']}/{PART}/stamps/views.sha matches the partition's views" if level == PART else ""),
     ]
     lines += signoff
     lines += ["banks      fakeram_256x64 has a typical Liberty only (0.7 V): bank timing at slow and fast and "
               "all power are estimates", ""]
     for name in names:
         path = os.path.join(folder, name)
-        content, corner, made = describe(level, name, root, upstream)
+        content, corner, made = describe(level, name, root, upstream, release)
         if corner is None:
             corner = corner_of(path)
         lines += [name, f"  content  {content}", f"  corner   {corner}", f"  made by  {made}",
@@ -204,7 +236,7 @@ def manifest(folder, level, root, db, command, upstream, run, names):
     os.replace(os.path.join(folder, "MANIFEST.txt.new"), os.path.join(folder, "MANIFEST.txt"))
 
 
-def check(folder, level, names):
+def check(folder, level, release, names):
     failures = []
     listed = {}
     path = os.path.join(folder, "MANIFEST.txt")
@@ -220,8 +252,13 @@ def check(folder, level, names):
                 if m and current:
                     listed[current] = m.group(1)
         with open(path) as f:
-            if not re.search(r"^sign-off   SIGNOFF PASS, release run", f.read(), re.M):
-                failures.append("MANIFEST.txt names no passing release run of sign-off")
+            text = f.read()
+        if not re.search(r"^sign-off   SIGNOFF PASS, release run", text, re.M):
+            failures.append("MANIFEST.txt names no passing release run of sign-off")
+        stated = re.search(r"^release    (\S+),", text, re.M)
+        if not stated or stated.group(1) != release:
+            failures.append(f"MANIFEST.txt is of release {stated.group(1) if stated else '(none stated)'}, "
+                            f"not {release}")
     for name in names:
         file = os.path.join(folder, name)
         if not os.path.exists(file):
@@ -236,14 +273,14 @@ def check(folder, level, names):
         print(f"FAIL handoff {level}: {failure}")
     if failures:
         return 1
-    print(f"PASS handoff {level}: {len(names)} files, none empty, all as MANIFEST.txt lists them")
+    print(f"PASS handoff {level}: release {release}, {len(names)} files, none empty, all as MANIFEST.txt lists them")
     return 0
 
 
 if __name__ == "__main__":
-    if len(sys.argv) > 8 and sys.argv[1] == "manifest":
-        manifest(*sys.argv[2:9], sys.argv[9:])
-    elif len(sys.argv) > 3 and sys.argv[1] == "check":
-        sys.exit(check(sys.argv[2], sys.argv[3], sys.argv[4:]))
+    if len(sys.argv) > 9 and sys.argv[1] == "manifest":
+        manifest(*sys.argv[2:10], sys.argv[10:])
+    elif len(sys.argv) > 4 and sys.argv[1] == "check":
+        sys.exit(check(sys.argv[2], sys.argv[3], sys.argv[4], sys.argv[5:]))
     else:
         sys.exit(__doc__)
