@@ -106,8 +106,8 @@ port                  dir    meaning
 ``upd_value[35:0]``   in     value for code ``c`` at ``[6*c +: 6]``, for load
 ``bist_run``          in     memory BIST request, a level
 ``bist_done``         out    BIST finished; held until ``bist_run`` falls
-``bist_fail``         out    fail flag of bank 0 to 4, one a cycle, in the first
-                             five cycles of ``bist_done``; low after
+``bist_fail``         out    bank fail flags, one a cycle, while ``bist_done``
+                             reports (see BIST); low otherwise
 ``scan_in[7:0]``      in     scan chain inputs
 ``scan_out[7:0]``     out    scan chain outputs
 ``scan_en``           in     scan shift enable
@@ -173,12 +173,16 @@ BIST
 A rising ``bist_run`` starts March C- over all five banks in parallel at the
 core clock: up (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0);
 up (r0), with all-zero and all-one words. It takes 2,560 cycles, then the
-banks are cleared (256 cycles), then ``bist_done`` rises. In the first five
-cycles of ``bist_done``, ``bist_fail`` gives the fail flag of bank 0, 1, 2, 3
-and 4 in turn (bank n is the bank of nibble n), high if any read of that bank differed, and it is low from the
-sixth cycle on. ``bist_done`` stays until ``bist_run`` falls, and
-``win_idle`` rises at the edge after that. The banks are not cleared a second
-time, and the flags are cleared when the next run starts. If ``bist_run`` falls before the end, the run
+banks are cleared (256 cycles), then ``bist_done`` rises. Each bank has a
+fail flag, set if any read of that bank differed (bank n is the bank of
+nibble n). If D is the first edge at which ``bist_done`` is high,
+``bist_fail`` is bank k's flag at edge D + k for k = 0 to 4, and it is low at
+every other edge. ``bist_done`` stays until ``bist_run`` falls, and
+``win_idle`` rises at the edge after that. If ``bist_run`` falls within the
+five edges, ``bist_done`` and ``bist_fail`` are low from the edge after, and
+the remaining flags are not sent. The banks are not cleared a second time.
+The flags are sent once, and every flag is cleared when the next run
+starts. If ``bist_run`` falls before the end, the run
 stops, the banks are cleared and ``win_idle`` rises. ``bist_run`` is raised
 only while ``win_idle`` is high.
 
@@ -395,13 +399,28 @@ the fail bits, and the engine stays in BIST until run is set to 0; done and
 the fail bits then clear and the banks have been cleared. Setting run to 0
 before the end stops BIST in the same way.
 
+The top collects each partition's five flags on its own ``bist_done``, so
+partitions may report in different cycles. Done is set once all eight have
+sent their five flags, together with the 40 flags, which then hold until
+run is set to 0. If run is set to 0 before
+that, done is never set and no flag is kept. A partition that never reports
+keeps done at 0 until run is set to 0. A new run starts only after every
+partition's ``bist_done`` has fallen, and clears the flags at its start.
+Setting run to 1 while it is already 1 starts nothing and keeps the flags.
+
 The status is captured in Capture-DR, through two-flop synchronizers for
-active and done. Every fail bit reads 0 while the captured done is 0, so a
-read during a run, after run has been set to 0, or before the first run
-gives active and zeros. A read with done at 1 gives the flags of the last
-run, which stay until run is set to 0 and are cleared when the next run
-starts. Bits 10 to 0 are those of release 1.0, so a read of the first 11
-bits is unchanged.
+active and done. Every fail bit reads 0 while the synchronized done is 0,
+so a read during a run, after run has been set to 0, or before the first
+run gives active and zeros. A read with done at 1 gives the flags of the
+last run. The flags are taken without a synchronizer, because they are
+written at the edge that sets done and hold until done falls, and the
+synchronized done lags by two ``tck`` edges. A core reset
+clears done and the flags at once, and the synchronized done follows two
+``tck`` edges later, so a capture within two ``tck`` cycles of
+``core_rst_n`` falling may show done with cleared flags. Bits 10 to 0 are
+laid out as in release 1.0. In a chain of TAPs the register is 51 bits long,
+so software written for 1.0 that shifts 11 bits through the chain must
+change, while a read that stops after 11 bits gives the 1.0 fields.
 
 Resets
 ~~~~~~
@@ -430,7 +449,8 @@ reset           minimum length  effect
                                 release the reset settings are sent to the
                                 core, which keeps running its command.
 ``trst_n``      20 ns           the TAP goes to Test-Logic-Reset and run goes
-                                to 0, which stops a BIST run as above.
+                                to 0, which stops a BIST run as above. The
+                                flags of a finished run are lost.
 ==============  ==============  ==============================================
 
 The minimum lengths cover two edges of each synchronizer that must see the

@@ -77,7 +77,8 @@ Partition units
        step down or load per code, loaded from the ``upd_*`` pin register.
    * - ``part_bist``
      - 1
-     - March C- over the five banks in parallel at the core clock.
+     - March C- over the five banks in parallel at the core clock, with a
+       fail flag for each bank.
    * - ``part_ctrl``
      - 1
      - Window open and step, drain, ``win_idle``.
@@ -135,7 +136,8 @@ Top units
      - IEEE 1149.1 TAP with the ``BIST_CTRL`` and ``BIST_STATUS`` data
        registers.
    * - ``bist_ctrl``
-     - Starts the eight partition BIST engines and collects done and fail.
+     - Starts the eight partition BIST engines and collects done and the
+       40 bank flags.
 
 Sizing parameter
 ----------------
@@ -666,7 +668,11 @@ than the rest; the skew across the partitions is 32.8 ps.
 The skew across partitions is set by the equal wire lengths and stage counts
 of the H-tree. It was 25 ps on top-signoff-4 against the limit of 100 ps, and
 we budget 40 ps. The clock-pin slew limit is sign-off's, 60 ps at the
-typical corner at the registers. The spans end with slews of 25 to 70 ps at
+typical corner at the registers, and its ``clocks`` check judges it at each
+level. No SDC sets a clock-path transition limit, so release 1.0's own
+clock-slew check had nothing to judge. It was removed in 1.1, and sign-off's
+``clocks`` check stands in its place. A partition's own run drives its clock
+pin from the specification's port driver, not from the top's tree. The spans end with slews of 25 to 70 ps at
 SS, which the stage report lists.
 
 Cells are SLVT on the trunk, the H-tree and the partition's tree, about 1,500
@@ -979,9 +985,9 @@ pins, counted from the mean clock arrival at its registers like the top's.
      - static
      -
 
-``core_rst_n`` comes from the reset register beside the partition and is not
-registered inside. Its fan-out to the partition's flops must fit in the
-446 ps.
+``core_rst_n`` comes from the reset register beside the partition. Inside,
+it is registered once more in the sequencer, and that register's fan-out
+resets the partition's flops, so the pin itself has a single load.
 
 In the flat timing check both netlists are linked, so a partition's own ports
 become internal nets and carry no budget there. The top's ports keep the
@@ -1095,8 +1101,6 @@ power, DRC and LVS. The project's scripts cover the rest:
 
 * flat timing across the hierarchy at SS and FF, with the clock latency at
   each partition pin and PHY port register,
-* the clock slew at every pin of the clock tree, in each corner and mode,
-  against the SDC's clock-path limit,
 * the SLVT share of cells, at each level and over the whole engine,
 * a scan shift simulation through each chain,
 * a short four-state simulation in which no control output is unknown after
@@ -1106,6 +1110,110 @@ CI runs the lock, design and bench checks, the flow through global placement
 of the partition with an equivalence check of its netlist, the early sign-off
 of each level, and a check of the placed design against this floorplan and
 the scan plan.
+
+Release 1.1: BIST status by bank
+--------------------------------
+
+Release 1.0 gave the TAP one fail bit for each partition, so a failing die
+could not be traced to its bank. Release 1.1 adds the bank. It is made as an
+ECO on the routed 1.0 layouts, because the rest of the design is signed off
+and must not move.
+
+Change
+~~~~~~
+
+We chose the change that leaves both layouts' pins as they are. Each
+partition keeps its ``bist_fail`` pin and sends its five bank flags on it,
+one a cycle, in the first five cycles of ``bist_done``. Five new pins a
+partition (40 nets across the strip) would have changed the abstract, the
+top's pin access and its routing near every partition. The serial form costs
+five cycles at the end of a run, against 2,816.
+
+* ``part_bist`` keeps a sticky flag for each bank in place of one. While the
+  partition reports, the flags shift down one place a cycle into the
+  ``bist_fail`` pin register (four flops and some 40 gates more).
+* ``bist_ctrl`` shifts each partition's flags into a 6-bit register behind a
+  marker bit. Done is set once the marker has reached bit 0 in all eight
+  partitions, and the 40 flags are held with it (88 flops more).
+* ``tap_ctrl`` captures ``BIST_STATUS`` as 51 bits. The first 11 are those of
+  1.0, and bits 50 to 11 are the bank flags (40 flops more).
+
+The new registers are not on the scan chains. Stitching them in would move
+the chains' wires and shift-mode timing of the whole level for 128 flops of
+test logic, which BIST and the TAP reads exercise at speed.
+
+ECO flow
+~~~~~~~~
+
+The 1.0 RTL and scripts stay as they are, so that make rebuilds the 1.0
+layouts. The RTL and bench changes are patches in ``eco/``, which make applies
+to a copy of the sources. For each level, partition first:
+
+#. The new RTL is synthesized exactly as 1.0 was.
+#. Both netlists are simulated on the same 256 random patterns of register
+   outputs, ports and macro pins. A register, macro or partition input whose
+   values differ has changed, and so has every register that is new.
+#. On the routed 1.0 database (before fill), each changed input leaves its
+   old net, gates whose outputs then drive nothing are removed, and the new
+   netlist's cone is built behind it from the new netlist's cells, down to the
+   layout's register outputs, ports and macro pins. A new register joins the
+   clock leaf net of the nearest register of its own clock.
+#. Spare cells are added (below). Every 1.0 cell is locked while the new
+   cells are legalized in free sites, so no 1.0 cell moves or is resized.
+#. Only the nets that gained or lost a pin lose their wires and are routed
+   again, by incremental global and detailed routing.
+#. The flow's own steps fill, extract and write the GDS. The partition's
+   views are written again from its 1.1 layout for the top's ECO.
+
+The sign-off configurations of 1.1 are in ``eco/signoff``. They carry the
+same limits and a frozen table that starts from the 1.0 layout and keeps its
+placement, outline, pins and clock tree (and pin order at the top). The ECO's
+cells and the spares are listed as exceptions.
+
+Spare cells
+~~~~~~~~~~~
+
+Spares let the next change be made in metal only. A group has 13 cells, all
+RVT at the smallest drive that is allowed in the design:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use
+   * - ``DFFHQNx1``
+     - 2
+     - flops
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - gates
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - complex gates
+   * - ``AO22x1``
+     - 1
+     - mux, with one of the inverters on the select (the kit has no mux cell)
+   * - ``INVx2``
+     - 2
+     - inverters
+   * - ``BUFx4``
+     - 1
+     - buffer
+   * - ``TIELOx1``
+     - 1
+     - ties every input of the group low
+
+Groups lie on a grid over each level's logic, 36 um in the partition (12
+groups) and 50 um along the top's strip and channels. A group goes to a grid
+point with a logic cell within 36 um (partition) or 25 um (top) in x and y,
+and is legalized into free sites near it. So no logic cell is more than about
+26 um from a group in the partition and 36 um at the top, which is one or two
+gate delays of wire at M2 to M4.
+
+Inputs are tied low and outputs are open. The flops' clock pins are tied low
+too, so they are neither clock sinks nor scan flops, and the tree's balance
+is unchanged. Every spare is marked dont_touch, so repair never uses one.
 
 Estimates and risks
 -------------------
