@@ -13,10 +13,11 @@ eco-source: $(ECO)/stamps/source.sha
 
 $(ECO)/stamps/source.sha: FORCE
 	$(call stamp,$(ECO_ORIGINALS) $(ECO_PATCHES))
-	@if [ ! -d $(ECO_SOURCE) ] || [ $@ -nt $(ECO_SOURCE) ]; then \
+	@if ! cmp -s $@ $(ECO_SOURCE)/source.sha; then \
 	  rm -rf $(ECO_SOURCE).new && mkdir -p $(ECO_SOURCE).new && \
 	  cp -r $(ROOT)/rtl $(ROOT)/tb $(ROOT)/model $(ECO_SOURCE).new/ && \
 	  for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE).new < $$patch || exit 1; done && \
+	  cp $@ $(ECO_SOURCE).new/source.sha && \
 	  rm -rf $(ECO_SOURCE) && mv $(ECO_SOURCE).new $(ECO_SOURCE) && echo "eco-source: $(notdir $(ECO_PATCHES)) applied"; \
 	fi
 
@@ -66,7 +67,7 @@ ECO_RESULTS = $(ECO_FLOW_WORK)/results/$(PLATFORM)/$(LEVEL)/base
 ECO_LOGS = $(ECO_FLOW_WORK)/logs/$(PLATFORM)/$(LEVEL)/base
 ECO_PATCH = $(ECO_OUT)/patch.tcl
 
-.PHONY: eco-patch eco-route eco-final eco-views
+.PHONY: eco-patch eco-route eco-final eco-views eco-image
 
 eco-patch: $(ECO_PATCH)
 
@@ -87,11 +88,14 @@ $(ECO_PATCH): $(ECO_STAMPS)/patch.sha
 # where a logic cell lies within SPARE_REACH_UM of it in x and y.
 SPARE_PITCH_UM = $(if $(filter dfea_top,$(LEVEL)),50,36)
 SPARE_REACH_UM = $(if $(filter dfea_top,$(LEVEL)),25,36)
+ECO_PADDING = $(if $(filter dfea_top,$(LEVEL)),2,0)
+ECO_GLOBAL_PLACEMENT = $(if $(filter dfea_top,$(LEVEL)),1,0)
+ECO_ANCHORS = $(if $(filter dfea_top,$(LEVEL)),u_bist_ctrl.fail*=u_bist_ctrl.done*)
 
 eco-route: $(ECO_RESULTS)/5_2_route.odb
 
 $(ECO_STAMPS)/route.sha: FORCE
-	$(call stamp,$(ECO_PATCH) $(FLOW_RESULTS)/5_2_route.odb $(ROOT)/scripts/eco_layout.tcl)
+	$(call stamp,$(ECO_PATCH) $(FLOW_RESULTS)/5_2_route.odb $(ROOT)/scripts/eco_layout.tcl $(ROOT)/scripts/eco_repair.tcl)
 
 $(ECO_STAMPS)/route.sha: $(ECO_PATCH)
 
@@ -102,10 +106,34 @@ $(ECO_RESULTS)/5_2_route.odb: $(ECO_STAMPS)/route.sha
 	$(ECO_FLOW) run RUN_SCRIPT=$(ROOT)/scripts/eco_layout.tcl RUN_LOG_NAME_STEM=5_2_eco \
 	  ECO_START_DB=$(FLOW_RESULTS)/5_2_route.odb ECO_DB=$@.new ECO_PATCH=$(ECO_PATCH) \
 	  ECO_REPORT=$(ECO_OUT)/reports/eco.rpt ECO_DRC_REPORT=$(ECO_OUT)/reports/eco_drc.rpt \
-	  SPARE_PITCH_UM=$(SPARE_PITCH_UM) SPARE_REACH_UM=$(SPARE_REACH_UM) > /dev/null
-	grep -E '^eco:|Number of violations' $(ECO_LOGS)/5_2_eco.log | tail -12
-	grep -q 'Number of violations = 0' $(ECO_LOGS)/5_2_eco.log || { echo "eco: the router left violations"; exit 1; }
+	  SPARE_PITCH_UM=$(SPARE_PITCH_UM) SPARE_REACH_UM=$(SPARE_REACH_UM) ECO_PADDING=$(ECO_PADDING) \
+	  ECO_START_CELLS=$(ECO_OUT)/start_cells.txt ECO_GLOBAL_PLACEMENT=$(ECO_GLOBAL_PLACEMENT) \
+	  ECO_ANCHORS="$(ECO_ANCHORS)" > /dev/null
+	grep -E '^eco:' $(ECO_LOGS)/5_2_eco.log | grep -v clocked | tail -8
+	grep -q 'eco: detailed route call [0-9] leaves 0 violations' $(ECO_LOGS)/5_2_eco.log || { echo "eco: the router left violations"; exit 1; }
+	$(foreach round,$(ECO_REPAIR_ROUNDS),$(call eco-repair-round,$(round),$(word $(round),$(ECO_REPAIR_MODES))))
 	mv $@.new $@
+
+# REPAIR
+# The top's patch needs sizes and buffers on its own paths: the 40 fail
+# registers' enable spans the strip, and the TDI end of BIST_STATUS needs
+# hold delay in mode shift. Each round repairs one mode in a session of its
+# own, on extracted wires, with every 1.0 cell held, as the 1.0 top's ECO
+# rounds did.
+ECO_REPAIR_MODES = $(if $(filter dfea_top,$(LEVEL)),func shift func)
+ECO_REPAIR_ROUNDS = $(shell seq 1 $(words $(ECO_REPAIR_MODES)))
+
+# $(1): round, $(2): mode.
+define eco-repair-round
+$(ECO_FLOW) run RUN_SCRIPT=$(ROOT)/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_2_eco_repair_$(1)_$(2) STAGE_DB=$@.new \
+	  ECO_START_CELLS=$(ECO_OUT)/start_cells.txt ECO_MODE=$(2) ECO_SDC=$(ROOT)/constraints/$(LEVEL)/$(2).sdc \
+	  ECO_SPEF=$(ECO_OUT)/reports/repair_$(1)_$(2).spef ECO_DRC_REPORT=$(ECO_OUT)/reports/repair_$(1)_$(2)_drc.rpt \
+	  EXTRACTION_EXE=$(EXTRACTION_EXE) EXTRACTION_SCRIPT=$(EXTRACTION_SCRIPT) ECO_PADDING=$(ECO_PADDING) \
+	  ECO_REPAIR_DESIGN=$(if $(filter func,$(2)),1,0) ECO_FREE_FAILING=$(if $(filter $(1),$(words $(ECO_REPAIR_MODES))),1,0) > /dev/null
+	grep -E '^eco: (repair in|detailed)' $(ECO_LOGS)/5_2_eco_repair_$(1)_$(2).log | tail -2
+	grep -q 'eco: detailed route call [0-9] leaves 0 violations' $(ECO_LOGS)/5_2_eco_repair_$(1)_$(2).log
+
+endef
 
 # FINAL LAYOUT
 # Fill, the final database, extraction and GDS by the flow's own steps.
@@ -128,6 +156,11 @@ $(ECO_OUT)/final/$(LEVEL).def: $(ECO_RESULTS)/6_final.odb
 $(ECO_OUT)/final/$(LEVEL).gds: $(ECO_RESULTS)/6_final.odb
 	mkdir -p $(@D)
 	cp $(ECO_RESULTS)/6_final.gds $@
+
+$(ECO_OUT)/final/$(LEVEL).png: $(ECO_OUT)/final/$(LEVEL).gds
+	$(PYTHON_EXE) $(ROOT)/scripts/layout_image.py $< $@ $(IMAGE_ARGS)
+
+eco-image: $(ECO_OUT)/final/$(LEVEL).png
 
 # VIEWS
 # The partition's abstract and Liberty views of its 1.1 layout, as for 1.0,
@@ -194,3 +227,27 @@ spare-trial-layout:
 	  TRIAL_DRC_REPORT=$(SPARE_TRIAL)/drc.rpt > /dev/null
 	grep -E '^trial:|Number of violations' $(ECO_LOGS)/spare_trial.log | tail -6
 	grep -q 'Number of violations = 0' $(ECO_LOGS)/spare_trial.log || { echo "spare trial: the router left violations"; exit 1; }
+
+# CHANGE LIST
+# Every cell that the ECO added, removed or resized at each level, from the
+# ECO stage's report and the repair rounds' logs, for the run record.
+ECO_CHANGES = $(ECO)/changes.txt
+
+.PHONY: eco-changes
+
+eco-changes:
+	rm -f $(ECO_CHANGES).new
+	for level in dfea_part dfea_top; do \
+	  report=$(ECO)/$$level/reports/eco.rpt; logs=$(ECO)/$$level/flow/logs/$(PLATFORM)/$$level/base; \
+	  test -s $$report || { echo "eco-changes: no $$report"; exit 1; }; \
+	  echo "# $$level" >> $(ECO_CHANGES).new; \
+	  grep -E '^(cells_|nets_|spare_)' $$report >> $(ECO_CHANGES).new; \
+	  awk '$$1 == "added" { print "patch added", $$2, $$3 } $$1 == "removed" { print "patch removed", $$2, $$3 }' $$report >> $(ECO_CHANGES).new; \
+	  for log in $$(ls $$logs/5_2_eco_repair_*.log 2>/dev/null); do \
+	    round=$$(basename $$log .log | sed 's/^5_2_eco_repair_//'); \
+	    grep -q '^eco: repair in ' $$log || { echo "eco-changes: no summary in $$log"; exit 1; }; \
+	    sed -n "s/^eco: repair added \([^ ]*\) (\(.*\))$$/repair $$round added \1 \2/p; s/^eco: repair resized \([^ ]*\) from \([^ ]*\) to \([^ ]*\)$$/repair $$round resized \1 \2 \3/p" $$log >> $(ECO_CHANGES).new; \
+	  done; \
+	done
+	mv $(ECO_CHANGES).new $(ECO_CHANGES)
+	grep -c '^patch added' $(ECO_CHANGES); grep -c '^repair' $(ECO_CHANGES) || true

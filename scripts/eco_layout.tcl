@@ -174,14 +174,14 @@ puts "eco: $group spare groups of [expr {[llength $spare_masters] + 1}] cells"
 # A new cell starts at the mean place of the cells that it connects to; one
 # that meets only other new cells follows them in later passes. Every start
 # cell is locked while the new ones are legalized in free sites.
-proc neighbours {inst placed} {
+proc neighbours {inst placed {fanout 40}} {
   set xs 0
   set ys 0
   set count 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-    if {[llength [$net getITerms]] > 40} continue
+    if {[llength [$net getITerms]] > $fanout} continue
     foreach other [$net getITerms] {
       set neighbour [$other getInst]
       if {$neighbour eq $inst || ![dict exists $placed [$neighbour getName]]} continue
@@ -207,7 +207,7 @@ set waiting $created
 for {set pass 0} {$pass < 6 && [llength $waiting]} {incr pass} {
   set later {}
   foreach inst $waiting {
-    set point [neighbours $inst $placed]
+    set point [neighbours $inst $placed [expr {$pass < 4 ? 40 : 1000000}]]
     if {$point eq ""} {
       lappend later $inst
       continue
@@ -220,13 +220,64 @@ for {set pass 0} {$pass < 6 && [llength $waiting]} {incr pass} {
   set waiting $later
 }
 if {[llength $waiting]} {
-  error "eco: [llength $waiting] new cells have no placed neighbour"
+  error "eco: new cells with no placed neighbour: [lmap inst $waiting {$inst getName}]"
 }
 
 foreach inst [$block getInsts] {
   if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
+}
+
+# At the top the patch spans the strip, from each partition's flag registers
+# to the TAP, and the mean places above left the 40 flag registers beside
+# their partitions, a millimetre from their enable (-2.3 ns at SS). There the
+# new cells are placed by global placement around the locked 1.0 cells, with
+# the spares held at their grid points.
+# ECO_ANCHORS pairs a pattern of new cells with a 1.0 cell, beside which
+# those new cells are held (at the top, the 40 flag registers beside the done
+# register, so that their enable stays short and the long wires are the flag
+# register inputs, which have the whole cycle).
+if {$::env(ECO_GLOBAL_PLACEMENT)} {
+  set held_new $spares
+  foreach anchor $::env(ECO_ANCHORS) {
+    lassign [split $anchor =] pattern target
+    set target_inst ""
+    foreach inst [$block getInsts] {
+      if {[dict exists $start_cells [$inst getName]] && [string match $target [$inst getName]]} {
+        set target_inst $inst
+        break
+      }
+    }
+    if {$target_inst eq ""} {
+      error "eco: no 1.0 cell matches the anchor $target"
+    }
+    set count 0
+    foreach inst $created {
+      if {[string match $pattern [$inst getName]]} {
+        $inst setLocation {*}[$target_inst getLocation]
+        lappend held_new $inst
+        incr count
+      }
+    }
+    puts "eco: $count new cells held beside [$target_inst getName]"
+  }
+  foreach inst $held_new {
+    $inst setPlacementStatus LOCKED
+  }
+  global_placement -skip_initial_place -density $::env(PLACE_DENSITY)
+  foreach inst $held_new {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# The new cells keep ECO_PADDING free sites on each side, because packed
+# beside the routed cells their pins could not all be reached (the top's
+# first ECO left 781 router violations in the strip).
+set padding $::env(ECO_PADDING)
+if {$padding > 0} {
+  set_placement_padding -instances [get_cells [lmap inst [concat $created $spares] {$inst getName}]] \
+    -left $padding -right $padding
 }
 detailed_placement
 foreach inst [$block getInsts] {
@@ -324,7 +375,18 @@ foreach name [dict keys $touched] {
   incr rerouted
 }
 global_route -end_incremental
-detailed_route -output_drc $::env(ECO_DRC_REPORT) -verbose 0
+
+# A route that stops with violations is called again from its own wires, as
+# long as the count falls.
+set violations ""
+for {set call 1} {$call <= 3} {incr call} {
+  detailed_route -output_drc $::env(ECO_DRC_REPORT) -verbose 0
+  set count [llength [regexp -all -inline {violation type:} [read [set file [open $::env(ECO_DRC_REPORT)]]]]]
+  close $file
+  puts "eco: detailed route call $call leaves $count violations"
+  if {$count == 0 || ($violations ne "" && $count >= $violations)} break
+  set violations $count
+}
 
 set report [open $::env(ECO_REPORT) w]
 puts $report "cells_added [expr {[llength $created] + [llength $spares]}]"
@@ -345,4 +407,11 @@ foreach entry $removed {
   puts $report "removed [lindex $entry 0] [lindex $entry 1]"
 }
 close $report
+set names [open $::env(ECO_START_CELLS) w]
+foreach name [dict keys $start_cells] {
+  if {[$block findInst $name] ne "NULL"} {
+    puts $names $name
+  }
+}
+close $names
 write_db $::env(ECO_DB)
