@@ -30,7 +30,7 @@ $(CHECKS)/idle_power/dfea_part.rpt: FORCE
 	$(MAKE) --no-print-directory LEVEL=dfea_part vars-file > /dev/null
 	. $(ROOT)/$(BUILD_DIR)/dfea_part/flow/objects/$(PLATFORM)/dfea_part/base/vars.sh && \
 	  IDLE_LEFS="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" IDLE_LIBS="$$TYPICAL_LIB_FILES" \
-	  IDLE_DEF=$(ROOT)/$(BUILD_DIR)/dfea_part/final/dfea_part.def IDLE_SPEF=$(PART_PARASITICS)/TT.spef \
+	  IDLE_DEF=$(ROOT)/$(BUILD_DIR)/eco/dfea_part/final/dfea_part.def IDLE_SPEF=$(PART_PARASITICS)/TT.spef \
 	  IDLE_SDC=$(CONSTRAINTS)/dfea_part/func.sdc IDLE_REPORT=$@ \
 	  $(LAYOUT_SHELL) $(ROOT)/scripts/idle_power.tcl > $(@:.rpt=.log) 2>&1 || { tail -20 $(@:.rpt=.log); exit 1; }
 	grep -q '^Total' $@ || { echo "idle power: no total in $@"; exit 1; }
