@@ -1160,8 +1160,23 @@ to a copy of the sources. For each level, partition first:
    clock leaf net of the nearest register of its own clock.
 #. Spare cells are added (below). Every 1.0 cell is locked while the new
    cells are legalized in free sites, so no 1.0 cell moves or is resized.
+   New cells keep two free sites on each side at the top, where packed cells
+   left pins that the router could not reach.
 #. Only the nets that gained or lost a pin lose their wires and are routed
    again, by incremental global and detailed routing.
+#. At the top the patch spans the strip, from each partition's flag
+   registers to the TAP. Its new cells are placed by global placement around
+   the locked 1.0 cells, with the 32 new fail registers held beside the done
+   register, so that their enable stays short and the long wires are the
+   flag inputs, which have the whole cycle. Placed by the mean of their
+   neighbours instead, they stayed beside their partitions and the enable
+   missed setup by 2.3 ns at SS.
+#. The top then gets three repair rounds (functional, shift, functional), each
+   in a session of its own on extracted wires, as the 1.0 top's ECO had. In
+   them every 1.0 cell is dont_touch and locked and every net without a new
+   cell is dont_touch, so that repair sizes and buffers only the patch's own
+   paths. The shift round adds the hold delay of the TDI end of
+   ``BIST_STATUS``.
 #. The flow's own steps fill, extract and write the GDS. The partition's
    views are written again from its 1.1 layout for the top's ECO.
 

@@ -23,3 +23,16 @@ and sign-off's equivalence, RTL and crossing checks read that netlist against
 the frozen RTL in top-signoff-5. The testbenches gained the BIST runs on the
 final netlists (``tb/bist_netlist_tb.sv`` and one test in each bench), which
 changes no design file.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the RTL after the freeze, for the weakness listed in the
+README of release 1.0: memory BIST at the TAP named the failing partition,
+not the bank, so production test could not diagnose a failing die. The change
+is a patch, ``eco/rtl.patch``, on ``part_bist``, ``bist_ctrl``, ``tap_ctrl``
+and the top's wiring of them, which make applies to a copy of the sources
+(``make eco-source``). The files in ``rtl/`` and ``model/`` stay those of
+356a6b6, so that make still rebuilds the 1.0 layouts. The bench and model
+changes are a second patch, ``eco/bench.patch``. Both levels were built again
+as an ECO on the 1.0 layouts and signed off (``runs/release-1.1.rst``).
