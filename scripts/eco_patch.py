@@ -231,10 +231,15 @@ def clock_pin(master):
 
 # CONE VALUES
 # Both netlists are simulated on the same random values of register outputs,
-# ports and macro pins, many patterns at once in the bits of an integer. An
-# endpoint whose values differ has a new next-state function. The final
-# equivalence check proves the result, so a rare collision is caught there.
-PATTERNS = 256
+# ports and macro pins, many patterns at once in the bits of an integer. The
+# patterns come in segments in which a leaf is 1 with probability 1/2, 1/4,
+# 3/4 and so on down to 1/32 and up to 31/32, so that wide AND and OR terms
+# (a state decode, all partitions done) also take both values. An endpoint
+# whose values differ has a new next-state function. The final equivalence
+# check proves the result, so a change that no pattern shows is caught there.
+SEGMENT = 1024
+BIASES = [(1, "and"), (2, "and"), (2, "or"), (3, "and"), (3, "or"), (4, "and"), (4, "or"), (5, "and"), (5, "or")]
+PATTERNS = SEGMENT * len(BIASES)
 MASK = (1 << PATTERNS) - 1
 
 
@@ -292,10 +297,24 @@ def liberty_expression(text):
 
 
 def random_value(text):
-    digest = hashlib.sha256(text.encode()).digest()
-    while len(digest) * 8 < PATTERNS:
-        digest += hashlib.sha256(digest).digest()
-    return int.from_bytes(digest[:PATTERNS // 8], "little")
+    def uniform(index):
+        digest = b""
+        seed = f"{text} {index}".encode()
+        while len(digest) * 8 < SEGMENT:
+            seed = hashlib.sha256(seed).digest()
+            digest += seed
+        return int.from_bytes(digest[:SEGMENT // 8], "little")
+
+    value = 0
+    for position, (count, operator) in enumerate(BIASES):
+        segment = uniform(f"{position} 0")
+        for index in range(1, count):
+            if operator == "and":
+                segment &= uniform(f"{position} {index}")
+            else:
+                segment |= uniform(f"{position} {index}")
+        value |= segment << (position * SEGMENT)
+    return value
 
 
 def signatures(design):
