@@ -357,6 +357,42 @@ def signatures(design):
     return net
 
 
+# CONE SUPPORT
+# The register outputs, ports and macro pins that a cone reads. An endpoint
+# whose support differs between the netlists has changed, whatever the random
+# patterns showed: a new input may matter only under a condition that no
+# pattern met (the top's any-fail bit reads 40 flags in place of 8).
+def supports(design):
+    memo = {}
+
+    def net(bit):
+        if bit in memo:
+            return memo[bit]
+        memo[bit] = frozenset()
+        if bit.startswith("1'b") or bit not in design.driver:
+            leaves = frozenset()
+        else:
+            source = design.driver[bit]
+            if source[0] == "port":
+                leaves = frozenset([f"port {source[1]}"])
+            else:
+                instance, pin = source
+                master, kind, connections = design.cells[instance]
+                if kind == "sequential":
+                    leaves = frozenset([f"register {register_name(instance)}"])
+                elif kind in ("macro", "module"):
+                    leaves = frozenset([f"instance {instance} {pin}"])
+                else:
+                    leaves = frozenset()
+                    for name, value in connections.items():
+                        if value[0] != "output":
+                            leaves = leaves | net(value[1])
+        memo[bit] = leaves
+        return leaves
+
+    return net
+
+
 def endpoints(design):
     points = {}
     for instance, (master, kind, connections) in design.cells.items():
@@ -390,6 +426,8 @@ def main():
     new_points = endpoints(new)
     old_net = signatures(old)
     new_net = signatures(new)
+    old_support = supports(old)
+    new_support = supports(new)
 
     # A one-bit register that became bit 0 of a bus keeps its layout cell.
     old_registers = {register_name(name) for name, cell in old.cells.items() if cell[1] == "sequential"}
@@ -410,6 +448,8 @@ def main():
                 raise SystemExit(f"eco: new endpoint {key} is not a register")
             added.append(key)
         elif new_net(bit) != old_net(old_points[previous]):
+            changed.append((key, previous))
+        elif new_support(bit) != old_support(old_points[previous]):
             changed.append((key, previous))
     kept = {old_key(key) for key in new_points}
     removed = sorted(key for key in old_points if key not in kept)

@@ -84,8 +84,10 @@ foreach corner $::env(CORNERS) {
 # The router makes way for the ECO's wires by moving 1.0 wires, and a few 1.0
 # paths of the strip lost up to 38 ps and some pins their slew margin that
 # way. With ECO_FREE_FAILING set, the nets of pins over their slew or load
-# limit and of setup paths that miss are released, so that repair can buffer
-# them. Their cells stay held: no 1.0 cell is sized or moved.
+# limit and of setup paths under 10 ps of slack are released, so that repair
+# can buffer them. The 10 ps cover the difference between this session's
+# timing and sign-off's (7 ps on one update path). Their cells stay held: no
+# 1.0 cell is sized or moved.
 if {$::env(ECO_FREE_FAILING)} {
   set freed [dict create]
   foreach check {-max_slew -max_capacitance} {
@@ -97,7 +99,7 @@ if {$::env(ECO_FREE_FAILING)} {
       }
     }
   }
-  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay max -slack_max 0.010 -group_path_count 200 -endpoint_path_count 1] {
     foreach point [get_property $path points] {
       set net [get_nets -quiet -of_objects [get_property $point pin]]
       if {$net ne ""} {
