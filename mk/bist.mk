@@ -1,14 +1,22 @@
 # BIST ON THE FINAL NETLISTS
-# Each level runs once clean and once with a stuck bit in one bank, started
-# as in mode mbist: the top from its TAP, the partition from its own BIST
-# pins. The netlists run from X with the kit's cell models.
-.PHONY: bist-netlist bist-netlist-bad bist-part-clean bist-part-fault bist-top-clean bist-top-fault
+# Each level runs several BIST runs in one simulation, with stuck bits planted
+# in chosen banks, started as in mode mbist: the top from its TAP, the
+# partition from its own BIST pins. The netlists run from X with the kit's
+# cell models. The package, models and benches come from BENCH_SOURCE, which
+# release 1.1 sets to its patched copy of the sources.
+.PHONY: bist-netlist bist-netlist-bad bist-part bist-top
 
+BENCH_SOURCE ?= $(ROOT)
 BIST_OUT = $(CHECKS)/bist
-BIST_FAULT_PART = 5
-BIST_FAULT_BANK = 3
-BIST_FAULT_BIT = 41
-BIST_FAULT = +fault_bank=u_bank_$(BIST_FAULT_BANK).u_ram +fault_bit=$(BIST_FAULT_BIT) +fault_stuck=1
+
+# Runs are joined by plus signs and the faults of a run by commas, each fault
+# BANK.BIT.STUCK in a partition and PART.BANK.BIT.STUCK at the top. Every
+# bank of the partition fails in its own set of runs, so a flag given in
+# another bank's cycle is seen. At the top every bank position fails once,
+# over partitions 1 and 6, and the bench reads BIST_STATUS in mid-run. The
+# clean run last must name no bank.
+BIST_PART_RUNS = 0.0.1,2.41.0,4.63.1+1.17.1,2.5.0+3.41.1,4.30.0+clean
+BIST_TOP_RUNS = 1.0.5.1,1.1.41.0,1.3.63.1,6.2.0.0,6.4.22.1+clean
 
 # $(1): run, $(2): level, $(3): netlists, $(4): plusargs.
 define bist-netlist
@@ -17,9 +25,10 @@ define bist-netlist
 	for netlist in $(3); do test -f $$netlist || { echo "bist: no netlist $$netlist"; exit 1; }; done
 	{ echo "--timescale 1ns/1ps"; echo "-nospecify"; \
 	  $(if $(filter dfea_top,$(2)),echo "+define+DFEA_TOP";) cat $(CELL_MODELS); \
-	  echo $(ROOT)/rtl/dfea_pkg.sv; echo $(ROOT)/model/fakeram_256x64.sv; echo $(ROOT)/model/dfea_model.sv; \
+	  echo $(BENCH_SOURCE)/rtl/dfea_pkg.sv; echo $(BENCH_SOURCE)/model/fakeram_256x64.sv; \
+	  echo $(BENCH_SOURCE)/model/dfea_model.sv; \
 	  for netlist in $(3); do echo $$netlist; done; \
-	  echo $(ROOT)/tb/$(2)_tb.sv; echo $(ROOT)/tb/bist_netlist_tb.sv; } > $(BIST_OUT)/$(1)/files.f
+	  echo $(BENCH_SOURCE)/tb/$(2)_tb.sv; echo $(BENCH_SOURCE)/tb/bist_netlist_tb.sv; } > $(BIST_OUT)/$(1)/files.f
 	start=$$EPOCHREALTIME; $(call run-simulation,bist_netlist_tb,$(BIST_OUT)/$(1)/files.f,$(4),$(BIST_OUT)/$(1)/sim.log); \
 	  awk -v start=$$start -v end=$$EPOCHREALTIME 'BEGIN { printf "bist: $(1) simulated in %.1f s\n", end - start }'
 	grep -E '^bist_netlist_tb: ' $(BIST_OUT)/$(1)/sim.log
@@ -27,22 +36,17 @@ define bist-netlist
 	grep -q 'BIST NETLIST PASS' $(BIST_OUT)/$(1)/sim.log
 endef
 
-bist-netlist: bist-part-clean bist-part-fault bist-top-clean bist-top-fault
+bist-netlist: bist-part bist-top
 
-bist-part-clean: $(CELL_MODELS)
-	$(call bist-netlist,part_clean,dfea_part,$(PART_NETLIST),+test=bist_single)
+bist-part: $(CELL_MODELS)
+	$(call bist-netlist,part,dfea_part,$(PART_NETLIST),+test=bist_list +bist_runs=$(BIST_PART_RUNS))
 
-bist-part-fault: $(CELL_MODELS)
-	$(call bist-netlist,part_fault,dfea_part,$(PART_NETLIST),+test=bist_single $(BIST_FAULT))
+bist-top: $(CELL_MODELS)
+	$(call bist-netlist,top,dfea_top,$(TOP_NETLIST) $(PART_NETLIST),+test=mbist_list +bist_runs=$(BIST_TOP_RUNS))
 
-bist-top-clean: $(CELL_MODELS)
-	$(call bist-netlist,top_clean,dfea_top,$(TOP_NETLIST) $(PART_NETLIST),+test=mbist_single)
-
-bist-top-fault: $(CELL_MODELS)
-	$(call bist-netlist,top_fault,dfea_top,$(TOP_NETLIST) $(PART_NETLIST),+test=mbist_single +fault_part=$(BIST_FAULT_PART) $(BIST_FAULT))
-
-# A fault in bank 2 must go unseen, at both levels, where every partition's
-# compare register of that bank has its D pin tied low.
+# Bank 2 must go unnamed at both levels where every partition's compare
+# register of that bank has its D pin tied low. Both run lists fail bank 2 in
+# their first run, at the top in partition 6.
 BIST_CUT_NETLIST = $(CHECKS)/bad/bist_compare_cut.v
 
 bist-netlist-bad: $(CELL_MODELS)
@@ -50,7 +54,7 @@ bist-netlist-bad: $(CELL_MODELS)
 	sed -e '/u_bist\.mismatch\[2\]/,/;/s/\.D([^)]*)/.D(1'\''b0)/' $(PART_NETLIST) > $(BIST_CUT_NETLIST)
 	test $$(diff $(PART_NETLIST) $(BIST_CUT_NETLIST) | grep -c '^>') -eq 1 || \
 	  { echo "bist-netlist-bad: the cut did not change exactly one line"; exit 1; }
-	$(call expect-failure,$(MAKE) --no-print-directory bist-part-fault PART_NETLIST=$(BIST_CUT_NETLIST) \
-	  CHECKS=$(CHECKS)/bad CELL_MODELS=$(CELL_MODELS) BIST_FAULT_BANK=2,$(CHECKS)/bad/bist_part.log,fail flag clear with a fault in u_bank_2)
-	$(call expect-failure,$(MAKE) --no-print-directory bist-top-fault PART_NETLIST=$(BIST_CUT_NETLIST) \
-	  CHECKS=$(CHECKS)/bad CELL_MODELS=$(CELL_MODELS) BIST_FAULT_BANK=2,$(CHECKS)/bad/bist_top.log,fail flag clear with a fault in u_part_$(BIST_FAULT_PART).u_bank_2)
+	$(call expect-failure,$(MAKE) --no-print-directory bist-part PART_NETLIST=$(BIST_CUT_NETLIST) \
+	  BENCH_SOURCE=$(BENCH_SOURCE) CHECKS=$(CHECKS)/bad CELL_MODELS=$(CELL_MODELS),$(CHECKS)/bad/bist_part.log,BIST NETLIST FAIL dfea_part: .*run 1: u_bank_2 not named)
+	$(call expect-failure,$(MAKE) --no-print-directory bist-top PART_NETLIST=$(BIST_CUT_NETLIST) \
+	  BENCH_SOURCE=$(BENCH_SOURCE) CHECKS=$(CHECKS)/bad CELL_MODELS=$(CELL_MODELS),$(CHECKS)/bad/bist_top.log,BIST NETLIST FAIL dfea_top: .*run 1: u_part_6.u_bank_2 not named)
