@@ -395,8 +395,8 @@ Setting run to 1 asks for BIST. The sequencer grants it at the first cycle
 at which it is idle and no memory-controller command is queued. While BIST
 runs, commands are refused and core accesses end with ``apb_pslverr``. When
 every partition has given its five bank flags, done is set together with
-the fail bits, and the engine stays in BIST until run is set to 0; done and
-the fail bits then clear and the banks have been cleared. Setting run to 0
+the fail bits, and the engine stays in BIST until run is set to 0; done then
+clears, the fail bits read 0 and the banks have been cleared. Setting run to 0
 before the end stops BIST in the same way.
 
 The top collects each partition's five flags on its own ``bist_done``, so

@@ -2,11 +2,12 @@
 # Each level runs several BIST runs in one simulation, with stuck bits planted
 # in chosen banks, started as in mode mbist: the top from its TAP, the
 # partition from its own BIST pins. The netlists run from X with the kit's
-# cell models. The package, models and benches come from BENCH_SOURCE, which
-# release 1.1 sets to its patched copy of the sources.
+# cell models. The package, models and benches come from BENCH_SOURCE,
+# release 1.1's patched copy of the sources (make eco-source), whose benches
+# hold the runs below.
 .PHONY: bist-netlist bist-netlist-bad bist-part bist-top
 
-BENCH_SOURCE ?= $(ROOT)
+BENCH_SOURCE ?= $(ROOT)/$(BUILD_DIR)/eco/source
 BIST_OUT = $(CHECKS)/bist
 
 # Runs are joined by plus signs and the faults of a run by commas, each fault

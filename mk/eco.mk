@@ -42,8 +42,11 @@ eco-synth: $(ECO_SYNTH)
 # SYNTHESIS
 # The flow's variables are written as for 1.0, and the RTL files are then
 # taken from the patched copy.
+# The patched RTL alone counts, so that a bench patch starts no synthesis.
+ECO_RTL = $(patsubst $(ROOT)/rtl/%,$(ECO_SOURCE)/rtl/%,$(sort $(wildcard $(ROOT)/rtl/*.sv)))
+
 $(ECO_STAMPS)/synth.sha: FORCE
-	$(call stamp,$(ECO)/stamps/source.sha $(FLOW_SDC) $(FLOW_CONFIG) $(ROOT)/tools/synth.tcl $(ROOT)/tools/tools.mk \
+	$(call stamp,$(ECO_RTL) $(FLOW_SDC) $(FLOW_CONFIG) $(ROOT)/tools/synth.tcl $(ROOT)/tools/tools.mk \
 	  $(if $(filter dfea_top,$(LEVEL)),$(ECO_PART_LIBS)))
 
 $(ECO_STAMPS)/synth.sha: $(ECO)/stamps/source.sha
@@ -72,14 +75,18 @@ ECO_PATCH = $(ECO_OUT)/patch.tcl
 eco-patch: $(ECO_PATCH)
 
 $(ECO_STAMPS)/patch.sha: FORCE
-	$(call stamp,$(SYNTH_NETLIST) $(ECO_SYNTH) $(FLOW_RESULTS)/6_final.v $(ROOT)/scripts/eco_patch.py)
+	$(call stamp,$(SYNTH_NETLIST) $(ECO_SYNTH) $(FLOW_RESULTS)/6_final.v $(ROOT)/scripts/eco_patch.py $(ROOT)/mk/eco.mk)
 
 $(ECO_STAMPS)/patch.sha: $(ECO_SYNTH) $(FLOW_RESULTS)/6_final.odb
+
+# The units whose RTL the patch changes, where a cone that reads other inputs
+# counts as changed even if no random pattern shows it.
+ECO_SCOPES = $(if $(filter dfea_top,$(LEVEL)),u_bist_ctrl. u_tap_ctrl.,u_bist.)
 
 $(ECO_PATCH): $(ECO_STAMPS)/patch.sha
 	rm -f $@
 	$(FLOW) vars > /dev/null
-	. $(FLOW_VARS) && python3 $(ROOT)/scripts/eco_patch.py $(SYNTH_NETLIST) $(ECO_SYNTH) $(FLOW_RESULTS)/6_final.v \
+	. $(FLOW_VARS) && ECO_SCOPES="$(ECO_SCOPES)" python3 $(ROOT)/scripts/eco_patch.py $(SYNTH_NETLIST) $(ECO_SYNTH) $(FLOW_RESULTS)/6_final.v \
 	  $(LEVEL) $@ $(ECO_OUT)/patch.rpt $$SLOW_LIB_FILES
 
 # LAYOUT
@@ -88,7 +95,7 @@ $(ECO_PATCH): $(ECO_STAMPS)/patch.sha
 # where a logic cell lies within SPARE_REACH_UM of it in x and y.
 SPARE_PITCH_UM = $(if $(filter dfea_top,$(LEVEL)),50,36)
 SPARE_REACH_UM = $(if $(filter dfea_top,$(LEVEL)),25,36)
-ECO_PADDING = $(if $(filter dfea_top,$(LEVEL)),2,0)
+ECO_PADDING = $(if $(filter dfea_top,$(LEVEL)),3,0)
 ECO_GLOBAL_PLACEMENT = $(if $(filter dfea_top,$(LEVEL)),1,0)
 ECO_ANCHORS = $(if $(filter dfea_top,$(LEVEL)),u_bist_ctrl.fail*=u_bist_ctrl.done*)
 
@@ -119,8 +126,11 @@ $(ECO_RESULTS)/5_2_route.odb: $(ECO_STAMPS)/route.sha
 # registers' enable spans the strip, and the TDI end of BIST_STATUS needs
 # hold delay in mode shift. Each round repairs one mode in a session of its
 # own, on extracted wires, with every 1.0 cell held, as the 1.0 top's ECO
-# rounds did.
-ECO_REPAIR_MODES = $(if $(filter dfea_top,$(LEVEL)),func shift func)
+# rounds did. The last three rounds also release the 1.0 nets that the ECO's
+# wires slowed, since each round's route can move a few more.
+ECO_REPAIR_MODES = $(if $(filter dfea_top,$(LEVEL)),func shift func func func)
+ECO_FREE_MARGIN = 35
+ECO_SLEW_LIMIT = 288
 ECO_REPAIR_ROUNDS = $(shell seq 1 $(words $(ECO_REPAIR_MODES)))
 
 # $(1): round, $(2): mode.
@@ -129,7 +139,8 @@ $(ECO_FLOW) run RUN_SCRIPT=$(ROOT)/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_2_
 	  ECO_START_CELLS=$(ECO_OUT)/start_cells.txt ECO_MODE=$(2) ECO_SDC=$(ROOT)/constraints/$(LEVEL)/$(2).sdc \
 	  ECO_SPEF=$(ECO_OUT)/reports/repair_$(1)_$(2).spef ECO_DRC_REPORT=$(ECO_OUT)/reports/repair_$(1)_$(2)_drc.rpt \
 	  EXTRACTION_EXE=$(EXTRACTION_EXE) EXTRACTION_SCRIPT=$(EXTRACTION_SCRIPT) ECO_PADDING=$(ECO_PADDING) \
-	  ECO_REPAIR_DESIGN=$(if $(filter func,$(2)),1,0) ECO_FREE_FAILING=$(if $(filter $(1),$(words $(ECO_REPAIR_MODES))),1,0) > /dev/null
+	  ECO_REPAIR_DESIGN=$(if $(filter func,$(2)),1,0) ECO_FREE_FAILING=$(if $(filter-out 1 2,$(1)),1,0) \
+	  ECO_FREE_MARGIN=$(ECO_FREE_MARGIN) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) > /dev/null
 	grep -E '^eco: (repair in|detailed)' $(ECO_LOGS)/5_2_eco_repair_$(1)_$(2).log | tail -2
 	grep -q 'eco: detailed route call [0-9] leaves 0 violations' $(ECO_LOGS)/5_2_eco_repair_$(1)_$(2).log
 
