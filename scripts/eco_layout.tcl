@@ -276,8 +276,7 @@ if {$::env(ECO_GLOBAL_PLACEMENT)} {
 # first ECO left 781 router violations in the strip).
 set padding $::env(ECO_PADDING)
 if {$padding > 0} {
-  set_placement_padding -instances [get_cells [lmap inst [concat $created $spares] {$inst getName}]] \
-    -left $padding -right $padding
+  set_placement_padding -instances [get_cells [lmap inst $created {$inst getName}]] -left $padding -right $padding
 }
 detailed_placement
 foreach inst [$block getInsts] {
@@ -291,24 +290,148 @@ foreach inst $spares {
 check_placement -verbose
 
 # CLOCKS OF NEW REGISTERS
-# Each new register joins the leaf net of the nearest register of its own
-# clock, so that the tree's balance is kept.
+# Each new register joins a leaf net of its own clock: of all leaf nets with
+# the root of its unit's registers, the one whose buffer is nearest, counting
+# 10 um for each new register that the leaf has taken already, and at most
+# three. A leaf chosen by the nearest register of the unit instead took sinks
+# 40 um away, and 44 clock pins went over the 60 ps slew limit.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc clock_root {net} {
+  set seen 0
+  while {[incr seen] < 40} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
+      return [$net getName]
+    }
+    set input ""
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq ""} {
+      return [$net getName]
+    }
+    set net $input
+  }
+  return [$net getName]
+}
+
+set leaf_nets [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential] || ![dict exists $start_cells [$inst getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+  set net [$clock_pin getNet]
+  set driver [net_driver $net]
+  if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+  dict set leaf_nets [$net getName] $net
+}
+set leaf_roots [dict create]
+dict for {net_name net} $leaf_nets {
+  dict set leaf_roots $net_name [clock_root $net]
+}
+
+set leaf_load [dict create]
+set clock_buffers 0
+set new_clock_buffers {}
 dict for {name peers} $clock_peers {
   set inst [cell $name]
   lassign [$inst getLocation] x y
-  set best ""
+  set roots [dict create]
   foreach peer $peers {
-    set other [cell $peer]
-    lassign [$other getLocation] px py
-    set distance [expr {abs($px - $x) + abs($py - $y)}]
-    if {$best eq "" || $distance < [lindex $best 1]} {
-      set best [list $other $distance]
+    set net [[[cell $peer] findITerm CLK] getNet]
+    if {$net ne "NULL"} {
+      dict set roots [clock_root $net] 1
     }
   }
-  set clock [[[lindex $best 0] findITerm CLK] getNet]
+  set best ""
+  dict for {net_name net} $leaf_nets {
+    if {![dict exists $roots [dict get $leaf_roots $net_name]]} continue
+    set added [expr {[dict exists $leaf_load $net_name] ? [dict get $leaf_load $net_name] : 0}]
+    if {$added >= 3} continue
+    set driver [[net_driver $net] getInst]
+    lassign [$driver getLocation] dx dy
+    set cost [expr {abs($dx - $x) + abs($dy - $y) + $added * 10 * $micron}]
+    if {$best eq "" || $cost < [lindex $best 1]} {
+      set best [list $net $cost $driver]
+    }
+  }
+  # A root whose leaves are all taken (the TAP's two) gets a new leaf buffer
+  # beside the register, a copy of its nearest leaf buffer on the same input.
+  if {$best eq ""} {
+    set template ""
+    dict for {net_name net} $leaf_nets {
+      if {![dict exists $roots [dict get $leaf_roots $net_name]]} continue
+      set leaf_driver [[net_driver $net] getInst]
+      lassign [$leaf_driver getLocation] dx dy
+      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      if {$template eq "" || $distance < [lindex $template 1]} {
+        set template [list $leaf_driver $distance $net_name]
+      }
+    }
+    if {$template eq ""} {
+      error "eco: no clock leaf of the root of $name"
+    }
+    lassign $template template_driver distance template_net
+    incr clock_buffers
+    set buffer [odb::dbInst_create $block [$template_driver getMaster] eco_clock_$clock_buffers]
+    set input ""
+    foreach iterm [$template_driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input [$iterm getNet]
+      }
+    }
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $input
+        touch $input
+      }
+    }
+    set new_leaf [odb::dbNet_create $block eco_clock_net_$clock_buffers]
+    $new_leaf setSigType CLOCK
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm connect $new_leaf
+      }
+    }
+    $buffer setLocation [expr {$x / $site_width * $site_width}] [expr {$y / $row_height * $row_height}]
+    $buffer setPlacementStatus PLACED
+    lappend created $buffer
+    lappend new_clock_buffers $buffer
+    dict set leaf_nets [$new_leaf getName] $new_leaf
+    dict set leaf_roots [$new_leaf getName] [dict get $leaf_roots $template_net]
+    set best [list $new_leaf 0 $buffer]
+    puts "eco: new clock leaf buffer [$buffer getName] beside $name, a copy of [$template_driver getName]"
+  }
+  lassign $best clock cost driver
+  dict incr leaf_load [$clock getName]
   [$inst findITerm CLK] connect $clock
   touch $clock
-  puts "eco: $name clocked from [[lindex $best 0] getName] ([$clock getName]), [format %.1f [expr {[lindex $best 1] / double($micron)}]] um away"
+  lassign [$driver getLocation] dx dy
+  puts "eco: $name clocked from [$driver getName] ([$clock getName]), [format %.1f [expr {(abs($dx - $x) + abs($dy - $y)) / double($micron)}]] um away"
+}
+
+# New leaf buffers are legalized as the other new cells were.
+if {[llength $new_clock_buffers]} {
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $new_clock_buffers $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend relock $inst
+    }
+  }
+  detailed_placement
+  foreach inst $relock {
+    $inst setPlacementStatus PLACED
+  }
 }
 
 # FIGURES
@@ -376,16 +499,20 @@ foreach name [dict keys $touched] {
 }
 global_route -end_incremental
 
-# A route that stops with violations is called again from its own wires, as
-# long as the count falls.
+# A route that stops with violations is called again from its own wires,
+# until it closes or its count has failed to fall twice, eight calls at most.
 set violations ""
-for {set call 1} {$call <= 3} {incr call} {
+set rises 0
+for {set call 1} {$call <= 8} {incr call} {
   detailed_route -output_drc $::env(ECO_DRC_REPORT) -verbose 0
   set count [llength [regexp -all -inline {violation type:} [read [set file [open $::env(ECO_DRC_REPORT)]]]]]
   close $file
   puts "eco: detailed route call $call leaves $count violations"
-  if {$count == 0 || ($violations ne "" && $count >= $violations)} break
-  set violations $count
+  if {$count == 0} break
+  if {$violations ne "" && $count >= $violations && [incr rises] > 1} break
+  if {$violations eq "" || $count < $violations} {
+    set violations $count
+  }
 }
 
 set report [open $::env(ECO_REPORT) w]

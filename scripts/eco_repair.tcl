@@ -84,11 +84,14 @@ foreach corner $::env(CORNERS) {
 # The router makes way for the ECO's wires by moving 1.0 wires, and a few 1.0
 # paths of the strip lost up to 38 ps and some pins their slew margin that
 # way. With ECO_FREE_FAILING set, the nets of pins over their slew or load
-# limit and of setup paths under 10 ps of slack are released, so that repair
-# can buffer them. The 10 ps cover the difference between this session's
-# timing and sign-off's (7 ps on one update path). Their cells stay held: no
-# 1.0 cell is sized or moved.
+# limit and of setup paths under 35 ps of slack are released, so that repair
+# can buffer them, aiming at 35 ps (times here are in ps). Each round's
+# route can take a few ps more from such paths. Their cells stay held: no 1.0 cell is sized or moved.
 if {$::env(ECO_FREE_FAILING)} {
+  # A pin within a tenth of its slew limit here went over it in sign-off, so
+  # the limit is held 10% lower in this session, for the search and the
+  # repair.
+  set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
   set freed [dict create]
   foreach check {-max_slew -max_capacitance} {
     with_output_to_variable violators { report_check_types $check -violators -digits 4 }
@@ -99,7 +102,7 @@ if {$::env(ECO_FREE_FAILING)} {
       }
     }
   }
-  foreach path [find_timing_paths -path_delay max -slack_max 0.010 -group_path_count 200 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay max -slack_max $::env(ECO_FREE_MARGIN) -group_path_count 200 -endpoint_path_count 1] {
     foreach point [get_property $path points] {
       set net [get_nets -quiet -of_objects [get_property $point pin]]
       if {$net ne ""} {
@@ -125,7 +128,8 @@ global_route -start_incremental
 if {$::env(ECO_REPAIR_DESIGN)} {
   repair_design
 }
-repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5 \
+set setup_margin [expr {$::env(ECO_FREE_FAILING) ? $::env(ECO_FREE_MARGIN) : $::env(ECO_SETUP_MARGIN)}]
+repair_timing -setup_margin $setup_margin -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5 \
   -skip_cell_moves
 
 # PLACEMENT
@@ -196,15 +200,21 @@ if {[llength $start_changed]} {
 puts "eco: repair in $::env(ECO_MODE) added $added cells and resized $resized; [dict size $nets] nets routed again"
 
 # WIRES
+# As in the ECO stage, the route is called again until it closes or its
+# count has failed to fall twice.
 global_route -end_incremental
 set violations ""
-for {set call 1} {$call <= 3} {incr call} {
+set rises 0
+for {set call 1} {$call <= 8} {incr call} {
   detailed_route -output_drc $::env(ECO_DRC_REPORT) -verbose 0
   set file [open $::env(ECO_DRC_REPORT)]
   set count [llength [regexp -all -inline {violation type:} [read $file]]]
   close $file
   puts "eco: detailed route call $call leaves $count violations"
-  if {$count == 0 || ($violations ne "" && $count >= $violations)} break
-  set violations $count
+  if {$count == 0} break
+  if {$violations ne "" && $count >= $violations && [incr rises] > 1} break
+  if {$violations eq "" || $count < $violations} {
+    set violations $count
+  }
 }
 write_db $::env(STAGE_DB)

@@ -9,26 +9,28 @@ gds = "build/eco/dfea_top/final/dfea_top.gds"
 
 # ECO
 # Release 1.1 is an ECO on the routed 1.0 layout, which make builds from the
-# 1.0 sources in build/dfea_top. The patch removes the 80 cells listed first,
+# 1.0 sources in build/dfea_top. The patch removes the 91 cells listed first,
 # the gates and buffers of the old done, fail and BIST_STATUS capture cones
 # (make LEVEL=dfea_top eco-route lists them in build/eco/dfea_top/reports/eco.rpt).
 [frozen]
 start = "build/dfea_top/final/dfea_top.def"
 keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
 except = [
-  "_13133_", "_13134_", "_13135_", "_13136_", "_13137_", "_13138_", "_13139_", "_13140_",
-  "_13141_", "_13142_", "_13143_", "_13144_", "_13145_", "_13146_", "_13147_", "_13148_",
-  "_13149_", "_13151_", "_13152_", "_13153_", "_13154_", "_13602_", "_13603_", "_13604_",
-  "_13605_", "_13606_", "_13607_", "_13608_", "_13609_", "_13610_", "_13611_", "_13612_",
-  "_13613_", "_13614_", "_13615_", "_13616_", "_13617_", "_13618_", "_13753_", "_13754_",
-  "_13755_", "hold32022", "hold32023", "hold32024", "hold32025", "hold32026", "hold32027", "hold32028",
-  "hold32029", "hold32031", "hold32032", "hold32081", "load_slew26500", "load_slew27032", "load_slew27033", "load_slew27081",
-  "load_slew27082", "load_slew27099", "rebuffer29758", "rebuffer29806", "rebuffer9697", "rebuffer9698", "rebuffer9699", "rebuffer9700",
-  "rebuffer9701", "rebuffer9702", "rebuffer9703", "rebuffer9704", "rebuffer9705", "rebuffer9706", "rebuffer9707", "rebuffer9708",
-  "rebuffer9709", "rebuffer9712", "rebuffer9713", "remap28534", "remap28535", "remap28536", "remap28537", "remap28538",
-  "u_bist_ctrl.fail*", "u_bist_ctrl.gen_part*", "u_tap_ctrl.dr_shift*", "spare_*",
+  "_09962_", "_09968_", "_09970_", "_09971_", "_09972_", "_09973_", "_09974_", "_09975_",
+  "_09976_", "_13133_", "_13134_", "_13135_", "_13136_", "_13137_", "_13138_", "_13139_",
+  "_13140_", "_13141_", "_13142_", "_13143_", "_13144_", "_13145_", "_13146_", "_13147_",
+  "_13148_", "_13149_", "_13151_", "_13152_", "_13153_", "_13154_", "_13601_", "_13602_",
+  "_13603_", "_13604_", "_13605_", "_13606_", "_13607_", "_13608_", "_13609_", "_13610_",
+  "_13611_", "_13612_", "_13613_", "_13614_", "_13615_", "_13616_", "_13617_", "_13618_",
+  "_13753_", "_13754_", "_13755_", "hold32022", "hold32023", "hold32024", "hold32025", "hold32026",
+  "hold32027", "hold32028", "hold32029", "hold32031", "hold32032", "hold32061", "hold32081", "load_slew26500",
+  "load_slew27032", "load_slew27033", "load_slew27081", "load_slew27082", "load_slew27099", "rebuffer29758", "rebuffer29806", "rebuffer9697",
+  "rebuffer9698", "rebuffer9699", "rebuffer9700", "rebuffer9701", "rebuffer9702", "rebuffer9703", "rebuffer9704", "rebuffer9705",
+  "rebuffer9706", "rebuffer9707", "rebuffer9708", "rebuffer9709", "rebuffer9712", "rebuffer9713", "remap28534", "remap28535",
+  "remap28536", "remap28537", "remap28538",
+  "u_bist_ctrl.fail*", "u_bist_ctrl.gen_part*", "u_tap_ctrl.dr_shift*", "eco_clock_*", "spare_*",
 ]
-reason = "the patch removes the listed cells of the old cones; the new registers of bist_ctrl and tap_ctrl join the clock tree; the spare groups are new"
+reason = "the patch removes the listed cells of the old cones; the new registers of bist_ctrl and tap_ctrl join the clock tree, the TAP's through new leaf buffers (eco_clock_*); the spare groups are new"
 
 [[macro]]
 name = "fakeram_256x64"
