@@ -6,6 +6,7 @@ usage: eco_patch.py OLD_SYNTH NEW_SYNTH LAYOUT_NETLIST TOP PATCH_TCL REPORT LIBE
 
 import gzip
 import hashlib
+import os
 import re
 import sys
 from collections import defaultdict
@@ -428,6 +429,10 @@ def main():
     new_net = signatures(new)
     old_support = supports(old)
     new_support = supports(new)
+    # The support is compared only inside the changed units (ECO_SCOPES),
+    # because the two syntheses may read a redundant input differently in
+    # units whose RTL did not change.
+    scopes = os.environ.get("ECO_SCOPES", "").split()
 
     # A one-bit register that became bit 0 of a bus keeps its layout cell.
     old_registers = {register_name(name) for name, cell in old.cells.items() if cell[1] == "sequential"}
@@ -449,7 +454,7 @@ def main():
             added.append(key)
         elif new_net(bit) != old_net(old_points[previous]):
             changed.append((key, previous))
-        elif new_support(bit) != old_support(old_points[previous]):
+        elif any(key[1].startswith(scope) for scope in scopes) and new_support(bit) != old_support(old_points[previous]):
             changed.append((key, previous))
     kept = {old_key(key) for key in new_points}
     removed = sorted(key for key in old_points if key not in kept)
@@ -517,15 +522,16 @@ def main():
     for key in added:
         walk(new_points[key])
 
-    # Leaf nets in the layout. A port net goes through its port buffer.
+    # Leaf nets in the layout. A port net goes through its port buffer, since
+    # every port must meet a buffer before any logic.
     def layout_net(leaf):
         if leaf[0] == "port":
             bit = leaf[1]
-            loads = layout.loads.get(bit, [])
-            if len(loads) == 1 and layout.cells[loads[0][0]][0].startswith("BUF"):
-                buffer = layout.cells[loads[0][0]][2]
-                return next(value[1] for value in buffer.values() if value[0] == "output")
-            return bit
+            buffers = [load for load, pin in layout.loads.get(bit, []) if layout.cells[load][0].startswith("BUF")]
+            if not buffers:
+                raise SystemExit(f"eco: port {bit} has no buffer in the layout")
+            buffer = layout.cells[sorted(buffers)[0]][2]
+            return next(value[1] for value in buffer.values() if value[0] == "output")
         instance, pin = leaf[1], leaf[2]
         connections = layout.cells[instance][2]
         if pin not in connections:
