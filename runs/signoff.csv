@@ -23,7 +23,7 @@ dfea_top,exceptions,36
 dfea_top,hold_slack_ns,0.013228
 dfea_top,max_delays_ns,5.952
 dfea_top,period_ns,0.952
-dfea_top,power_mw,8.58522
+dfea_top,power_mw,251.499
 dfea_top,setup_slack_ns,0.019507
 dfea_top,synth_cells,8685
 dfea_top,timed_endpoints,53717
