@@ -6,7 +6,10 @@ working concrete cases through its area and pin counts, its budgets across
 boundaries and corners, its clock and power plans and the design's own
 hazards. Cases R1 to R13 come from the first review, S1 to S6 from the
 second, and T1 to T9 from a review of the clock plan written for the
-insertion delay (section Clock tree), before it was built. Each fix is in the
+insertion delay (section Clock tree), before it was built. Cases U1 to U19
+come from a review of the release 1.1 change (BIST status by bank) from the
+requirements, the interface specification and the plan, before it was
+implemented. Each fix is in the
 design plan or the interface specification. A
 serious case breaks function or misses a limit while a minor one costs area or
 margin. The last two columns name the bench run or check that covers the
@@ -272,5 +275,119 @@ case and its result on the final layouts.
      - minor
      - Each figure names its run. The north-edge budget describes the local
        roots.
+     - Reading of the plan.
+     - the plan was revised.
+   * - U1
+     - The clear of the flags was given at two moments (run set to 0, next run).
+     - serious
+     - One clear event for each store: the partition's flags are sent once and cleared at the next start; the top's copy holds until run falls and is cleared at the next start; the TAP reads zeros while done is 0.
+     - Partition bench ``bist_list`` (a failing run, then a clean one); top bench ``mbist_list`` and the netlist runs of ``make bist-netlist``, each ending with a clean run.
+     - bench runs PASS in clean-signoff-3; ``make bist-netlist`` PASS on both 1.1 netlists.
+   * - U2
+     - The partition's flag stream was not given edge by edge.
+     - serious
+     - Edge D + k carries bank k's flag for k = 0 to 4, low at every other edge (interface specification, section BIST).
+     - Partition bench assertion on every run (``bist_fail`` cycle by cycle).
+     - partition bench PASS in clean-signoff-3 (13 of 13 runs, and ``gatesim``).
+   * - U3
+     - ``bist_run`` falling during the five-edge report was not defined.
+     - minor
+     - The remaining flags are not sent, done is never set and no flag is kept.
+     - Reading of the RTL against the specification; the top bench's stopped run in mid-March.
+     - no bench run lowers ``bist_run`` inside the five edges; listed as not covered in runs/release-1.1.rst.
+   * - U4
+     - Partitions reporting in different cycles, and the equal latency of ``bist_done`` and ``bist_fail``.
+     - serious
+     - The top collects each partition on its own ``bist_done``. Both pins have one register at the partition and one beside it in the top.
+     - Top bench ``mbist_list`` (faults in partitions 1 and 6 at once); top netlist run.
+     - top bench and ``gatesim`` PASS in clean-signoff-3; top netlist run names all five banks.
+   * - U5
+     - A new run while an old ``bist_done`` is still high could shift in zeros.
+     - serious
+     - A new run starts only after every partition's ``bist_done`` has fallen (specification, section TAP).
+     - Top bench: runs in turn in ``mbist_list``.
+     - top bench PASS in clean-signoff-3.
+   * - U6
+     - Run written to 1 again before the status is read.
+     - minor
+     - Stated: it starts nothing and keeps the flags.
+     - Reading of the specification.
+     - the specification was revised.
+   * - U7
+     - The 40 flags cross into ``tck`` without a synchronizer.
+     - serious
+     - They are written at the edge that sets done and hold until done falls, and are read only under the synchronized done (qualified crossing).
+     - Sign-off ``crossings`` at the top; top bench status reads before done.
+     - ``crossings`` PASS at the top in clean-signoff-3 (19 of 19).
+   * - U8
+     - A core reset while the TAP polls can show done with cleared flags.
+     - minor
+     - Stated as a two-``tck`` window in the specification, section TAP.
+     - Reading of the specification.
+     - the specification was revised.
+   * - U9
+     - ``trst_n`` during or after a run loses the status.
+     - minor
+     - Stated in the Resets table.
+     - Top bench ``reset_tap``.
+     - top bench PASS in clean-signoff-3.
+   * - U10
+     - A partition that never reports holds done at 0 for all.
+     - minor
+     - Stated: done stays 0 until run is set to 0.
+     - Reading of the specification.
+     - the specification was revised.
+   * - U11
+     - Software for 1.0 in a chain of TAPs shifts 11 bits.
+     - minor
+     - Stated: the register is 51 bits long; a read that stops after 11 bits gives the 1.0 fields.
+     - Top bench: a marker shifted in behind the status comes out after 51 bits.
+     - top bench PASS in clean-signoff-3.
+   * - U12
+     - The ``bist_fail`` pin now changes every cycle, so it must be timed single-cycle.
+     - serious
+     - No exception names ``bist_*``; the pin registers and the top's stage registers are timed at 952 ps.
+     - Sign-off ``slack`` at both levels, flat timing.
+     - ``slack`` PASS at both levels in clean-signoff-3; flat timing PASS.
+   * - U13
+     - The ECO's own targets were not named.
+     - minor
+     - The ECO configurations add the goals ``cells_moved`` = 0 and ``cells_resized`` = 0 to the frozen table.
+     - Sign-off ``frozen`` and ``goals`` of the 1.1 runs.
+     - ``frozen`` and ``goals`` PASS at both levels in clean-signoff-3 (0 cells moved or resized).
+   * - U14
+     - New sinks on frozen clock leaves, and no planned timing repair.
+     - serious
+     - New registers join the nearest leaf of their clock and are listed as clock-tree exceptions; the top's ECO repairs its own paths in three rounds with every 1.0 cell held.
+     - Sign-off ``clocks``, ``slack`` and ``frozen``; flat timing.
+     - ``clocks``, ``slack`` and ``frozen`` PASS at both levels in clean-signoff-3; the top needed new TAP leaf buffers (runs/release-1.1.rst).
+   * - U15
+     - Random patterns prove nothing.
+     - serious
+     - The patch is proved by sign-off's equivalence of the final netlist against the 1.1 synthesis, and a missed cone was found that way (top's any-fail bit).
+     - Sign-off ``equiv`` and ``rtl`` at both levels.
+     - ``equiv`` and ``rtl`` PASS at both levels in clean-signoff-3, after the missed cone was patched.
+   * - U16
+     - Spares serve no function of this release.
+     - minor
+     - Stated in the plan with their count and area; they are tied off, dont_touch and counted in power and IR.
+     - ``make eco-layouts`` report; ``make spare-trial``.
+     - 156 and 624 spares; the spare trial PASS (runs/release-1.1.rst).
+   * - U17
+     - New flops are neither scanned nor named, and the held flags duplicate the shift registers.
+     - minor
+     - The plan names the 124 off-chain flops and why the held copy stays. The four-state runs cover the new registers after reset.
+     - ``make reset-x`` on the RTL and the 1.1 netlists; ``make scan-shift``.
+     - ``make reset-x`` and ``make scan-shift`` PASS on the 1.1 netlists in clean-signoff-3.
+   * - U18
+     - The plan's test and verification sections still described 1.0.
+     - minor
+     - The bench runs of 1.1 are listed in the plan's verification table.
+     - Reading of the plan.
+     - the plan was revised.
+   * - U19
+     - The partition's reset register was described two ways.
+     - minor
+     - The plan's port budgets now say that ``core_rst_n`` is registered once inside, as the specification does.
      - Reading of the plan.
      - the plan was revised.

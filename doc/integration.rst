@@ -13,8 +13,10 @@ Views
 
 ``make handoff`` (``mk/handoff.mk``) writes the views of each level into a
 folder of its own, ``build/handoff/dfea_top/`` and
-``build/handoff/dfea_part/``, from the level's final database
-(``6_final.odb`` and its copies in ``build/LEVEL/final/``). ``dfea_top`` is
+``build/handoff/dfea_part/``, from the level's release 1.1 database, the ECO
+on the 1.0 layout (``6_final.odb`` and its copies in
+``build/eco/LEVEL/final/``). ``HANDOFF_RELEASE=1.0`` hands off release 1.0
+from ``build/LEVEL/final/`` instead. ``dfea_top`` is
 the macro that the chip places; the partition's folder serves whoever works
 inside it. In the file names below ``LEVEL`` is ``dfea_top`` or
 ``dfea_part``.
@@ -88,9 +90,8 @@ To build them::
 
     make handoff THREADS=2
 
-By default this first runs ``make LEVEL=dfea_part final views`` and
-``make LEVEL=dfea_top final``, which redo whatever stage their stamps ask
-for. ``HANDOFF_UPSTREAM=as-built`` takes the layouts as they stand and runs
+By default this first runs ``make eco-layouts`` (``make layouts-1.0`` for
+release 1.0), which redoes whatever stage its stamps ask for. ``HANDOFF_UPSTREAM=as-built`` takes the layouts as they stand and runs
 no flow stage. Either way the copies in ``final/`` must equal the flow's
 ``6_final.def`` and ``6_final.gds``, and the partition's views must be those
 of its final layout (stamp ``views.sha``). The target ends with a check that
@@ -99,8 +100,11 @@ fails if a file is missing, empty or not as ``MANIFEST.txt`` lists it;
 ``dfea_top_fast.lib`` (``FAIL handoff dfea_top: dfea_top_fast.lib
 missing``).
 
-The release's views, their manifest and the run that made them are recorded
-in ``runs/release-1.0.rst``. Each level's SPEF equals sign-off's extraction
+The manifest names the passing ``--release`` sign-off run of the level,
+from its ``report.json`` (``HANDOFF_REPORT_DIR``, by default
+``build/signoff/LEVEL.release``), and is refused unless that run judged the
+GDS, DEF and views being handed off. The release's views, their manifest and
+the run that made them are recorded in ``runs/release-1.1.rst``. Each level's SPEF equals sign-off's extraction
 of it except for the hierarchy divider (``/`` here, ``|`` in sign-off's).
 
 ``fakeram_256x64`` has a typical Liberty only (0.7 V, 25 C). What rests on
@@ -269,9 +273,14 @@ Test modes
    * - ``mbist``
      - ``test_mode`` = 0, TAP pins
      - BIST is started and read through the TAP and runs at speed on
-       ``core_clk``: 2,820 cycles for all 40 banks (bist-netlist-1)
+       ``core_clk`` for all 40 banks. ``BIST_STATUS`` is 51 bits long from
+       release 1.1 and names each failing bank of each partition (interface
+       specification, section TAP).
 
-The scan flops have an inverting output. The scan shift simulation
+The registers that the 1.1 ECO added (four in the partition, so 32 over the
+eight placements, and 120 in the top's BIST control and TAP) are not on the
+scan chains. The chains and
+their lengths are those of release 1.0. The scan flops have an inverting output. The scan shift simulation
 (``make scan-shift``) traces every chain from the final netlists, with its
 length and polarity, and shifts a pattern through it.
 

@@ -1054,8 +1054,13 @@ prints ``FIGURE update_pass_cycles`` (limit 180) and
        ``upd_all``, bits above 19, code reads by gather.
    * - partition
      - ``bist``
-     - March C- passing, a stuck bit in one bank giving ``bist_fail``,
-       ``bist_run`` falling before the end, the clear afterwards.
+     - March C- passing, a stuck bit in one bank, ``bist_run`` falling before
+       the end, the clear afterwards; ``bist_fail`` checked edge by edge.
+   * - partition
+     - ``bist_list``
+     - From 1.1: runs in turn with stuck bits in given banks, every bank
+       position failing, several banks in one run and a clean run after a
+       failing one.
    * - partition
      - ``reset``
      - ``core_rst_n`` of four cycles in mid-window and mid-flush from random
@@ -1076,7 +1081,14 @@ prints ``FIGURE update_pass_cycles`` (limit 180) and
    * - top
      - ``mbist``
      - BIST through the TAP with commands queued and APB core accesses during
-       it, an injected failure, run cleared early.
+       it, an injected failure, run cleared early, all 51 bits of
+       ``BIST_STATUS`` and the register's length.
+   * - top
+     - ``mbist_list``
+     - From 1.1: runs in turn with stuck bits in given partitions and banks,
+       every bank position across two partitions, two partitions failing in
+       one run, a status read in mid-run and a clean run after a failing
+       one. The same runs go on both final netlists (``make bist-netlist``).
    * - top
      - ``mc``
      - Ready low with valid held, a full queue, response backpressure,
@@ -1134,13 +1146,16 @@ five cycles at the end of a run, against 2,816.
   ``bist_fail`` pin register (four flops and some 40 gates more).
 * ``bist_ctrl`` shifts each partition's flags into a 6-bit register behind a
   marker bit. Done is set once the marker has reached bit 0 in all eight
-  partitions, and the 40 flags are held with it (88 flops more).
+  partitions, and the 40 flags are held with it (80 flops more). The held
+  copy changes only at the edge that sets done, so the TAP, which takes the
+  flags without a synchronizer, never reads them while they shift.
 * ``tap_ctrl`` captures ``BIST_STATUS`` as 51 bits. The first 11 are those of
   1.0, and bits 50 to 11 are the bank flags (40 flops more).
 
 The new registers are not on the scan chains. Stitching them in would move
-the chains' wires and shift-mode timing of the whole level for 128 flops of
-test logic, which BIST and the TAP reads exercise at speed.
+the chains' wires and the shift-mode timing of both levels for 124 flops of
+test logic (four in the partition, 120 in the top), which BIST and the TAP
+reads exercise at speed.
 
 ECO flow
 ~~~~~~~~
@@ -1160,7 +1175,7 @@ to a copy of the sources. For each level, partition first:
    clock leaf net of the nearest register of its own clock.
 #. Spare cells are added (below). Every 1.0 cell is locked while the new
    cells are legalized in free sites, so no 1.0 cell moves or is resized.
-   New cells keep two free sites on each side at the top, where packed cells
+   New cells keep three free sites on each side at the top, where packed cells
    left pins that the router could not reach.
 #. Only the nets that gained or lost a pin lose their wires and are routed
    again, by incremental global and detailed routing.
@@ -1222,9 +1237,10 @@ RVT at the smallest drive that is allowed in the design:
 Groups lie on a grid over each level's logic, 36 um in the partition (12
 groups) and 50 um along the top's strip and channels. A group goes to a grid
 point with a logic cell within 36 um (partition) or 25 um (top) in x and y,
-and is legalized into free sites near it. So no logic cell is more than about
-26 um from a group in the partition and 36 um at the top, which is one or two
-gate delays of wire at M2 to M4.
+and is legalized into free sites near it. In clean-signoff-3 no logic cell
+was more than 28.2 um from a group's centre in the partition and 38.5 um at
+the top, one or two gate delays of wire at M2 to M4. The partition holds 156
+spares (19.4 um2) and the top 624 (77.7 um2).
 
 Inputs are tied low and outputs are open. The flops' clock pins are tied low
 too, so they are neither clock sinks nor scan flops, and the tree's balance

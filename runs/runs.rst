@@ -306,3 +306,21 @@ ps. Each name has a record beside this file.
      - 0
      - 0
      - same layouts
+   * - ``clean-signoff-3``
+     - both
+     - release 1.1: ``make signoff`` in a clean clone beside the locked limits, the ECO on the 1.0 layouts; both levels PASS with ``frozen``, ``equiv``, ``rtl``, ``record`` and ``goals``; own checks PASS
+     - +19.5
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 28,920 and 26,927 cells
+   * - ``release-1.1``
+     - both
+     - ``signoff run --release`` in the same clone, ``lock`` judged
+     - +19.5
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - same layouts
