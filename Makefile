@@ -37,19 +37,18 @@ FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
   check-floorplan check-floorplan-bad early equivalence FORCE
 
 # CONTINUOUS INTEGRATION
-# The README's test command: the benches, coverage and mutants of both levels
-# on the release 1.1 sources, the 1.0 partition through global placement with
-# its checks, and the early constraint checks of the 1.0 top on its
-# synthesized netlist.
+# The README's test command: the benches, coverage and mutants of both levels,
+# the partition through global placement with its checks, and the early
+# constraint checks of the top on its synthesized netlist.
 SIGNOFF_CI = lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= $(THREADS)
 
 .PHONY: test test-function early-top
 test: test-function ci-part early-top
 
-test-function: eco-source
-	signoff run eco/signoff/dfea_part.toml --only $(SIGNOFF_CI) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/dfea_part.ci
-	signoff run eco/signoff/dfea_top.toml --only $(SIGNOFF_CI) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/dfea_top.ci
+test-function:
+	signoff run signoff/dfea_part.toml --only $(SIGNOFF_CI) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/dfea_part.ci
+	signoff run signoff/dfea_top.toml --only $(SIGNOFF_CI) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/dfea_top.ci
 
 # The top's synthesis reads the partition's timing views, so the partition
 # goes through to its views first.
@@ -454,19 +453,19 @@ corner_of = $(word 2,$(subst _, ,$(1)))
 .PHONY: signoff own-checks own-checks-bad flat-timing flat-timing-bad \
   slvt-share slvt-share-bad scan-shift scan-shift-bad reset-x reset-x-bad ir-map ir-map-bad
 
-# Release 1.1: the 1.0 layouts and the ECO on them, every level's sign-off,
-# then the project's own checks on the 1.1 sources, all run to the end. The
-# levels' runs stay on lines of their own, so that make -n prints them and
-# does not start them.
-RELEASE_SOURCE = $(ROOT)/$(BUILD_DIR)/eco/source
+# Both levels' layouts from the RTL.
+.PHONY: layouts
+layouts: final-part views-part final-top
 
-signoff: eco-layouts eco-source
+# The layouts, every level's sign-off, then the
+# project's own checks, all run to the end. The levels' runs stay on lines of
+# their own, so that make -n prints them and does not start them.
+signoff: layouts
 	mkdir -p $(CHECKS)
 	rm -f $(CHECKS)/levels.failed
-	signoff run eco/signoff/dfea_part.toml -j $(THREADS) || echo dfea_part >> $(CHECKS)/levels.failed
-	signoff run eco/signoff/dfea_top.toml -j $(THREADS) || echo dfea_top >> $(CHECKS)/levels.failed
-	$(MAKE) -k --no-print-directory own-checks BENCH_SOURCE=$(RELEASE_SOURCE) \
-	  RTL_FILES="$(patsubst $(ROOT)/rtl/%,$(RELEASE_SOURCE)/rtl/%,$(RTL_FILES))"
+	signoff run signoff/dfea_part.toml -j $(THREADS) || echo dfea_part >> $(CHECKS)/levels.failed
+	signoff run signoff/dfea_top.toml -j $(THREADS) || echo dfea_top >> $(CHECKS)/levels.failed
+	$(MAKE) -k --no-print-directory own-checks
 	! test -f $(CHECKS)/levels.failed || { echo "sign-off failed at $$(cat $(CHECKS)/levels.failed)"; exit 1; }
 
 own-checks: flat-timing slvt-share scan-shift reset-x ir-map ir-corners bist-netlist

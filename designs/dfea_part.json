@@ -44,7 +44,8 @@
       "+test=bist",
       "+test=reset",
       "+test=saturate",
-      "+test=random_start +verilator+rand+reset+2"
+      "+test=random_start +verilator+rand+reset+2",
+      "+test=bist_list +bist_runs=0.7.1+1.0.0+2.40.1+3.63.0+4.22.1+1.5.1,3.6.0+clean"
     ]
   },
   "spec": "doc/interface.rst",

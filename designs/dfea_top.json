@@ -81,7 +81,8 @@
       "+test=reset_tap",
       "+test=reset_min",
       "+test=random_start +verilator+rand+reset+2",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=mbist_list +bist_runs=1.0.5.1,1.1.41.0,1.3.63.1,6.2.0.0,6.4.22.1+0.4.12.0,7.0.50.1,6.3.7.1+clean"
     ]
   },
   "spec": "doc/interface.rst",

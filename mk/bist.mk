@@ -2,12 +2,11 @@
 # Each level runs several BIST runs in one simulation, with stuck bits planted
 # in chosen banks, started as in mode mbist: the top from its TAP, the
 # partition from its own BIST pins. The netlists run from X with the kit's
-# cell models. The package, models and benches come from BENCH_SOURCE,
-# release 1.1's patched copy of the sources (make eco-source), whose benches
-# hold the runs below.
+# cell models. The package, models and benches come from BENCH_SOURCE, the
+# project's root unless a caller names another copy of the sources.
 .PHONY: bist-netlist bist-netlist-bad bist-part bist-top
 
-BENCH_SOURCE ?= $(ROOT)/$(BUILD_DIR)/eco/source
+BENCH_SOURCE ?= $(ROOT)
 BIST_OUT = $(CHECKS)/bist
 
 # Runs are joined by plus signs and the faults of a run by commas, each fault

@@ -3,7 +3,7 @@
 # picture is drawn at the top's level whatever LEVEL is, and is redrawn on
 # every call, since the DEF's own rule would start the top's flow.
 CLOCK_IMAGE = $(ROOT)/doc/images/dfea_top_clock.png
-CLOCK_IMAGE_DEF ?= $(ROOT)/$(BUILD_DIR)/eco/dfea_top/final/dfea_top.def
+CLOCK_IMAGE_DEF ?= $(ROOT)/$(BUILD_DIR)/dfea_top/final/dfea_top.def
 CLOCK_IMAGE_WIDTH = 1600
 
 .PHONY: clock-image
@@ -20,10 +20,10 @@ $(CLOCK_IMAGE): FORCE
 	mv $@.new $@
 
 # LAYOUT PICTURES
-# The pictures of both levels' release 1.1 GDS, for the README and the plan.
+# The pictures of both levels' final GDS, for the README and the plan.
 .PHONY: layout-images
 layout-images:
-	$(MAKE) --no-print-directory LEVEL=dfea_part eco-image
-	$(MAKE) --no-print-directory LEVEL=dfea_top eco-image
-	cp $(ROOT)/$(BUILD_DIR)/eco/dfea_part/final/dfea_part.png $(ROOT)/doc/images/dfea_part.png
-	cp $(ROOT)/$(BUILD_DIR)/eco/dfea_top/final/dfea_top.png $(ROOT)/doc/images/dfea_top.png
+	$(MAKE) --no-print-directory LEVEL=dfea_part image
+	$(MAKE) --no-print-directory LEVEL=dfea_top image
+	cp $(ROOT)/$(BUILD_DIR)/dfea_part/final/dfea_part.png $(ROOT)/doc/images/dfea_part.png
+	cp $(ROOT)/$(BUILD_DIR)/dfea_top/final/dfea_top.png $(ROOT)/doc/images/dfea_top.png

@@ -18,24 +18,6 @@ $(CHECKS)/clock_stages/%.rpt: FORCE
 	  { tail -20 $(@:.rpt=.log); exit 1; }
 	cat $@
 
-# IDLE POWER
-# The partition with its clock running and every other net held, at the
-# typical corner on sign-off's parasitics: what clock gates could save.
-.PHONY: idle-power
-idle-power: $(CHECKS)/idle_power/dfea_part.rpt
-
-$(CHECKS)/idle_power/dfea_part.rpt: FORCE
-	mkdir -p $(@D)
-	rm -f $@
-	$(MAKE) --no-print-directory LEVEL=dfea_part vars-file > /dev/null
-	. $(ROOT)/$(BUILD_DIR)/dfea_part/flow/objects/$(PLATFORM)/dfea_part/base/vars.sh && \
-	  IDLE_LEFS="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" IDLE_LIBS="$$TYPICAL_LIB_FILES" \
-	  IDLE_DEF=$(ROOT)/$(BUILD_DIR)/eco/dfea_part/final/dfea_part.def IDLE_SPEF=$(PART_PARASITICS)/TT.spef \
-	  IDLE_SDC=$(CONSTRAINTS)/dfea_part/func.sdc IDLE_REPORT=$@ \
-	  $(LAYOUT_SHELL) $(ROOT)/scripts/idle_power.tcl > $(@:.rpt=.log) 2>&1 || { tail -20 $(@:.rpt=.log); exit 1; }
-	grep -q '^Total' $@ || { echo "idle power: no total in $@"; exit 1; }
-	cat $@
-
 .PHONY: vars-file
 vars-file:
 	$(FLOW) vars > /dev/null

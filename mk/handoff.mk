@@ -4,19 +4,18 @@
 # fast and typical corners, the final netlist with and without supply pins,
 # the SPEF, the SDC of each mode and a manifest, which a check then reads.
 #
-# HANDOFF_RELEASE selects the layouts: 1.1 (the default) takes the ECO
-# layouts in build/eco/LEVEL and the partition's 1.1 views, 1.0 those in
-# build/LEVEL. Both releases write to the same hand-off folders, and the
-# manifest states which one they hold.
+# HANDOFF_RELEASE names the release that the manifest states; the layouts are
+# those in build/LEVEL. Earlier releases are handed off from their own
+# commits (make release-1.0, make release-1.1).
 #
-# The partition's LEF and Liberty are those of its release's views target
-# (views or eco-views). The top's are written here, each corner in a session
-# of its own with that corner's libraries and the matching partition view
-# alone, on the hand-off SPEF, which OpenROAD's extractor makes once per
-# level as in the ECO and sign-off: the kit has one set of extraction rules.
+# The partition's LEF and Liberty are those of its views target. The top's
+# are written here, each corner in a session of its own with that corner's
+# libraries and the matching partition view alone, on the hand-off SPEF,
+# which OpenROAD's extractor makes once per level as in the ECO and
+# sign-off: the kit has one set of extraction rules.
 #
-# HANDOFF_UPSTREAM=make (the default) first runs make layouts-1.0 or make
-# eco-layouts, which redo whatever their stamps ask for.
+# HANDOFF_UPSTREAM=make (the default) first runs make layouts, which redoes
+# whatever its stamps ask for.
 # HANDOFF_UPSTREAM=as-built takes the layouts and the partition's views as
 # they stand. Either way they are checked first: the copies in final/ must
 # equal the flow's results and the partition's views must be those of its
@@ -27,23 +26,18 @@
 # SIGNOFF PASS of a --release run whose judged GDS, DEF and views are those
 # of the release handed off, with the sha256 of the files handed off.
 HANDOFF = $(ROOT)/$(BUILD_DIR)/handoff
-HANDOFF_RELEASE ?= 1.1
+HANDOFF_RELEASE ?= 1.2
 HANDOFF_UPSTREAM ?= make
 HANDOFF_COMMAND = make handoff THREADS=$(THREADS) HANDOFF_RELEASE=$(HANDOFF_RELEASE) HANDOFF_UPSTREAM=$(HANDOFF_UPSTREAM)
 
 # RELEASES
-ifeq ($(HANDOFF_RELEASE),1.0)
+ifeq ($(HANDOFF_RELEASE),1.2)
 HANDOFF_LAYOUTS = $(ROOT)/$(BUILD_DIR)
-HANDOFF_UPSTREAM_TARGET = layouts-1.0
+HANDOFF_UPSTREAM_TARGET = layouts
 HANDOFF_FINAL_TARGET = final
 HANDOFF_VIEWS_TARGET = views
-else ifeq ($(HANDOFF_RELEASE),1.1)
-HANDOFF_LAYOUTS = $(ECO)
-HANDOFF_UPSTREAM_TARGET = eco-layouts
-HANDOFF_FINAL_TARGET = eco-final
-HANDOFF_VIEWS_TARGET = eco-views
 else
-$(error HANDOFF_RELEASE is 1.0 or 1.1, not $(HANDOFF_RELEASE))
+$(error HANDOFF_RELEASE is 1.2, not $(HANDOFF_RELEASE); earlier releases are handed off from their own commits)
 endif
 
 # $(1): level.

@@ -18,7 +18,7 @@ TOP_LAYOUT_DB ?= $(SIGNOFF_OUT)/dfea_top/layout/final.odb
 TOP_LAYOUT_DEF ?= $(SIGNOFF_OUT)/dfea_top/layout/final.def
 PART_SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/dfea_part/report.json
 TOP_SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/dfea_top/report.json
-PART_VIEW_DIR = $(ROOT)/$(BUILD_DIR)/eco/dfea_part/views
+PART_VIEW_DIR = $(ROOT)/$(BUILD_DIR)/dfea_part/views
 KIT_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
 BUMP_TABLE = $(ROOT)/signoff/dfea_top.bumps.toml
 POWER_EXE ?= sta
@@ -171,7 +171,7 @@ straps: $(POWER_OUT)/straps_dfea_part.rpt $(POWER_OUT)/straps_dfea_top.rpt
 define strap-table
 $(POWER_OUT)/straps_$(1).rpt: $(SIGNOFF_OUT)/$(1)/report.json $(ROOT)/scripts/strap_table.py
 	mkdir -p $$(@D)
-	python3 $(ROOT)/scripts/strap_table.py $(ROOT)/$(BUILD_DIR)/eco/$(1)/final/$(1).def $$< > $$@.new
+	python3 $(ROOT)/scripts/strap_table.py $(ROOT)/$(BUILD_DIR)/$(1)/final/$(1).def $$< > $$@.new
 	mv $$@.new $$@
 
 endef
@@ -180,5 +180,5 @@ $(foreach level,$(POWER_LEVELS),$(eval $(call strap-table,$(level))))
 # The table must fail on the partition's DEF held against the top's sign-off.
 straps-bad:
 	mkdir -p $(CHECKS)/bad
-	$(call expect-failure,python3 $(ROOT)/scripts/strap_table.py $(ROOT)/$(BUILD_DIR)/eco/dfea_part/final/dfea_part.def \
+	$(call expect-failure,python3 $(ROOT)/scripts/strap_table.py $(ROOT)/$(BUILD_DIR)/dfea_part/final/dfea_part.def \
 	  $(SIGNOFF_OUT)/dfea_top/report.json,$(CHECKS)/bad/straps.log,is not the DEF of)

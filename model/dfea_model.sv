@@ -33,12 +33,13 @@ package dfea_model_pkg;
   localparam logic [3:0] IR_BIST_CTRL = 4'b1000;
   localparam logic [3:0] IR_BIST_STATUS = 4'b1001;
   localparam logic [3:0] IR_CAPTURE = 4'b0001;
-  localparam int BIST_STATUS_WIDTH = 11;
 
   // TIMING IN CORE CYCLES
   localparam int GATHER_LATENCY = 4;          // request sampled to response sampled
   localparam int MARCH_CYCLES = 2560;
   localparam int CLEAR_CYCLES = BANK_WORDS;
+  localparam int FLAG_CYCLES = NIBBLES_PER_PART; // bist_fail gives bank n in cycle n of bist_done
+  localparam int LATE_FAULT = MARCH_CYCLES - 2 * BANK_WORDS; // mid-way through down (r1, w0)
   localparam int PASS_START = 4;              // acceptance to first request
   localparam int PASS_READ = 3;               // request to first bank read
   localparam int PASS_CODE = 13;              // request to code change
@@ -111,6 +112,55 @@ package dfea_model_pkg;
     int value;
     value = base + step * stride;
     return (value > 63) ? 63 : value;
+  endfunction
+
+  // BIST RESULTS
+  // Bank flags are numbered as in BIST_STATUS, bank b of partition p at 5p + b.
+  localparam int BIST_STATUS_WIDTH = 51;
+  localparam int BIST_STATUS_PART = 3;
+  localparam int BIST_STATUS_BANK = 11;
+  localparam int BANKS = PARTS * NIBBLES_PER_PART;
+
+  typedef logic [BIST_STATUS_WIDTH-1:0] bist_status_t;
+  typedef logic [BANKS-1:0] bank_flags_t;
+  typedef logic [NIBBLES_PER_PART-1:0] part_flags_t;
+
+  // The fail bits read zero until done is captured.
+  function automatic bist_status_t status_word(bit active, bit done, bank_flags_t flags);
+    bist_status_t status;
+    status = '0;
+    status[0] = active;
+    status[1] = done;
+    if (done) begin
+      status[2] = |flags;
+      for (int p = 0; p < PARTS; p++) begin
+        status[BIST_STATUS_PART + p] = |flags[NIBBLES_PER_PART*p +: NIBBLES_PER_PART];
+      end
+      status[BIST_STATUS_BANK +: BANKS] = flags;
+    end
+    return status;
+  endfunction
+
+  // bist_fail in cycle k of bist_done, from 0.
+  function automatic logic bist_fail_pin(part_flags_t flags, longint k);
+    return (k >= 0 && k < FLAG_CYCLES) ? flags[k] : 1'b0;
+  endfunction
+
+  function automatic string bank_name(int part, int bank, bit top);
+    return top ? $sformatf("u_part_%0d.u_bank_%0d", part, bank) : $sformatf("u_bank_%0d", bank);
+  endfunction
+
+  function automatic string flag_names(bank_flags_t flags, int parts);
+    string names;
+    names = "";
+    for (int p = 0; p < parts; p++) begin
+      for (int n = 0; n < NIBBLES_PER_PART; n++) begin
+        if (flags[NIBBLES_PER_PART*p + n]) begin
+          names = {names, names == "" ? "" : " ", bank_name(p, n, parts > 1)};
+        end
+      end
+    end
+    return names == "" ? "none" : names;
   endfunction
 
   // COUNTERS, CODES AND WINDOWS

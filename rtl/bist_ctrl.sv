@@ -10,7 +10,7 @@ module bist_ctrl
   input  logic             tap_run,        // tck domain
   output logic             active,
   output logic             done,
-  output logic [PARTS-1:0] fail,
+  output logic [PARTS*NIBBLES_PER_PART-1:0] fail,  // bank b of partition p at 5p + b
 
   // SEQUENCER
   output logic             bist_req,
@@ -37,7 +37,8 @@ module bist_ctrl
   logic             run_seq;
   logic [3:0]       guard;
   logic [PARTS-1:0] done_seen;
-  logic [PARTS-1:0] fail_seen;
+  logic [PARTS-1:0] flags_seen;
+  logic [PARTS*NIBBLES_PER_PART-1:0] flags;
 
   // RUN SYNCHRONIZER
   sync_bit u_sync_run (.clk(clk), .d(tap_run), .q(bist_req));
@@ -68,9 +69,9 @@ module bist_ctrl
           end
         end
         BIST_RUN: begin
-          if (&done_seen && !done) begin
+          if (&flags_seen && !done) begin
             done <= 1'b1;
-            fail <= fail_seen;
+            fail <= flags;
           end
           if (!bist_req && guard >= MIN_RUN) begin
             run_seq <= 1'b0;
@@ -92,10 +93,14 @@ module bist_ctrl
   assign finished = (state == BIST_STOP) && guard >= MIN_STOP && all_idle && !(|done_seen);
 
   // PARTITION STAGES
+  // A partition gives its five bank flags on bist_fail in the first five
+  // cycles of bist_done. They shift in behind a marker bit, which reaches
+  // bit 0 once all five are in.
   for (genvar p = 0; p < PARTS; p++) begin : gen_part
-    logic run_q;
-    logic done_q;
-    logic fail_q;
+    logic                        run_q;
+    logic                        done_q;
+    logic                        fail_q;
+    logic [NIBBLES_PER_PART:0]   flag_shift;
 
     always_ff @(posedge clk) begin
       if (!part_rst_n[p]) begin
@@ -109,9 +114,18 @@ module bist_ctrl
       end
     end
 
+    always_ff @(posedge clk) begin
+      if (!part_rst_n[p] || !done_q) begin
+        flag_shift <= {1'b1, {NIBBLES_PER_PART{1'b0}}};
+      end else if (!flag_shift[0]) begin
+        flag_shift <= {fail_q, flag_shift[NIBBLES_PER_PART:1]};
+      end
+    end
+
     assign bist_run[p] = run_q;
     assign done_seen[p] = done_q;
-    assign fail_seen[p] = fail_q;
+    assign flags_seen[p] = flag_shift[0];
+    assign flags[NIBBLES_PER_PART*p +: NIBBLES_PER_PART] = flag_shift[NIBBLES_PER_PART:1];
   end
 
 endmodule

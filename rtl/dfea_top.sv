@@ -153,7 +153,7 @@ module dfea_top
   logic                                bist_finished;
   logic                                bist_active;
   logic                                bist_all_done;
-  logic [PARTS-1:0]                    bist_part_fail;
+  logic [PARTS*NIBBLES_PER_PART-1:0]   bist_bank_fail;
   logic                                all_idle_seq;
 
   // PARTITION PINS
@@ -421,7 +421,7 @@ module dfea_top
     .tap_run    (tap_run),
     .active     (bist_active),
     .done       (bist_all_done),
-    .fail       (bist_part_fail),
+    .fail       (bist_bank_fail),
     .bist_req   (bist_req),
     .start      (bist_start),
     .all_idle   (all_idle_seq),
@@ -441,7 +441,7 @@ module dfea_top
     .bist_run    (tap_run),
     .bist_active (bist_active),
     .bist_done   (bist_all_done),
-    .bist_fail   (bist_part_fail)
+    .bist_fail   (bist_bank_fail)
   );
 
   // TOP SCAN CHAINS

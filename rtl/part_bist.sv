@@ -44,7 +44,7 @@ module part_bist
   logic                       check;
   logic                       expected;
   logic [NIBBLES_PER_PART-1:0] mismatch;
-  logic                       fail;
+  logic [NIBBLES_PER_PART-1:0] fail;         // one flag a bank
   logic                       last_read;
   logic                       last_check;
 
@@ -57,7 +57,7 @@ module part_bist
     end else begin
       bist_run_q <= bist_run;
       bist_done <= report;
-      bist_fail <= report && fail;
+      bist_fail <= report && fail[0];
     end
   end
 
@@ -132,11 +132,15 @@ module part_bist
     expected <= read_value;
   end
 
+  // The flags are sticky during the run. While the partition reports, they
+  // shift down one a cycle, so that bist_fail gives bank 0 to 4 in turn.
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
-      fail <= 1'b0;
-    end else if (|mismatch) begin
-      fail <= 1'b1;
+      fail <= '0;
+    end else if (report) begin
+      fail <= fail >> 1;
+    end else begin
+      fail <= fail | mismatch;
     end
   end
 

@@ -12,14 +12,15 @@ module tap_ctrl
   output logic             bist_run,
   input  logic             bist_active,
   input  logic             bist_done,
-  input  logic [PARTS-1:0] bist_fail      // stable while bist_done is high
+  input  logic [PARTS*NIBBLES_PER_PART-1:0] bist_fail  // bank b of partition p at 5p + b; stable while bist_done is high
 );
 
   localparam logic [3:0] IR_BIST_CTRL = 4'b1000;
   localparam logic [3:0] IR_BIST_STATUS = 4'b1001;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
   localparam logic [3:0] IR_CAPTURE = 4'b0001;
-  localparam int STATUS_BITS = PARTS + 3;
+  localparam int FLAGS = PARTS * NIBBLES_PER_PART;
+  localparam int STATUS_BITS = 3 + PARTS + FLAGS;
 
   typedef enum logic [3:0] {
     TEST_LOGIC_RESET = 4'hF,
@@ -47,14 +48,21 @@ module tap_ctrl
   logic [STATUS_BITS-1:0] dr_shift;
   logic                   active_sync;
   logic                   done_sync;
-  logic [PARTS-1:0]       fail_valid;
+  logic [FLAGS-1:0]       fail_valid;
+  logic [PARTS-1:0]       part_fail;
 
   // STATUS SYNCHRONIZERS
   sync_bit u_sync_active (.clk(tck), .d(bist_active), .q(active_sync));
   sync_bit u_sync_done (.clk(tck), .d(bist_done), .q(done_sync));
 
   // The fail bits are taken only while the synchronized done is high.
-  assign fail_valid = bist_fail & {PARTS{done_sync}};
+  assign fail_valid = bist_fail & {FLAGS{done_sync}};
+
+  always_comb begin
+    for (int p = 0; p < PARTS; p++) begin
+      part_fail[p] = |fail_valid[NIBBLES_PER_PART*p +: NIBBLES_PER_PART];
+    end
+  end
 
   // STATE MACHINE
   always_comb begin
@@ -104,7 +112,7 @@ module tap_ctrl
       dr_shift <= '0;
     end else if (state == CAPTURE_DR) begin
       if (instruction == IR_BIST_STATUS) begin
-        dr_shift <= {fail_valid, |fail_valid, done_sync, active_sync};
+        dr_shift <= {fail_valid, part_fail, |fail_valid, done_sync, active_sync};
       end else if (instruction == IR_BIST_CTRL) begin
         dr_shift <= {{(STATUS_BITS-1){1'b0}}, bist_run};
       end else begin

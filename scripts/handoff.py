@@ -26,10 +26,8 @@ CORNERS = ("slow", "fast", "typical")
 # Where each release's layouts are, the make targets that build them and its
 # sign-off configurations.
 RELEASES = {
-    "1.0": {"build": "build", "final": "final", "views": "views", "signoff": "signoff",
-            "upstream": "layouts-1.0", "layouts": "the layouts in build/"},
-    "1.1": {"build": "build/eco", "final": "eco-final", "views": "eco-views", "signoff": "eco/signoff",
-            "upstream": "eco-layouts", "layouts": "the ECO layouts in build/eco/, on the routed 1.0 layouts"},
+    "1.2": {"build": "build", "final": "final", "views": "views", "signoff": "signoff",
+            "upstream": "layouts", "layouts": "the layouts in build/"},
 }
 
 

@@ -51,8 +51,7 @@ module dfea_part_tb;
   int seed = 1;
   bit verbose = 1'b0;
   string fault_bank = "u_bank_2.u_ram";
-  int fault_bit = -1;                        // a stuck bit is planted only where one is given
-  int fault_stuck = 1;
+  string bist_runs = "clean";                // test bist_list: BANK.BIT.STUCK faults of each run
   logic [CODE_BITS*PART_BITS-1:0] start_code;
   int errors = 0;
   longint cycle = 0;
@@ -152,8 +151,13 @@ module dfea_part_tb;
   longint bist_started = 0;
   longint bist_dropped = 0;
   bit bist_done_seen = 1'b0;
-  bit bist_expect_fail = 1'b0;
-  bit bist_fail_seen = 1'b0;
+  bit bist_late = 1'b0;
+  longint bist_done_edge = 0;
+  bit bist_pin_reported = 1'b0;
+  part_flags_t bist_expected = '0;
+  part_flags_t bist_flags = '0;
+  part_flags_t runs_expected [$];           // one entry for each run started
+  part_flags_t runs_flagged [$];            // one entry for each run that gave its flags
   int windows_closed = 0;
   int responses_checked = 0;
 
@@ -258,22 +262,44 @@ module dfea_part_tb;
     if (bist_level) begin
       if (bist_done === 1'b1 && !bist_done_seen) begin
         bist_done_seen = 1'b1;
+        bist_done_edge = cycle;
         if (cycle < bist_started + MARCH_CYCLES + CLEAR_CYCLES) begin
           fail($sformatf("bist_done after %0d cycles", cycle - bist_started));
         end
-        bist_fail_seen = bist_fail;
-        if (bist_fail !== bist_expect_fail) fail($sformatf("bist_fail is %b, expected %b", bist_fail,
-                                                            bist_expect_fail));
-      end else if (bist_done_seen && (bist_done !== 1'b1 || bist_fail !== bist_fail_seen)) begin
-        fail("bist_done or bist_fail changed before bist_run fell");
-      end else if (!bist_done_seen && cycle > bist_started + MARCH_CYCLES + CLEAR_CYCLES + BIST_SLACK) begin
+      end else if (bist_done_seen && bist_done !== 1'b1) begin
+        fail("bist_done fell before bist_run");
+      end else if (!bist_done_seen && !bist_late && cycle > bist_started + MARCH_CYCLES + CLEAR_CYCLES + BIST_SLACK) begin
         fail("bist_done late");
-        bist_done_seen = 1'b1;
-        bist_fail_seen = bist_fail;
+        bist_late = 1'b1;
       end
-    end else if (cycle > bist_dropped + 4 && (bist_done !== 1'b0 || bist_fail !== 1'b0)) begin
-      fail("bist_done or bist_fail high without BIST");
+    end else if (cycle > bist_dropped + 4 && bist_done !== 1'b0) begin
+      fail("bist_done high without BIST");
     end
+    check_bist_fail();
+  endfunction
+
+  // bist_fail carries bank n in cycle n of bist_done and is low at every other edge.
+  function automatic void check_bist_fail();
+    longint flag_cycle;
+    logic expected;
+    flag_cycle = bist_done_seen ? cycle - bist_done_edge : -1;
+    expected = bist_fail_pin(bist_expected, flag_cycle);
+    if (flag_cycle >= 0 && flag_cycle < FLAG_CYCLES) begin
+      bist_flags[flag_cycle] = bist_fail;
+      if (bist_fail !== expected) begin
+        fail($sformatf("bist_fail is %b for u_bank_%0d, expected %b", bist_fail, flag_cycle, expected));
+      end
+      if (flag_cycle == FLAG_CYCLES - 1) runs_flagged.push_back(bist_flags);
+    end else if (bist_fail !== 1'b0 && !bist_pin_reported) begin
+      fail("bist_fail high outside the first five cycles of bist_done");
+      bist_pin_reported = 1'b1;
+    end
+  endfunction
+
+  function automatic part_flags_t planted_flags();
+    part_flags_t flags;
+    for (int n = 0; n < NIBBLES_PER_PART; n++) flags[n] = fakeram_fault_pkg::hits($sformatf("dut.u_bank_%0d.u_ram", n));
+    return flags;
   endfunction
 
   function automatic void take_inputs();
@@ -330,6 +356,11 @@ module dfea_part_tb;
       bist_level = 1'b1;
       bist_started = cycle;
       bist_done_seen = 1'b0;
+      bist_late = 1'b0;
+      bist_pin_reported = 1'b0;
+      bist_expected = planted_flags();
+      runs_expected.push_back(bist_expected);
+      bist_flags = '0;
       idle_deadline = 0;
       model.clear_banks();
     end else if (!bist_run && bist_level) begin
@@ -463,15 +494,16 @@ module dfea_part_tb;
     window_allowed = cycle + 3;
   endtask
 
-  task automatic run_bist(bit expect_fail, int abort_after = 0);
+  // A finished run holds bist_run until the five flags are out, as the top
+  // does: the fall is sampled hold + 1 edges after bist_done rises.
+  task automatic run_bist(int abort_after = 0, int hold = -1);
     wait_idle();
-    bist_expect_fail = expect_fail;
     bist_run = 1'b1;
     if (abort_after > 0) begin
       tick(abort_after);
     end else begin
       for (int waited = 0; bist_done !== 1'b1 && waited < MARCH_CYCLES + CLEAR_CYCLES + 3 * BIST_SLACK; waited++) tick();
-      tick(random_range(0, 20));
+      tick(hold >= 0 ? hold : random_range(FLAG_CYCLES - 1, 20));
     end
     bist_run = 1'b0;
     tick(3);
@@ -727,42 +759,57 @@ module dfea_part_tb;
   endtask
 
   task automatic test_bist();
+    bit stuck;
     start();
     phy_mode = PHY_BURST;
     run_window(2, 100);
     run_window(9, 100);
     gather_all(2);
 
-    run_bist(1'b0);
+    run_bist();
     gather_all(2);
     gather_all(9);
 
     // a stuck bit in every bank, once no read is in flight
     drain_responses();
-    fakeram_fault_pkg::scope = "";
-    fakeram_fault_pkg::data_bit = random_range(0, BANK_DATA_WIDTH - 1);
-    fakeram_fault_pkg::stuck_value = random32() % 2;
-    fakeram_fault_pkg::enable = 1'b1;
-    run_bist(1'b1);
-    fakeram_fault_pkg::enable = 1'b0;
+    stuck = random32() % 2;
+    fakeram_fault_pkg::add("", random_range(0, BANK_DATA_WIDTH - 1), stuck);
+    run_bist();
+    fakeram_fault_pkg::clear();
 
     // the other stuck value in one bank
-    fakeram_fault_pkg::scope = fault_bank;
-    fakeram_fault_pkg::data_bit = 63;
-    fakeram_fault_pkg::stuck_value = !fakeram_fault_pkg::stuck_value;
-    fakeram_fault_pkg::enable = 1'b1;
-    run_bist(1'b1);
-    fakeram_fault_pkg::enable = 1'b0;
+    fakeram_fault_pkg::add(fault_bank, 63, !stuck);
+    run_bist();
+    fakeram_fault_pkg::clear();
 
-    // stopped early, then normal use
+    // A failing run stopped early, then normal use. The clean run after it
+    // must start with every flag clear.
     run_window(2, 100);
-    run_bist(1'b0, 1000);
+    fakeram_fault_pkg::add("u_bank_0.u_ram", 17, 1);
+    fakeram_fault_pkg::add("u_bank_3.u_ram", 40, 0);
+    run_bist(1000);
+    fakeram_fault_pkg::clear();
     gather_all(2);
     run_window(4, 150);
     gather_all(4);
-    run_bist(1'b0);
+    run_bist();
     run_window(4, 60);
     gather_all(4);
+
+    // Stuck-at-1 bits planted during down (r1, w0) are read wrong by the
+    // last element, up (r0), alone, which must still flag their banks.
+    fork
+      run_bist();
+      begin
+        wait (bist_level);
+        while (cycle < bist_started + LATE_FAULT) tick();
+        fakeram_fault_pkg::add("u_bank_1.u_ram", 11, 1'b1);
+        fakeram_fault_pkg::add("u_bank_4.u_ram", 50, 1'b1);
+        bist_expected |= planted_flags();
+        runs_expected[runs_expected.size() - 1] = bist_expected;
+      end
+    join
+    fakeram_fault_pkg::clear();
 
     // test_mode raised between windows holds every bank through the next one
     run_window(12, 90);
@@ -779,17 +826,20 @@ module dfea_part_tb;
     drain_responses();
   endtask
 
-  // One BIST run, with a stuck bit in fault_bank where fault_bit is given.
-  task automatic test_bist_single();
+  // BIST runs in turn, each with the faults that bist_runs lists for it.
+  task automatic test_bist_list();
+    fakeram_fault_pkg::runs_t runs;
     start();
-    if (fault_bit >= 0) begin
-      fakeram_fault_pkg::scope = fault_bank;
-      fakeram_fault_pkg::data_bit = fault_bit;
-      fakeram_fault_pkg::stuck_value = fault_stuck[0];
-      fakeram_fault_pkg::enable = 1'b1;
+    runs = fakeram_fault_pkg::split_runs(bist_runs);
+    foreach (runs[r]) begin
+      fakeram_fault_pkg::clear();
+      if (runs[r] != "clean" && !fakeram_fault_pkg::add_list(runs[r], 1, NIBBLES_PER_PART)) begin
+        fail($sformatf("no fault list in %s", runs[r]));
+      end
+      run_bist(0, r == 0 ? FLAG_CYCLES - 1 : -1);
     end
-    run_bist(fault_bit >= 0);
-    fakeram_fault_pkg::enable = 1'b0;
+    fakeram_fault_pkg::clear();
+    if (runs_flagged.size() != runs.size()) fail($sformatf("%0d of %0d runs gave their flags", runs_flagged.size(), runs.size()));
   endtask
 
   task automatic test_reset();
@@ -831,16 +881,18 @@ module dfea_part_tb;
     wait_idle(CLEAR_CYCLES + 100);
     gather_all(7);
 
-    // reset during BIST, then BIST again
+    // reset during a failing BIST, then a clean BIST
     run_window(8, 40);
     wait_idle();
-    bist_expect_fail = 1'b0;
+    fakeram_fault_pkg::add("u_bank_1.u_ram", 9, 0);
+    fakeram_fault_pkg::add("u_bank_4.u_ram", 33, 1);
     bist_run = 1'b1;
     tick(700);
     reset_partition(6);
+    fakeram_fault_pkg::clear();
     wait_idle(CLEAR_CYCLES + 100);
     gather_all(8);
-    run_bist(1'b0);
+    run_bist();
     run_window(8, 64);
     gather_all(8);
     drain_responses();
@@ -874,7 +926,7 @@ module dfea_part_tb;
     phy_mode = PHY_BURST;
     for (int step = 0; step < 3; step++) run_window(step, random_range(20, 200));
     for (int step = 0; step < 3; step++) gather_all(step);
-    run_bist(1'b0);
+    run_bist();
     gather_all(1);
     drain_responses();
   endtask
@@ -893,8 +945,7 @@ module dfea_part_tb;
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
     void'($value$plusargs("fault_bank=%s", fault_bank));
-    void'($value$plusargs("fault_bit=%d", fault_bit));
-    void'($value$plusargs("fault_stuck=%d", fault_stuck));
+    void'($value$plusargs("bist_runs=%s", bist_runs));
     rng_state = rng_state ^ (longint'(seed) * 64'h2545_F491_4F6C_DD1D);
     $display("dfea_part_tb: test %s seed %0d period %0.3f ns UIS_PER_CYCLE %0d", test_name, seed, period_ns,
              UIS_PER_CYCLE);
@@ -908,7 +959,7 @@ module dfea_part_tb;
       "codes": test_codes();
       "gather": test_gather();
       "bist": test_bist();
-      "bist_single": test_bist_single();
+      "bist_list": test_bist_list();
       "reset": test_reset();
       "saturate": test_saturate();
       "random_start": test_random_start();

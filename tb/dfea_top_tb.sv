@@ -19,6 +19,8 @@ module dfea_top_tb;
   localparam int APB_TIMEOUT = 400;          // pclk cycles
   localparam int CODE_RING = 256;
   localparam int BIST_STOP_DELAY = 800;      // core cycles from run set to the status read before the stop
+  localparam int DONE_MARGIN = 100;          // core cycles between the last read before done and its earliest rise
+  localparam real STATUS_CAPTURE_NS = 150.0; // from the start of a BIST_STATUS read to its Capture-DR, at most
   localparam realtime WATCHDOG_NS = 400_000.0;
 
   // CLOCKS AND RESETS
@@ -67,10 +69,9 @@ module dfea_top_tb;
   dfea_settings settings;
   string test_name = "workload";
   string fault_bank = "u_bank_2.u_ram";
-  int fault_part = -1;
-  int fault_bit = -1;                        // a stuck bit is planted only where one is given
-  int fault_stuck = 1;
-  logic [10:0] bist_result = 'x;             // BIST_STATUS at the end of mbist_single
+  string bist_runs = "clean";                // test mbist_list: PART.BANK.BIT.STUCK faults of each run
+  bank_flags_t runs_expected [$];           // one entry for each BIST run waited for
+  bist_status_t runs_status [$];            // BIST_STATUS read with done set
   int seed = 1;
   bit verbose = 1'b0;
   int errors = 0;
@@ -81,6 +82,7 @@ module dfea_top_tb;
   bit apb_aborted = 1'b0;
   realtime apb_access_time = 0;
   bit bist_requested = 1'b0;
+  realtime run_set_time = 0;                 // end of the scan that last set run
   longint cycle_of_last_accept = 0;
   realtime window_open_time = 0;
   int read_targets [3] = '{0, 50, 99};
@@ -809,6 +811,9 @@ module dfea_top_tb;
   endtask
 
   // TAP
+  typedef logic [63:0] dr_t;
+  localparam logic [7:0] STATUS_MARKER = 8'b0110_1001;
+
   task automatic tap_step(bit tms, bit tdi, output bit tdo);
     @(negedge tck);
     jtag_tms = tms;
@@ -844,7 +849,7 @@ module dfea_top_tb;
     tap_step(1'b0, 1'b0, tdo);
   endtask
 
-  task automatic tap_shift_dr(logic [15:0] value, int length, output logic [15:0] captured);
+  task automatic tap_shift_dr(dr_t value, int length, output dr_t captured);
     bit tdo;
     captured = '0;
     tap_step(1'b1, 1'b0, tdo);
@@ -864,27 +869,103 @@ module dfea_top_tb;
     if (captured !== IR_CAPTURE) fail($sformatf("instruction register captured %b, expected 0001", captured));
   endtask
 
-  task automatic bist_status(output logic [10:0] status);
-    logic [15:0] captured;
+  // BIST_STATUS with the instruction already loaded. A marker shifted in
+  // behind the status must come out right after its 51 bits, which checks
+  // the register's length.
+  task automatic shift_status(output bist_status_t status);
+    dr_t captured;
+    tap_shift_dr({{56{1'b1}}, STATUS_MARKER}, BIST_STATUS_WIDTH + 8, captured);
+    status = captured[BIST_STATUS_WIDTH-1:0];
+    if (captured[BIST_STATUS_WIDTH +: 8] !== STATUS_MARKER) begin
+      fail($sformatf("BIST_STATUS is not %0d bits long: the marker came out as %b", BIST_STATUS_WIDTH,
+                     captured[BIST_STATUS_WIDTH +: 8]));
+    end
+  endtask
+
+  task automatic bist_status(output bist_status_t status);
     tap_instruction(IR_BIST_STATUS);
-    tap_shift_dr(16'h7FF, BIST_STATUS_WIDTH, captured);
-    status = captured[10:0];
+    shift_status(status);
+  endtask
+
+  function automatic string status_text(bist_status_t status);
+    return $sformatf("active %b, done %b, fail %b, partitions %b, banks %s", status[0], status[1], status[2],
+                     status[BIST_STATUS_PART +: PARTS], flag_names(status[BIST_STATUS_BANK +: BANKS], PARTS));
+  endfunction
+
+  task automatic expect_status(bist_status_t expected, string where);
+    bist_status_t status;
+    bist_status(status);
+    if (status !== expected) fail($sformatf("BIST_STATUS %s reads %s (%b), expected %s", where, status_text(status),
+                                            status, status_text(expected)));
   endtask
 
   task automatic bist_set_run(bit run, bit expect_run);
-    logic [15:0] captured;
+    dr_t captured;
     tap_instruction(IR_BIST_CTRL);
-    tap_shift_dr({15'h0, run}, 1, captured);
+    tap_shift_dr({63'h0, run}, 1, captured);
     if (captured[0] !== expect_run) fail($sformatf("BIST_CTRL captured %b, expected %b", captured[0], expect_run));
     bist_requested = run;
+    if (run) run_set_time = $realtime;
   endtask
 
-  task automatic bist_wait_done(output logic [10:0] status, input int limit = 200);
+  // Polls until done. Every read before it must show no fail bit, and the
+  // read with done must give exactly the planted banks.
+  task automatic bist_wait_done(bank_flags_t expected, output bist_status_t status, input int limit = 200);
+    bit early_reported;
+    early_reported = 1'b0;
+    runs_expected.push_back(expected);
     for (int k = 0; k < limit; k++) begin
       bist_status(status);
-      if (status[1] === 1'b1) return;
+      if (status[1] === 1'b1) begin
+        runs_status.push_back(status);
+        if (status !== status_word(1'b1, 1'b1, expected)) begin
+          fail($sformatf("BIST_STATUS at the end of the run reads %s (%b), expected %s", status_text(status), status,
+                         status_text(status_word(1'b1, 1'b1, expected))));
+        end
+        return;
+      end
+      if (status[BIST_STATUS_WIDTH-1:1] !== '0 && !early_reported) begin
+        fail($sformatf("BIST_STATUS before done reads %s (%b)", status_text(status), status));
+        early_reported = 1'b1;
+      end
     end
     fail("BIST did not finish");
+  endtask
+
+  function automatic bank_flags_t planted_flags();
+    bank_flags_t flags;
+    for (int p = 0; p < PARTS; p++) begin
+      for (int n = 0; n < NIBBLES_PER_PART; n++) begin
+        flags[NIBBLES_PER_PART*p + n] = fakeram_fault_pkg::hits($sformatf("dut.u_part_%0d.u_bank_%0d.u_ram", p, n));
+      end
+    end
+    return flags;
+  endfunction
+
+  // One run from run set to run cleared. Status is read in mid-run, after
+  // the March has read every word once, and again just before done can
+  // rise, when every partition holds its flags but has not given them.
+  task automatic run_mbist();
+    bank_flags_t expected;
+    bist_status_t status;
+    realtime late_read;
+    expected = planted_flags();
+    bist_set_run(1'b1, 1'b0);
+    refuse_commands = 1'b1;
+    tick(BIST_STOP_DELAY);
+    expect_status(status_word(1'b1, 1'b0, '0), "in mid-run");
+    late_read = run_set_time + (MARCH_CYCLES + CLEAR_CYCLES - DONE_MARGIN) * period_ns - STATUS_CAPTURE_NS;
+    if (late_read > $realtime) #(late_read - $realtime);
+    expect_status(status_word(1'b1, 1'b0, '0), "just before done can rise");
+    bist_wait_done(expected, status);
+    tick(BIST_STOP_DELAY);
+    expect_status(status_word(1'b1, 1'b1, expected), "read again with done set");
+    bist_set_run(1'b0, 1'b1);
+    expect_status('0, "after run fell");
+    tick(20);
+    refuse_commands = 1'b0;
+    model.clear_banks();
+    wait_not_busy();
   endtask
 
   // TIMED APB READ
@@ -958,7 +1039,7 @@ module dfea_top_tb;
   task automatic power_up(real core_ns = 100.0, real apb_ns = 60.0, real tap_ns = 30.0);
     bit tdo;
     logic [3:0] captured;
-    logic [15:0] status;
+    bist_status_t status;
     fork
       begin
         #(core_ns);
@@ -994,8 +1075,8 @@ module dfea_top_tb;
     tap_step(1'b1, 1'b0, tdo);
     tap_step(1'b0, 1'b0, tdo);
     if (captured !== IR_CAPTURE) fail($sformatf("first instruction load captured %b, expected 0001", captured));
-    tap_shift_dr(16'h7FF, BIST_STATUS_WIDTH, status);
-    if (status[10:0] !== 11'h0) fail($sformatf("BIST_STATUS after the first instruction load reads %h", status));
+    shift_status(status);
+    if (status !== '0) fail($sformatf("BIST_STATUS after the first instruction load reads %b", status));
     tck_running = 1'b0;
   endtask
 
@@ -1240,7 +1321,7 @@ module dfea_top_tb;
   endtask
 
   task automatic test_mbist();
-    logic [10:0] status;
+    bist_status_t status;
     logic [31:0] apb_status;
     int part;
 
@@ -1252,20 +1333,17 @@ module dfea_top_tb;
     read_counters(45, 3);
     tap_logic_reset();
     bist_set_run(1'b1, 1'b0);
-    bist_status(status);
-    if (status[0] !== 1'b1) fail("BIST_STATUS not active after run was set");
+    expect_status(status_word(1'b1, 1'b0, '0), "after run was set");
     refuse_commands = 1'b1;
     read_status(apb_status);
     if (apb_status[STATUS_BIT_BIST] !== 1'b1 || apb_status[STATUS_BIT_BUSY] !== 1'b1) fail("STATUS does not show BIST");
     mc_send(OP_WINDOW, 4);
     mc_send(OP_PASS, 3);
     expect_core_refused(REG_CNT01, "during BIST");
-    bist_wait_done(status);
-    if (status !== 11'b000_0000_0011) fail($sformatf("BIST_STATUS at the end of a passing run reads %b", status));
+    bist_wait_done('0, status);
     wait_commands();
     bist_set_run(1'b0, 1'b1);
-    bist_status(status);
-    if (status !== 11'h0) fail($sformatf("BIST_STATUS after run fell reads %b", status));
+    expect_status('0, "after run fell");
     tick(20);
     refuse_commands = 1'b0;
     model.clear_banks();
@@ -1275,17 +1353,12 @@ module dfea_top_tb;
 
     // a stuck bit in one bank of one partition
     part = random_range(0, PARTS - 1);
-    fakeram_fault_pkg::scope = $sformatf("u_part_%0d.%s", part, fault_bank);
-    fakeram_fault_pkg::data_bit = random_range(0, BANK_DATA_WIDTH - 1);
-    fakeram_fault_pkg::stuck_value = random32() % 2;
-    fakeram_fault_pkg::enable = 1'b1;
+    fakeram_fault_pkg::add($sformatf("u_part_%0d.%s", part, fault_bank), random_range(0, BANK_DATA_WIDTH - 1),
+                           random32() % 2);
     bist_set_run(1'b1, 1'b0);
     refuse_commands = 1'b1;
-    bist_wait_done(status);
-    fakeram_fault_pkg::enable = 1'b0;
-    if (status[2:0] !== 3'b111 || status[10:3] !== 8'(1 << part)) begin
-      fail($sformatf("BIST_STATUS with a fault in partition %0d reads %b", part, status));
-    end
+    bist_wait_done(planted_flags(), status);
+    fakeram_fault_pkg::clear();
     bist_set_run(1'b0, 1'b1);
     tick(20);
     refuse_commands = 1'b0;
@@ -1298,8 +1371,7 @@ module dfea_top_tb;
     bist_set_run(1'b1, 1'b0);
     wait_commands();
     refuse_commands = 1'b1;
-    bist_wait_done(status);
-    if (status !== 11'b000_0000_0011) fail($sformatf("BIST_STATUS after a waiting request reads %b", status));
+    bist_wait_done('0, status);
     bist_set_run(1'b0, 1'b1);
     tick(20);
     refuse_commands = 1'b0;
@@ -1313,8 +1385,7 @@ module dfea_top_tb;
     core_reset();
     bist_set_run(1'b1, 1'b0);
     refuse_commands = 1'b1;
-    bist_wait_done(status);
-    if (status !== 11'b000_0000_0011) fail($sformatf("BIST_STATUS after a request in the bank clear reads %b", status));
+    bist_wait_done('0, status);
     bist_set_run(1'b0, 1'b1);
     tick(20);
     refuse_commands = 1'b0;
@@ -1325,50 +1396,60 @@ module dfea_top_tb;
     read_counters(13, 7);
 
     // Run set to 0 in mid-March stops BIST and clears every bank. The stop
-    // is placed where the March has left all ones in the upper addresses.
+    // is placed where the March has left all ones in the upper addresses,
+    // and the banks of two partitions have failed by then.
     mc_send(OP_WINDOW, 30);
     wait_commands();
+    fakeram_fault_pkg::add("u_part_2.u_bank_4.u_ram", 3, 1);
+    fakeram_fault_pkg::add("u_part_5.u_bank_0.u_ram", 60, 0);
     bist_set_run(1'b1, 1'b0);
     refuse_commands = 1'b1;
     tick(BIST_STOP_DELAY);
-    bist_status(status);
-    if (status !== 11'b000_0000_0001) fail($sformatf("BIST_STATUS in mid-run reads %b", status));
+    expect_status(status_word(1'b1, 1'b0, '0), "in mid-run");
+    bist_set_run(1'b0, 1'b1);
+    fakeram_fault_pkg::clear();
+    tick(20);
+    refuse_commands = 1'b0;
+    model.clear_banks();
+    wait_not_busy();
+    expect_status('0, "after a stopped run");
+    read_every_nibble(30, 1'b0);
+
+    // the next run starts with every flag clear
+    run_mbist();
+
+    // Stuck-at-1 bits planted during down (r1, w0) are read wrong by the
+    // last element, up (r0), alone. One bank of every partition must still
+    // be flagged.
+    bist_set_run(1'b1, 1'b0);
+    refuse_commands = 1'b1;
+    tick(LATE_FAULT);
+    for (int p = 0; p < PARTS; p++) begin
+      fakeram_fault_pkg::add($sformatf("u_part_%0d.u_bank_%0d.u_ram", p, (p + 2) % NIBBLES_PER_PART), 8 * p, 1'b1);
+    end
+    bist_wait_done(planted_flags(), status);
+    fakeram_fault_pkg::clear();
     bist_set_run(1'b0, 1'b1);
     tick(20);
     refuse_commands = 1'b0;
     model.clear_banks();
     wait_not_busy();
-    bist_status(status);
-    if (status !== 11'h0) fail($sformatf("BIST_STATUS after a stopped run reads %b", status));
-    read_every_nibble(30, 1'b0);
   endtask
 
-  // One BIST run, with a stuck bit in fault_bank of partition fault_part where fault_bit is given.
-  task automatic test_mbist_single();
-    logic [10:0] status;
-    logic [10:0] expected;
+  // BIST runs in turn, each with the faults that bist_runs lists for it.
+  task automatic test_mbist_list();
+    fakeram_fault_pkg::runs_t runs;
+    runs = fakeram_fault_pkg::split_runs(bist_runs);
     tap_logic_reset();
-    expected = 11'b000_0000_0011;
-    if (fault_bit >= 0) begin
-      if (fault_part < 0 || fault_part >= PARTS) fail($sformatf("no partition %0d for the fault", fault_part));
-      fakeram_fault_pkg::scope = $sformatf("u_part_%0d.%s", fault_part, fault_bank);
-      fakeram_fault_pkg::data_bit = fault_bit;
-      fakeram_fault_pkg::stuck_value = fault_stuck[0];
-      fakeram_fault_pkg::enable = 1'b1;
-      expected = {8'(1 << fault_part), 3'b111};
+    foreach (runs[r]) begin
+      fakeram_fault_pkg::clear();
+      if (runs[r] != "clean" && !fakeram_fault_pkg::add_list(runs[r], PARTS, NIBBLES_PER_PART)) begin
+        fail($sformatf("no fault list in %s", runs[r]));
+      end
+      run_mbist();
     end
-    bist_set_run(1'b1, 1'b0);
-    refuse_commands = 1'b1;
-    bist_wait_done(status);
-    fakeram_fault_pkg::enable = 1'b0;
-    bist_result = status;
-    if (status !== expected) fail($sformatf("BIST_STATUS at the end of the run reads %b, expected %b", status, expected));
-    bist_set_run(1'b0, 1'b1);
-    bist_status(status);
-    if (status !== 11'h0) fail($sformatf("BIST_STATUS after run fell reads %b", status));
-    tick(20);
-    refuse_commands = 1'b0;
-    wait_not_busy();
+    fakeram_fault_pkg::clear();
+    if (runs_status.size() != runs.size()) fail($sformatf("%0d of %0d runs reached done", runs_status.size(), runs.size()));
   endtask
 
   task automatic test_mc();
@@ -1602,8 +1683,7 @@ module dfea_top_tb;
   endtask
 
   task automatic test_reset_tap();
-    logic [10:0] status;
-    logic [15:0] shifted;
+    dr_t shifted;
     bit tdo;
     logic [3:0] captured;
 
@@ -1631,20 +1711,19 @@ module dfea_top_tb;
     @(posedge tck);
     tap_shift_ir(IR_BIST_CTRL, captured);
     if (captured !== IR_CAPTURE) fail($sformatf("instruction load after trst_n captured %b", captured));
-    bist_status(status);
-    if (status !== 11'h0) fail($sformatf("BIST_STATUS after trst_n reads %b", status));
+    expect_status('0, "after trst_n");
 
     // trst_n with tck running, then commands as usual
     tap_reset();
     tap_logic_reset();
-    tap_shift_dr(16'hFFFF, 4, shifted);
+    tap_shift_dr('1, 4, shifted);
     captured = shifted[3:0];
     if (captured !== 4'b1110) fail($sformatf("BYPASS after trst_n shifted %b", captured));
 
     // Test-Logic-Reset reached through TMS also selects BYPASS
     tap_instruction(IR_BIST_STATUS);
     tap_logic_reset();
-    tap_shift_dr(16'hFFFF, 4, shifted);
+    tap_shift_dr('1, 4, shifted);
     captured = shifted[3:0];
     if (captured !== 4'b1110) fail($sformatf("BYPASS after Test-Logic-Reset shifted %b", captured));
     mc_send(OP_WINDOW, 8);
@@ -1654,7 +1733,6 @@ module dfea_top_tb;
   endtask
 
   task automatic test_reset_min();
-    logic [10:0] status;
     write_setting(REG_WIN_LEN, 32'd40);
     phy_mode = PHY_BURST;
 
@@ -1671,8 +1749,7 @@ module dfea_top_tb;
     tck_running = 1'b1;
     tap_reset(TAP_RESET_NS);
     tap_logic_reset();
-    bist_status(status);
-    if (status !== 11'h0) fail($sformatf("BIST_STATUS after trst_n reads %b", status));
+    expect_status('0, "after trst_n");
 
     // all three together
     fork
@@ -1688,8 +1765,7 @@ module dfea_top_tb;
     wait_commands();
     read_counters(120, 1);
     tap_logic_reset();
-    bist_status(status);
-    if (status !== 11'h0) fail($sformatf("BIST_STATUS after all resets reads %b", status));
+    expect_status('0, "after all resets");
   endtask
 
   // SCAN MODE
@@ -1800,9 +1876,7 @@ module dfea_top_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("fault_bank=%s", fault_bank));
-    void'($value$plusargs("fault_part=%d", fault_part));
-    void'($value$plusargs("fault_bit=%d", fault_bit));
-    void'($value$plusargs("fault_stuck=%d", fault_stuck));
+    void'($value$plusargs("bist_runs=%s", bist_runs));
     verbose = $test$plusargs("verbose");
     rng_state = rng_state ^ (longint'(seed) * 64'h2545_F491_4F6C_DD1D);
     $display("dfea_top_tb: test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
@@ -1819,7 +1893,7 @@ module dfea_top_tb;
       "sweep": test_sweep();
       "apb": test_apb();
       "mbist": test_mbist();
-      "mbist_single": test_mbist_single();
+      "mbist_list": test_mbist_list();
       "mc": test_mc();
       "reset_core": test_reset_core();
       "reset_apb": test_reset_apb();

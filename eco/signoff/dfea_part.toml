@@ -1,76 +1,0 @@
-include = "signoff/dfea_part.limits.toml"
-design = "eco/designs/dfea_part.json"
-patience = 2
-
-[files]
-synth = "build/eco/dfea_part/synth/dfea_part.v"
-def = "build/eco/dfea_part/final/dfea_part.def"
-gds = "build/eco/dfea_part/final/dfea_part.gds"
-
-# ECO
-# Release 1.1 is an ECO on the routed 1.0 layout, which make builds from the
-# 1.0 sources in build/dfea_part.
-[frozen]
-start = "build/dfea_part/final/dfea_part.def"
-keep = ["ports", "placement", "clock_tree", "pins", "outline"]
-except = ["_45638_", "_45639_", "_45640_", "_45925_", "_45927_", "_45928_", "u_bist.fail*", "spare_*"]
-reason = "the six gates of the old bist_fail and fail cones are removed by the patch; the new registers u_bist.fail[1] to [4] join the clock tree; the spare groups are new"
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["build/eco/source/model/fakeram_256x64.sv"]
-[[mode]]
-name = "func"
-sdc = ["constraints/dfea_part/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/dfea_part/shift.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["constraints/dfea_part/mbist.sdc"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
-
-# PORT BUDGETS
-# The top's 340 ps PHY budget plus its port buffer and wire gives 380 ps at
-# the partition's south pins. North pins face the top's strip registers and
-# get half the period. Every port is timed against tck at 4.5 ns in shift.
-[[timing.port]]
-name = "phy_*"
-modes = ["func", "mbist"]
-input_ns = [0.0, 0.380]
-output_ns = [0.0, 0.380]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4
-
-[[timing.port]]
-name = ["core_clk", "core_rst_n", "win_*", "gth_*", "upd_*", "bist_*", "scan_*", "test_mode"]
-modes = ["func", "mbist"]
-input_ns = [0.0, 0.476]
-output_ns = [0.0, 0.476]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 4.5]
-output_ns = [0.0, 4.5]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4
-
-# ECO TARGETS
-# No cell of release 1.0 moves or changes size.
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
