@@ -468,10 +468,10 @@ signoff: layouts
 	$(MAKE) -k --no-print-directory own-checks
 	! test -f $(CHECKS)/levels.failed || { echo "sign-off failed at $$(cat $(CHECKS)/levels.failed)"; exit 1; }
 
-own-checks: flat-timing slvt-share scan-shift reset-x ir-map ir-corners bist-netlist
+own-checks: flat-timing slvt-share scan-shift reset-x ir-map ir-corners bist-netlist bist-abort
 
 own-checks-bad: flat-timing-bad slvt-share-bad scan-shift-bad reset-x-bad ir-map-bad \
-  ir-corners-bad bist-netlist-bad
+  ir-corners-bad bist-netlist-bad bist-abort-bad
 
 # $(1): the check with its inputs, $(2): log, $(3): the failure that it must report.
 define expect-failure
@@ -573,13 +573,16 @@ scan-shift-bad: $(CELL_MODELS)
 # RESET
 # Four-state runs from power-up, in which no control output may be unknown
 # once its reset has acted: the RTL of both levels, then the final netlists.
+# The bench's own complaints are shown after a failure, since other errors can
+# fill the end of the log.
 # $(1): name, $(2): defines, $(3): design files.
 define reset-x
 	mkdir -p $(CHECKS)/reset_x
 	for design in $(3); do test -f $$design || { echo "reset: no file $$design"; exit 1; }; done
 	{ echo "--timescale 1ns/1ps"; $(2) for design in $(3); do echo $$design; done; \
 	  echo $(ROOT)/model/fakeram_256x64.sv; echo $(ROOT)/tb/reset_x_tb.sv; } > $(CHECKS)/reset_x/$(1).f
-	$(call run-simulation,reset_x_tb,$(CHECKS)/reset_x/$(1).f,,$(CHECKS)/reset_x/$(1).log)
+	( $(call run-simulation,reset_x_tb,$(CHECKS)/reset_x/$(1).f,,$(CHECKS)/reset_x/$(1).log) ) || \
+	  { grep -m 10 ' ps: ' $(CHECKS)/reset_x/$(1).log; exit 1; }
 	tail -1 $(CHECKS)/reset_x/$(1).log
 	grep -q 'RESET X PASS' $(CHECKS)/reset_x/$(1).log || { echo "reset: no result in $(CHECKS)/reset_x/$(1).log"; exit 1; }
 endef
@@ -587,11 +590,13 @@ endef
 reset-x: reset-x-top-rtl reset-x-part-rtl reset-x-part-netlist reset-x-top-netlist
 
 .PHONY: reset-x-top-rtl reset-x-part-rtl reset-x-part-netlist reset-x-top-netlist
-reset-x-top-rtl:
-	$(call reset-x,top_rtl,echo "+define+DFEA_TOP";,$(RTL_FILES))
+# The kit's cell models are libraries of the RTL runs too, for RTL that
+# instantiates kit cells (clock gates).
+reset-x-top-rtl: $(CELL_MODELS)
+	$(call reset-x,top_rtl,echo "+define+DFEA_TOP"; cat $(CELL_MODELS);,$(RTL_FILES))
 
-reset-x-part-rtl:
-	$(call reset-x,part_rtl,,$(RTL_FILES))
+reset-x-part-rtl: $(CELL_MODELS)
+	$(call reset-x,part_rtl,cat $(CELL_MODELS);,$(RTL_FILES))
 
 reset-x-part-netlist: $(CELL_MODELS)
 	$(call reset-x,part_netlist,echo "-nospecify"; cat $(CELL_MODELS);,$(ROOT)/rtl/dfea_pkg.sv $(PART_NETLIST))
@@ -599,11 +604,17 @@ reset-x-part-netlist: $(CELL_MODELS)
 reset-x-top-netlist: $(CELL_MODELS)
 	$(call reset-x,top_netlist,echo "-nospecify"; echo "+define+DFEA_TOP"; cat $(CELL_MODELS);,$(ROOT)/rtl/dfea_pkg.sv $(TOP_NETLIST) $(PART_NETLIST))
 
-# The run must fail on a TAP whose jtag_tdo misses trst_n.
+# The run must fail on a TAP whose jtag_tdo misses trst_n. A case that no
+# longer matches the RTL would leave the TAP as it is, so it is refused.
+RESET_X_CASE = $(ROOT)/tests/cases/tdo_without_reset.sed
+RESET_X_SOURCE = $(filter %/tap_ctrl.sv,$(RTL_FILES))
+
 reset-x-bad:
 	mkdir -p $(CHECKS)/bad
-	sed -f $(ROOT)/tests/cases/tdo_without_reset.sed $(ROOT)/rtl/tap_ctrl.sv > $(CHECKS)/bad/tap_ctrl.sv
-	$(call expect-failure,$(MAKE) --no-print-directory reset-x-top-rtl CHECKS=$(CHECKS)/bad \
+	sed -f $(RESET_X_CASE) $(RESET_X_SOURCE) > $(CHECKS)/bad/tap_ctrl.sv
+	if cmp -s $(RESET_X_SOURCE) $(CHECKS)/bad/tap_ctrl.sv; then \
+	  echo "reset-x-bad: $(notdir $(RESET_X_CASE)) changed nothing in tap_ctrl.sv"; exit 1; fi
+	$(call expect-failure,$(MAKE) --no-print-directory reset-x-top-rtl CHECKS=$(CHECKS)/bad CELL_MODELS=$(CELL_MODELS) \
 	  RTL_FILES="$(filter-out %/tap_ctrl.sv,$(RTL_FILES)) $(CHECKS)/bad/tap_ctrl.sv",$(CHECKS)/bad/reset_x.log,jtag_tdo x)
 
 # IR MAPS

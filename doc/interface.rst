@@ -182,9 +182,11 @@ every other edge. ``bist_done`` stays until ``bist_run`` falls, and
 five edges, ``bist_done`` and ``bist_fail`` are low from the edge after, and
 the remaining flags are not sent. The banks are not cleared a second time.
 The flags are sent once, and every flag is cleared when the next run
-starts. If ``bist_run`` falls before the end, the run
-stops, the banks are cleared and ``win_idle`` rises. ``bist_run`` is raised
-only while ``win_idle`` is high.
+starts. If ``bist_run`` falls at an edge t before D, the run stops,
+``bist_done`` and ``bist_fail`` stay low and no flag is sent. The banks are
+cleared unless their clear has ended already, and ``win_idle`` rises at the
+edge after the clear ends: at t + 1 if it had ended, and at most 258 edges
+after t otherwise. ``bist_run`` is raised only while ``win_idle`` is high.
 
 Reset
 ~~~~~

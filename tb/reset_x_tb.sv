@@ -15,10 +15,20 @@ module reset_x_tb;
   localparam int REPORTED_ERRORS = 10;
 
   // CLOCKS
-  logic core_clk = 1'b0;
-  logic pclk = 1'b0;
-  logic tck = 1'b0;
+  // Every clock stays unknown until the resets are low and only then starts
+  // low. A clock known from time 0 reaches the TAP through its clock mux as an
+  // x-to-0 step, which its falling-edge registers take as an edge before
+  // trst_n has fallen, so jtag_tdo would be loaded without its reset.
+  logic core_clk;
+  logic pclk;
+  logic tck;
   bit tck_running = 1'b0;
+
+  task automatic start_clocks();
+    core_clk = 1'b0;
+    pclk = 1'b0;
+    tck = 1'b0;
+  endtask
 
   always #(CORE_NS / 2.0) core_clk = ~core_clk;
   always #(PCLK_NS / 2.0) pclk = ~pclk;
@@ -139,6 +149,10 @@ module reset_x_tb;
       tap_reset("power-up, tck stopped");
       apb_reset("power-up");
       core_reset("power-up");
+      begin
+        #(CORE_NS / 8.0);
+        start_clocks();
+      end
     join
     #(5 * TCK_NS);
     judge("power-up, after release with tck stopped", 1'b1, 1'b1, 1'b1);
@@ -232,6 +246,7 @@ module reset_x_tb;
   endtask
 
   initial begin
+    start_clocks();
     repeat (PART_RESET_CYCLES) @(posedge core_clk);
     #(CORE_NS / 4.0);
     judge("power-up, core_rst_n low");
