@@ -718,21 +718,148 @@ APB and TAP muxes with the core mux.
 Clock gates
 ~~~~~~~~~~~
 
-The design has no clock gates. This is a choice: the specification sets no
-idle power target, and the correlators and flush units are written in most
-cycles of a burst. Gates behind a wrapper on the code registers and the pin
-registers would save most of the idle power of the registers, at the cost of
-an RTL change after the freeze and of gated branches that the tree builder
-balances only coarsely against free ones.
+From release 1.2 the groups of registers that only training uses, and the
+banks, sit behind clock gates. The engine works only during training reads
+and waits with ``core_clk`` running for the rest of the time, so the gates
+cut the idle power (section Release 1.2) and leave the workload's power at
+most where it was.
 
-The cost is idle power. With ``core_clk`` running and every other net held,
-a partition of the final layout draws 23.6 mW at the typical corner, against
-30.3 mW at peak (``make idle-power`` and sign-off power in clean-signoff-2):
-14.8 mW in the banks, whose view charges each clock edge whether or not the
-bank is enabled, 5.5 mW in the registers and 3.3 mW in the clock tree.
-Gating the registers and the tree would save up to 8.8 mW a partition, 70 mW
-for the engine, and gating the banks' clocks
-another 14 mW a partition on this view, which is an estimate.
+Each gate is an instance of ``clock_gate``, a wrapper around the kit's
+integrated clock gate with a test enable (``ICGx2_ASAP7_75t_SL``). The
+wrapper's test enable is ``scan_en`` at both levels, so every gate passes the
+clock in mode ``shift`` whatever its enable. In modes ``func`` and ``mbist``
+the gate follows its enable. The enable is latched while the clock is low,
+so it must be valid before the rising edge that it opens, like any data
+input.
+
+Each enable is high in the cycle before every edge at which a register of
+its group could load a new value, and in every cycle of a reset of the
+group's registers. The gate therefore opens for exactly the edge of the
+first write and never later: it opens zero cycles ahead of the write, in the
+same cycle as the write's data, and stays open for the tail of the group's
+pipeline. Each gated module asserts, on its ungated clock, that nothing of
+its group would change while its gate is closed.
+
+Partition
+^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 22 50
+
+   * - group
+     - gates
+     - registers
+     - enable
+   * - ``u_corr_N`` products, pre-accumulators and taken word
+     - 5
+     - 484 each
+     - ``!rst_n``, ``window_open``, ``accumulate``, or either of the last two
+       in the cycle before. The extra cycle clears the products and the
+       pre-accumulators after a window.
+   * - ``u_flush_N`` frame, write pipeline and clear
+     - 5
+     - 177 each
+     - ``!rst_n``, ``frame_start``, ``clear_start``, any unit busy (running
+       or clearing), or busy in one of the four cycles before. The write
+       pipeline settles three edges after the last read slot.
+   * - ``u_gather`` request and word stages
+     - 1
+     - 83
+     - ``!rst_n``, the request pin register, or either stage valid.
+   * - bank ``u_bank_N``
+     - 5
+     - the bank
+     - the bank's own chip enable (functional or BIST, low in
+       ``test_mode``). The bank does nothing at an edge with its enable low,
+       so the gate changes no access.
+
+The enables come from free-running registers of ``part_ctrl`` and of the
+units themselves, and one enable net serves the five corr gates and one the
+five flush gates. Of about 4,770 registers of the partition, 3,388 (71%) are
+gated. These stay free-running:
+
+* ``u_ingress``: the PHY input registers and the decision history (410). They
+  are PHY port registers, whose clock must arrive inside the insertion-delay
+  budget, and a gate stage would take up that budget.
+* ``u_codes``: the code registers that drive ``phy_code`` and the update pin
+  registers (775). The same reason holds, and they are written by updates at
+  any time between windows.
+* The gather pin registers and response registers (141), which are port
+  registers of the north edge and are judged by their clock arrival.
+* ``u_ctrl`` (17) and the enable registers, which must see every cycle, and
+  ``u_bist`` (30), whose start comes from a pin and which is too small to pay
+  for a gate.
+
+Top
+^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 22 50
+
+   * - group
+     - gates
+     - registers
+     - enable
+   * - crossbar data stages of partition ``p``
+     - 8
+     - 256 each
+     - the partition's ``gth_rsp_valid`` or the first stage valid.
+   * - crossbar output word
+     - 1
+     - 128
+     - ``!rst_n``, any second stage valid, or ``gather_valid``, which clears
+       the word after the last response.
+   * - update return stages of partition ``p`` (data)
+     - 8
+     - 54 each
+     - the bus register's valid bit of the partition. The partition reads
+       ``upd_*`` only with ``upd_valid``.
+   * - update unit tags, step and bus registers
+     - 1
+     - 146
+     - ``tag_valid``, any tag valid in the delay line, ``step_valid`` or
+       ``direct_valid``.
+
+Of about 3,830 registers of the top, 2,754 (72%) are gated. The valid,
+reset and landing registers of the crossbar and update unit stay free, so
+that they clear at every reset and give the enables. ``sweep_seq`` (279),
+``apb_regs`` (235, on ``pclk`` at a tenth of the core rate), ``apb_core_link``
+(144), ``bist_ctrl`` (123), ``tap_ctrl`` (69, ``tck`` stopped when idle),
+``mc_if`` (61, port registers), the request registers beside the partitions
+(96) and the reset synchronizers stay free-running. The code registers of the
+partitions are not gated, so an APB command or a sweep can update a code in
+any cycle.
+
+Gates in the tree
+^^^^^^^^^^^^^^^^^
+
+The tree builder takes each gate's clock pin as a sink of the level's tree
+and builds a tree of its own below each gate. The placer puts each gate
+among its registers: a corr and a flush gate beside each nibble's bank, a
+bank gate at the bank's clock pin, and at the top each crossbar and return
+gate beside its partition's local root. The gated branches then come one
+gate stage later than the free ones, about 35 ps at SS, and the tree builder
+balances them only coarsely. We do not balance them with delay cells. The
+free branches hold the PHY port registers and the port registers of both
+levels, whose arrival sets the insertion delay and the port budgets, and
+they keep their 1.1 depth. The paths between gated and free registers take
+the difference as skew: from a free to a gated register (ingress to corr,
+partition response to the crossbar) it costs hold margin, which hold repair
+buys, and from a gated to a free register (gather word to response, update
+data to the partition's pin registers) it costs setup. We budget 60 ps of
+skew between gated and free registers at SS and judge it after the first
+tree, before routing. The partition's internal paths had 90 ps of setup
+slack in 1.1, and the update pin paths into the partition half a period.
+
+The gates add no stage ahead of the PHY port registers, so the insertion
+delay budget of section Delay budget stands at 560 ps against 595 ps. Gated
+registers see about 595 ps at SS, which no limit bounds.
+
+In mode ``shift`` every gate passes ``tck`` through its test enable, and the
+shift paths between gated and free registers get the same hold repair as
+the rest. In mode ``mbist`` the bank gates follow the BIST's chip enable.
 
 Power and IR drop
 -----------------
@@ -1008,9 +1135,11 @@ Chains are stitched by location: eight in each partition and four in the top,
 each on its own top port pair. Partition ``p`` uses ``scan_in`` and
 ``scan_out`` bits ``8p`` to ``8p + 7``, and the top uses bits 64 to 67. Within
 a level the longest chain is at most 5% longer than the mean. The reset
-synchronizers and the TAP are not scanned. The design has no clock gates
-(section Clock tree). In mode ``shift``, ``tck`` clocks all scan
-flops at 100 MHz through the test clock muxes.
+synchronizers and the TAP, whose registers are reset by ``trst_n`` on
+asynchronous-reset flops, are not scanned; every other register is. In mode
+``shift``, ``tck`` clocks all scan flops at 100 MHz through the test clock
+muxes, and through the clock gates, whose test enable is ``scan_en``
+(section Clock gates).
 
 Memory BIST runs March C- at speed in mode ``mbist``, started from the TAP. All
 40 banks run in parallel for 10 x 256 = 2,560 cycles and are then cleared in
@@ -1245,6 +1374,65 @@ spares (19.4 um2) and the top 624 (77.7 um2).
 Inputs are tied low and outputs are open. The flops' clock pins are tied low
 too, so they are neither clock sinks nor scan flops, and the tree's balance
 is unchanged. Every spare is marked dont_touch, so repair never uses one.
+
+Release 1.2: clock gates
+------------------------
+
+Release 1.1 draws most of its power while it waits. Its idle run, with
+``core_clk`` and ``pclk`` running and nothing else, gave a partition 23.6 mW
+at TT against 30.4 mW at peak: 14.8 mW in the banks, whose view charges
+every clock edge, 5.5 mW in the registers and 3.3 mW in the clock tree.
+Release 1.2 adds the clock gates of section Clock gates and lays out both
+levels again from the RTL. The function is exactly that of 1.1, and so are
+the outlines and pins, so that 1.2 can stand where 1.1 stood. The locked
+testbench of 1.1 must pass unchanged.
+
+Targets
+~~~~~~~
+
+Besides every target of 1.1:
+
+* Idle power of a partition at most 5.0 mW at TT.
+* Idle power of the engine, the top and its eight partitions, at most 25% of
+  that of 1.1.
+* Sign-off's power on the workload no higher than 1.1's (30.36 mW for the
+  partition, 251.4 mW for the top).
+* Every register that holds design state on a scan chain, but the TAP and
+  the reset synchronizers, which the architecture leaves off.
+* Sign-off's gating checks met in every mode at SS and FF.
+* Insertion delay at the PHY port registers at most 595 ps at SS, skew
+  across partitions at most 100 ps at SS and FF.
+* Every clock pin at least 10% inside sign-off's clock slew limit (54 ps
+  against 60 ps at TT) at both levels. The 1.1 top was at 57.9 ps.
+* Pins and outlines as in 1.1, shown by comparing the 1.1 and 1.2 abstracts.
+
+Idle power
+~~~~~~~~~~
+
+A power engine that propagates the clock through a gate charges the gated
+branch whatever the enable is, so the idle figure comes from activity. The
+final netlist of each level is simulated in the idle state, and the activity
+of every net, clock nets included, is read into the power engine at TT on
+extracted parasitics. In the idle state ``core_clk`` and ``pclk`` run at
+their periods, ``tck`` is stopped, the resets have been released and the
+banks cleared, no window is open and no APB access or BIST run takes place.
+The run skips the cycles up to the end of the bank clear and measures at
+least 1,000 core cycles. Powers are split into banks, registers, clock tree,
+gates and leakage. The bank figures rest on a typical-only view that charges
+every edge, so they are estimates. ``make idle-power`` measures the current
+layouts and ``make idle-power-1.1`` the 1.1 layouts (runs/idle-power-1.rst).
+
+Estimate of the gated partition at TT, from the 1.1 split: the free
+registers (about 1,380) draw about 1.6 mW, their tree about 1.0 mW, the
+gates 0.1 mW and leakage 0.7 mW, about 3.4 mW in all. The banks draw
+nothing while their gates are closed.
+
+Earlier releases
+~~~~~~~~~~~~~~~~
+
+``make release-1.0`` and ``make release-1.1`` check out the released commit
+as a git worktree under ``build/releases/`` and run its own ``make signoff``
+there, which rebuilds its layouts and signs them off.
 
 Estimates and risks
 -------------------
