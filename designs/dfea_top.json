@@ -2,6 +2,7 @@
   "top": "dfea_top",
   "files": [
     "rtl/dfea_pkg.sv",
+    "rtl/clock_gate.sv",
     "rtl/part_ingress.sv",
     "rtl/corr_nibble.sv",
     "rtl/flush_ctrl.sv",

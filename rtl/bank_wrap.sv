@@ -4,6 +4,7 @@ module bank_wrap
 (
   input  logic                       clk,
   input  logic                       test_mode,
+  input  logic                       test_enable,
 
   // FUNCTIONAL PORT
   input  logic                       func_ce,
@@ -25,6 +26,7 @@ module bank_wrap
   logic                       we;
   logic [BANK_ADDR_WIDTH-1:0] address;
   logic [BANK_DATA_WIDTH-1:0] write_data;
+  logic                       gated_clk;
 
   // INPUT MUXES
   // The bank stays disabled in scan modes, where the test clock would otherwise write random words.
@@ -33,12 +35,21 @@ module bank_wrap
   assign address = bist_select ? bist_address : func_address;
   assign write_data = bist_select ? bist_write_data : func_write_data;
 
+  // CLOCK GATE
+  // The bank does nothing at an edge with its chip enable low, so its clock runs only with it.
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (test_enable),
+    .gated_clk   (gated_clk)
+  );
+
   fakeram_256x64 u_ram (
     .rd_out  (read_data),
     .addr_in (address),
     .we_in   (we),
     .wd_in   (write_data),
-    .clk     (clk),
+    .clk     (gated_clk),
     .ce_in   (ce)
   );
 

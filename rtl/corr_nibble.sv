@@ -5,6 +5,9 @@ module corr_nibble
   parameter int ACC_WIDTH = $clog2(16 * UIS_PER_CYCLE + 1) + 1   // one 16-cycle frame of products, signed
 ) (
   input  logic                         clk,
+  input  logic                         clock_enable,
+  input  logic                         test_enable,
+  input  logic                         check_enable,   // for assertions only
 
   // SAMPLES OF THE NIBBLE
   input  logic [4*UIS_PER_WORD-1:0]    decision,       // [8*bit + ui]
@@ -31,6 +34,7 @@ module corr_nibble
   bit_deltas_t delta_q [NIBBLE_BITS];
   count_t      preacc [NIBBLE_BITS][COUNTERS];
   logic [4*ACC_WIDTH-1:0] flush_word_d;
+  logic                   gated_clk;
 
   function automatic count_t widen(input delta_t delta);
     return {{(ACC_WIDTH - DELTA_WIDTH){delta[DELTA_WIDTH-1]}}, delta};
@@ -76,6 +80,14 @@ module corr_nibble
     return deltas;
   endfunction
 
+  // CLOCK GATE
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (test_enable),
+    .gated_clk   (gated_clk)
+  );
+
   // PRODUCTS
   always_comb begin
     for (int b = 0; b < NIBBLE_BITS; b++) begin
@@ -88,14 +100,14 @@ module corr_nibble
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     for (int b = 0; b < NIBBLE_BITS; b++) begin
       delta_q[b] <= delta_d[b];
     end
   end
 
   // PRE-ACCUMULATORS
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     for (int b = 0; b < NIBBLE_BITS; b++) begin
       for (int c = 0; c < COUNTERS; c++) begin
         if (!accumulate) begin
@@ -121,10 +133,21 @@ module corr_nibble
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (|take) begin
       flush_word <= flush_word_d;
     end
   end
+
+  // GATE CLOSED
+  // Every register of the nibble holds while the gate is closed.
+  for (genvar b = 0; b < NIBBLE_BITS; b++) begin : g_closed
+    for (genvar c = 0; c < COUNTERS; c++) begin : g_counter
+      assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
+        !clock_enable |-> delta_q[b][c] == '0 && preacc[b][c] == '0);
+    end
+  end
+  assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
+    !clock_enable |-> !count_enable && !accumulate && take == '0);
 
 endmodule

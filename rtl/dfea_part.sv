@@ -39,9 +39,9 @@ module dfea_part
   // SCAN
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0]   scan_in,
-  output logic [7:0]   scan_out,
-  input  logic         scan_en,
   /* verilator lint_on UNUSEDSIGNAL */
+  output logic [7:0]   scan_out,
+  input  logic         scan_en,        // also the clock gates' test enable
   input  logic         test_mode
 );
 
@@ -65,6 +65,8 @@ module dfea_part
   logic                  bist_select;
   logic                  bist_report;
   logic [4:0]            flush_busy;
+  logic                  corr_enable;
+  logic                  flush_enable;
 
   // SAMPLES
   logic [159:0]          decision;
@@ -111,7 +113,9 @@ module dfea_part
     .bist_start    (bist_start),
     .bist_stop     (bist_stop),
     .bist_select   (bist_select),
-    .bist_report   (bist_report)
+    .bist_report   (bist_report),
+    .corr_enable   (corr_enable),
+    .flush_enable  (flush_enable)
   );
 
   // SAMPLE PIN REGISTERS
@@ -131,6 +135,9 @@ module dfea_part
   // CORRELATORS
   corr_nibble #(.ACC_WIDTH(ACC_WIDTH)) u_corr_0 (
     .clk           (core_clk),
+    .clock_enable  (corr_enable),
+    .test_enable   (scan_en),
+    .check_enable  (check_enable),
     .decision      (decision[0*32 +: 32]),
     .error         (error[0*32 +: 32]),
     .valid         (valid[0]),
@@ -144,6 +151,9 @@ module dfea_part
 
   corr_nibble #(.ACC_WIDTH(ACC_WIDTH)) u_corr_1 (
     .clk           (core_clk),
+    .clock_enable  (corr_enable),
+    .test_enable   (scan_en),
+    .check_enable  (check_enable),
     .decision      (decision[1*32 +: 32]),
     .error         (error[1*32 +: 32]),
     .valid         (valid[1]),
@@ -157,6 +167,9 @@ module dfea_part
 
   corr_nibble #(.ACC_WIDTH(ACC_WIDTH)) u_corr_2 (
     .clk           (core_clk),
+    .clock_enable  (corr_enable),
+    .test_enable   (scan_en),
+    .check_enable  (check_enable),
     .decision      (decision[2*32 +: 32]),
     .error         (error[2*32 +: 32]),
     .valid         (valid[2]),
@@ -170,6 +183,9 @@ module dfea_part
 
   corr_nibble #(.ACC_WIDTH(ACC_WIDTH)) u_corr_3 (
     .clk           (core_clk),
+    .clock_enable  (corr_enable),
+    .test_enable   (scan_en),
+    .check_enable  (check_enable),
     .decision      (decision[3*32 +: 32]),
     .error         (error[3*32 +: 32]),
     .valid         (valid[3]),
@@ -183,6 +199,9 @@ module dfea_part
 
   corr_nibble #(.ACC_WIDTH(ACC_WIDTH)) u_corr_4 (
     .clk           (core_clk),
+    .clock_enable  (corr_enable),
+    .test_enable   (scan_en),
+    .check_enable  (check_enable),
     .decision      (decision[4*32 +: 32]),
     .error         (error[4*32 +: 32]),
     .valid         (valid[4]),
@@ -197,6 +216,8 @@ module dfea_part
   // FLUSH CONTROL
   flush_ctrl #(.ACC_WIDTH(ACC_WIDTH)) u_flush_0 (
     .clk             (core_clk),
+    .clock_enable    (flush_enable),
+    .test_enable     (scan_en),
     .rst_n           (rst_n),
     .check_enable    (check_enable),
     .frame_start     (frame_start),
@@ -217,6 +238,8 @@ module dfea_part
 
   flush_ctrl #(.ACC_WIDTH(ACC_WIDTH)) u_flush_1 (
     .clk             (core_clk),
+    .clock_enable    (flush_enable),
+    .test_enable     (scan_en),
     .rst_n           (rst_n),
     .check_enable    (check_enable),
     .frame_start     (frame_start),
@@ -237,6 +260,8 @@ module dfea_part
 
   flush_ctrl #(.ACC_WIDTH(ACC_WIDTH)) u_flush_2 (
     .clk             (core_clk),
+    .clock_enable    (flush_enable),
+    .test_enable     (scan_en),
     .rst_n           (rst_n),
     .check_enable    (check_enable),
     .frame_start     (frame_start),
@@ -257,6 +282,8 @@ module dfea_part
 
   flush_ctrl #(.ACC_WIDTH(ACC_WIDTH)) u_flush_3 (
     .clk             (core_clk),
+    .clock_enable    (flush_enable),
+    .test_enable     (scan_en),
     .rst_n           (rst_n),
     .check_enable    (check_enable),
     .frame_start     (frame_start),
@@ -277,6 +304,8 @@ module dfea_part
 
   flush_ctrl #(.ACC_WIDTH(ACC_WIDTH)) u_flush_4 (
     .clk             (core_clk),
+    .clock_enable    (flush_enable),
+    .test_enable     (scan_en),
     .rst_n           (rst_n),
     .check_enable    (check_enable),
     .frame_start     (frame_start),
@@ -299,6 +328,7 @@ module dfea_part
   bank_wrap u_bank_0 (
     .clk             (core_clk),
     .test_mode       (test_mode),
+    .test_enable     (scan_en),
     .func_ce         (func_ce[0]),
     .func_we         (func_we[0]),
     .func_address    (func_address[0*BANK_ADDR_WIDTH +: BANK_ADDR_WIDTH]),
@@ -314,6 +344,7 @@ module dfea_part
   bank_wrap u_bank_1 (
     .clk             (core_clk),
     .test_mode       (test_mode),
+    .test_enable     (scan_en),
     .func_ce         (func_ce[1]),
     .func_we         (func_we[1]),
     .func_address    (func_address[1*BANK_ADDR_WIDTH +: BANK_ADDR_WIDTH]),
@@ -329,6 +360,7 @@ module dfea_part
   bank_wrap u_bank_2 (
     .clk             (core_clk),
     .test_mode       (test_mode),
+    .test_enable     (scan_en),
     .func_ce         (func_ce[2]),
     .func_we         (func_we[2]),
     .func_address    (func_address[2*BANK_ADDR_WIDTH +: BANK_ADDR_WIDTH]),
@@ -344,6 +376,7 @@ module dfea_part
   bank_wrap u_bank_3 (
     .clk             (core_clk),
     .test_mode       (test_mode),
+    .test_enable     (scan_en),
     .func_ce         (func_ce[3]),
     .func_we         (func_we[3]),
     .func_address    (func_address[3*BANK_ADDR_WIDTH +: BANK_ADDR_WIDTH]),
@@ -359,6 +392,7 @@ module dfea_part
   bank_wrap u_bank_4 (
     .clk             (core_clk),
     .test_mode       (test_mode),
+    .test_enable     (scan_en),
     .func_ce         (func_ce[4]),
     .func_we         (func_we[4]),
     .func_address    (func_address[4*BANK_ADDR_WIDTH +: BANK_ADDR_WIDTH]),
@@ -375,6 +409,8 @@ module dfea_part
   gather_port u_gather (
     .clk           (core_clk),
     .rst_n         (rst_n),
+    .test_enable   (scan_en),
+    .check_enable  (check_enable),
     .gth_req_valid (gth_req_valid),
     .gth_req_bit   (gth_req_bit),
     .gth_req_step  (gth_req_step),

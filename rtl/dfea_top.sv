@@ -370,6 +370,7 @@ module dfea_top
   gather_xbar u_gather_xbar (
     .clk           (clk_core),
     .rst_n         (rst_core_n),
+    .test_enable   (scan_en),
     .part_rst_n    (part_rst_n),
     .req_valid     (req_valid),
     .req_bit       (req_bit),
@@ -389,6 +390,7 @@ module dfea_top
   update_unit u_update_unit (
     .clk               (clk_core),
     .rst_n             (rst_core_n),
+    .test_enable       (scan_en),
     .part_rst_n        (part_rst_n),
     .dead_band         (pass_dead_band),
     .tag_valid         (|req_valid),

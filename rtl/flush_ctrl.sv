@@ -5,6 +5,8 @@ module flush_ctrl
   parameter int ACC_WIDTH = $clog2(16 * UIS_PER_CYCLE + 1) + 1   // one 16-cycle frame of products, signed
 ) (
   input  logic                       clk,
+  input  logic                       clock_enable,
+  input  logic                       test_enable,
   input  logic                       rst_n,
   input  logic                       check_enable,
 
@@ -61,10 +63,19 @@ module flush_ctrl
 
   logic                              clearing;
   logic [BANK_ADDR_WIDTH-1:0]        clear_address;
+  logic                              gated_clk;
 
   // FRAME
   // Reads sit on even slots and writes three cycles later on odd ones. The drain count stays at zero while
   // the window is open, and reads go on for one frame after it closes so that every word is taken once more.
+  // CLOCK GATE
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (test_enable),
+    .gated_clk   (gated_clk)
+  );
+
   always_comb begin
     running_d = running;
     slot_d = slot;
@@ -86,7 +97,7 @@ module flush_ctrl
     take_d[slot_d[$bits(slot_t)-1:1]] = running_d && !slot_d[0] && drain_d <= drain_t'(FRAME_CYCLES);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       running <= 1'b0;
     end else begin
@@ -94,13 +105,13 @@ module flush_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     slot <= slot_d;
     drain <= drain_d;
   end
 
   // The take strobes are registered because they fan out to every pre-accumulator of the nibble.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       take <= '0;
     end else begin
@@ -112,7 +123,7 @@ module flush_ctrl
   assign read_slot = |take;
 
   // FIRST FLUSH OF THE WINDOW
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       first <= '0;
     end else if (frame_start) begin
@@ -125,7 +136,7 @@ module flush_ctrl
   assign read_ce = read_slot && !first[word];
 
   // READ-ADD-WRITE PIPELINE
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       stage_valid <= '0;
     end else begin
@@ -133,7 +144,7 @@ module flush_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     stage_word[1] <= word;
     stage_first[1] <= first[word];
     for (int s = 2; s <= WRITE_DELAY; s++) begin
@@ -142,7 +153,7 @@ module flush_ctrl
     stage_first[2] <= stage_first[1];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (stage_valid[1] && !stage_first[1]) begin
       read_q <= read_data;
     end
@@ -181,14 +192,14 @@ module flush_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (stage_valid[2]) begin
       sum_q <= sum_d;
     end
   end
 
   // BANK CLEAR
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       clearing <= 1'b0;
     end else if (clear_start) begin
@@ -198,7 +209,7 @@ module flush_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (clear_start) begin
       clear_address <= '0;
     end else if (clearing) begin
@@ -234,5 +245,14 @@ module flush_ctrl
   assert property (@(posedge clk) disable iff (check_enable !== 1'b1) !(read_slot && stage_valid[WRITE_DELAY]));
   assert property (@(posedge clk) disable iff (check_enable !== 1'b1) !(clearing && (running || gather_read)));
   assert property (@(posedge clk) disable iff (check_enable !== 1'b1) !(gather_read && running));
+
+  // GATE CLOSED
+  // The frame, the write pipeline and the clear hold while the gate is closed.
+  assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
+    !clock_enable |-> !frame_start && !clear_start && !running && !clearing && take == '0 && stage_valid == '0);
+  assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
+    !clock_enable |-> stage_word[1] === word && stage_word[2] === stage_word[1] && stage_word[3] === stage_word[2]);
+  assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
+    !clock_enable |-> stage_first[1] === first[word] && stage_first[2] === stage_first[1]);
 
 endmodule

@@ -4,6 +4,8 @@ module gather_port
 (
   input  logic                                         clk,
   input  logic                                         rst_n,
+  input  logic                                         test_enable,
+  input  logic                                         check_enable,   // for assertions only
 
   // GATHER PINS
   input  logic                                         gth_req_valid,
@@ -46,6 +48,8 @@ module gather_port
   logic [BANK_DATA_WIDTH-1:0] low_word_d;
   logic [BANK_DATA_WIDTH-1:0] high_word;
   logic [CODE_BITS-1:0]       bit_codes;
+  logic                       clock_enable;
+  logic                       gated_clk;
 
   // PIN REGISTERS
   always_ff @(posedge clk) begin
@@ -85,19 +89,36 @@ module gather_port
   end
 
   // REQUEST STAGES
-  always_ff @(posedge clk) begin
+  // CLOCK GATE
+  // The request and word stages run from a request until the second stage has passed it on.
+  assign clock_enable = !rst_n || gth_req_valid_q || first_valid || second_valid;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (test_enable),
+    .gated_clk   (gated_clk)
+  );
+
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       first_valid <= 1'b0;
       second_valid <= 1'b0;
-      gth_rsp_valid <= 1'b0;
     end else begin
       first_valid <= accept;
       second_valid <= first_valid;
-      gth_rsp_valid <= second_valid;
     end
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gth_rsp_valid <= 1'b0;
+    end else begin
+      gth_rsp_valid <= second_valid;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
     if (accept) begin
       first_codes <= gth_req_codes_q;
       first_in_range <= in_range;
@@ -106,7 +127,7 @@ module gather_port
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (first_valid) begin
       second_codes <= first_codes;
       second_in_range <= first_in_range;
@@ -140,7 +161,7 @@ module gather_port
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (first_valid) begin
       low_word <= low_word_d;
     end
@@ -160,5 +181,8 @@ module gather_port
       end
     end
   end
+
+  // GATE CLOSED
+  assert property (@(posedge clk) disable iff (check_enable !== 1'b1) !clock_enable |-> !accept && !first_valid && !second_valid);
 
 endmodule

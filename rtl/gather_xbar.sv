@@ -4,6 +4,7 @@ module gather_xbar
 (
   input  logic                                    clk,
   input  logic                                    rst_n,
+  input  logic                                    test_enable,
   input  logic [PARTS-1:0]                        part_rst_n,     // reset registers beside the partitions
 
   // SEQUENCER REQUEST REGISTER
@@ -28,6 +29,8 @@ module gather_xbar
   logic [PARTS-1:0]                   stage2_valid;
   logic [PARTS-1:0][GATHER_WIDTH-1:0] stage2_data;
   logic [GATHER_WIDTH-1:0]            select_data;
+  logic                               output_enable;
+  logic                               output_clk;
 
   // PER-PARTITION STAGES
   // The floorplan places each group along the strip between the partition's
@@ -41,6 +44,8 @@ module gather_xbar
     logic [GATHER_WIDTH-1:0] stage1_data;
     logic                    stage2_valid_q;
     logic [GATHER_WIDTH-1:0] stage2_data_q;
+    logic                    data_enable;
+    logic                    data_clk;
 
     always_ff @(posedge clk) begin
       if (!part_rst_n[p]) begin
@@ -59,6 +64,20 @@ module gather_xbar
       req_bit_q <= req_bit;
       req_step_q <= req_step;
       req_codes_q <= req_codes;
+    end
+
+    // DATA STAGES
+    // They load only a response and the word behind it; the select below reads them only when valid.
+    assign data_enable = gth_rsp_valid[p] || stage1_valid;
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (data_enable),
+      .test_enable (test_enable),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
       stage1_data <= gth_rsp_data[p];
       stage2_data_q <= stage1_data;
     end
@@ -88,9 +107,23 @@ module gather_xbar
     end
   end
 
-  always_ff @(posedge clk) begin
+  // OUTPUT WORD
+  // The word is loaded from the selected stage and cleared in the cycle after the last one, as if it ran
+  // every cycle.
+  assign output_enable = !rst_n || (|stage2_valid) || gather_valid;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (output_enable),
+    .test_enable (test_enable),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
     gather_data <= select_data;
   end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !output_enable |-> select_data == '0 && gather_data == '0);
 
   // One request a cycle in total, so at most one response reaches the select.
   assert property (@(posedge clk) disable iff (!rst_n) $onehot0(stage2_valid));

@@ -27,7 +27,11 @@ module part_ctrl
   output logic                  bist_start,
   output logic                  bist_stop,
   output logic                  bist_select,
-  output logic                  bist_report
+  output logic                  bist_report,
+
+  // CLOCK GATE ENABLES
+  output logic                  corr_enable,
+  output logic                  flush_enable
 );
 
   typedef enum logic [2:0] {
@@ -45,6 +49,8 @@ module part_ctrl
 
   logic                  win_open_q;
   logic [STEP_WIDTH-1:0] win_step_q;
+  logic                  corr_active_q;
+  logic [4:1]            flush_busy_q;
 
   // RESET REGISTER
   always_ff @(posedge clk) begin
@@ -161,5 +167,22 @@ module part_ctrl
 
   // A request in the cycle that opens a window or starts BIST would meet the first frame or BIST access.
   assign bank_free = (state == S_IDLE) && !win_open_q && !bist_run;
+
+  // CLOCK GATE ENABLES
+  // The corr gates stay open one cycle after the window and the accumulation end, which clears the
+  // products and the pre-accumulators. The flush gates stay open four cycles after the units are busy,
+  // which lets the write pipeline drain and settle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      corr_active_q <= 1'b0;
+      flush_busy_q <= '0;
+    end else begin
+      corr_active_q <= window_open || accumulate;
+      flush_busy_q <= {flush_busy_q[3:1], flush_busy};
+    end
+  end
+
+  assign corr_enable = !rst_n || window_open || accumulate || corr_active_q;
+  assign flush_enable = !rst_n || frame_start || clear_start || flush_busy || (|flush_busy_q);
 
 endmodule

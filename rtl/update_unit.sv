@@ -4,6 +4,7 @@ module update_unit
 (
   input  logic                                 clk,
   input  logic                                 rst_n,
+  input  logic                                 test_enable,
   input  logic [PARTS-1:0]                     part_rst_n,     // reset registers beside the partitions
 
   input  logic [14:0]                          dead_band,
@@ -61,6 +62,8 @@ module update_unit
 
   logic                      return_landing;
   logic                      pin_landing;
+  logic                      pipe_enable;
+  logic                      pipe_clk;
 
   // TAG DELAY
   // The partition answers a request a fixed number of edges later, so the tag
@@ -73,7 +76,19 @@ module update_unit
     end
   end
 
-  always_ff @(posedge clk) begin
+  // CLOCK GATE
+  // The tag line, the step and the bus data run while a tag or an update is on its way. Their values count
+  // only beside a valid bit, which is kept on the free clock.
+  assign pipe_enable = tag_valid || (|tag_valid_pipe) || step_valid || direct_valid;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (pipe_enable),
+    .test_enable (test_enable),
+    .gated_clk   (pipe_clk)
+  );
+
+  always_ff @(posedge pipe_clk) begin
     tag_access_pipe <= {tag_access_pipe[TAG_DEPTH-2:0], tag_access};
     tag_part_pipe <= {tag_part_pipe[TAG_DEPTH-2:0], tag_part};
     tag_bit_pipe <= {tag_bit_pipe[TAG_DEPTH-2:0], tag_bit};
@@ -109,7 +124,7 @@ module update_unit
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     step_op_q <= step_op;
     step_part <= tag_part_pipe[TAG_DEPTH-1];
     step_bit <= tag_bit_pipe[TAG_DEPTH-1];
@@ -130,7 +145,7 @@ module update_unit
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (step_valid) begin
       out_all <= 1'b0;
       out_bit <= step_bit;
@@ -151,6 +166,7 @@ module update_unit
     logic [4:0]           bit_q;
     logic [2*CODES-1:0]   op_q;
     logic [CODE_BITS-1:0] value_q;
+    logic                 data_clk;
 
     always_ff @(posedge clk) begin
       if (!part_rst_n[p]) begin
@@ -160,7 +176,15 @@ module update_unit
       end
     end
 
-    always_ff @(posedge clk) begin
+    // The partition reads its update pins only with upd_valid, so the data follows the valid bit alone.
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (out_valid[p]),
+      .test_enable (test_enable),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
       all_q <= out_all;
       bit_q <= out_bit;
       op_q <= out_op;

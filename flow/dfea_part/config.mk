@@ -5,6 +5,7 @@ export DESIGN_HOME = $(abspath $(dir $(DESIGN_CONFIG))/../..)
 # SOURCES
 export VERILOG_FILES = $(addprefix $(DESIGN_HOME)/rtl/, \
   dfea_pkg.sv \
+  clock_gate.sv \
   dfea_part.sv \
   part_ingress.sv \
   corr_nibble.sv \
@@ -72,8 +73,9 @@ export POST_GLOBAL_PLACE_TCL = $(DESIGN_HOME)/flow/$(DESIGN_NAME)/scan_enable_bu
 # left out: at the leaves it drew the block's largest local current, and the
 # partition's VSS drop at FF came over its share.
 export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
-  -sink_clustering_size 32 -max_slew 40
+  -sink_clustering_size 32 -max_slew 40 -no_insertion_delay
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(DESIGN_HOME)/flow/$(DESIGN_NAME)/clock_split.tcl
 export POST_CTS_TCL = $(DESIGN_HOME)/flow/$(DESIGN_NAME)/after_cts.tcl
 
 # Hold is repaired to 15 ps on estimated wires. At 10 ps the pin registers

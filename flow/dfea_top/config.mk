@@ -6,6 +6,7 @@ export DESIGN_HOME = $(abspath $(dir $(DESIGN_CONFIG))/../..)
 # The partition is a black box here. Its RTL gives the ports, and its views come from its own run.
 export VERILOG_FILES = $(addprefix $(DESIGN_HOME)/rtl/, \
   dfea_pkg.sv \
+  clock_gate.sv \
   dfea_top.sv \
   clk_rst.sv \
   clock_mux.sv \
