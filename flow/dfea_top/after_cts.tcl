@@ -28,6 +28,15 @@ foreach root [$block getInsts] {
       foreach iterm [$fanout getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
+        # A clock gate passes the front on to the registers behind it.
+        if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+          continue
+        }
         if {[[$inst getMaster] isSequential] || [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
           lappend arrivals [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
           continue

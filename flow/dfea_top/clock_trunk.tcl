@@ -241,4 +241,11 @@ set clock_nets [lmap net [$block getNets] {
 }]
 lappend clock_nets {*}$domain_nets
 lappend clock_nets [[[$block findBTerm tck] getNet] getName]
+
+# The gated clocks get trees of their own too, since the tree builder leaves a net that is not listed
+# unbuffered.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
+}
 set ::env(CTS_ARGS) [list -clk_nets [lsort -unique $clock_nets] -buf_list $::env(CTS_BUF_LIST)]
