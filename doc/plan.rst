@@ -737,8 +737,16 @@ its group could load a new value, and in every cycle of a reset of the
 group's registers. The gate therefore opens for exactly the edge of the
 first write and never later: it opens zero cycles ahead of the write, in the
 same cycle as the write's data, and stays open for the tail of the group's
-pipeline. Each gated module asserts, on its ungated clock, that nothing of
-its group would change while its gate is closed.
+pipeline. The corr, flush and gather modules assert, on their ungated
+clock, that none of their registers would change while the gate is closed.
+The data-only groups at the top (crossbar data, output word, update data)
+hold values that count only beside a valid bit on the free clock, so they
+are checked where they are read: the crossbar asserts that its output
+word is zero whenever that word's gate is closed, the select reads a stage
+only with its valid bit, and the partition reads ``upd_*`` only with
+``upd_valid``. While their valid bit is low these registers and
+the partition's ``upd_*`` pins may hold other values than in 1.1, which the
+interface specification leaves free.
 
 Partition
 ^^^^^^^^^
@@ -754,9 +762,11 @@ Partition
    * - ``u_corr_N`` products, pre-accumulators and taken word
      - 5
      - 484 each
-     - ``!rst_n``, ``window_open``, ``accumulate``, or either of the last two
-       in the cycle before. The extra cycle clears the products and the
-       pre-accumulators after a window.
+     - ``!rst_n``, ``window_open`` (the ``win_open`` pin register),
+       ``accumulate`` (``part_ctrl`` in its run state, which lasts from the
+       first frame to the end of the flush units' drain), or either of the
+       last two in the cycle before. That extra cycle clears the products
+       after the window and the pre-accumulators after the drain.
    * - ``u_flush_N`` frame, write pipeline and clear
      - 5
      - 177 each
@@ -835,27 +845,52 @@ any cycle.
 Gates in the tree
 ^^^^^^^^^^^^^^^^^
 
-The tree builder takes each gate's clock pin as a sink of the level's tree
-and builds a tree of its own below each gate. The placer puts each gate
-among its registers: a corr and a flush gate beside each nibble's bank, a
-bank gate at the bank's clock pin, and at the top each crossbar and return
-gate beside its partition's local root. The gated branches then come one
-gate stage later than the free ones, about 35 ps at SS, and the tree builder
-balances them only coarsely. We do not balance them with delay cells. The
-free branches hold the PHY port registers and the port registers of both
-levels, whose arrival sets the insertion delay and the port budgets, and
-they keep their 1.1 depth. The paths between gated and free registers take
-the difference as skew: from a free to a gated register (ingress to corr,
-partition response to the crossbar) it costs hold margin, which hold repair
-buys, and from a gated to a free register (gather word to response, update
-data to the partition's pin registers) it costs setup. We budget 60 ps of
-skew between gated and free registers at SS and judge it after the first
-tree, before routing. The partition's internal paths had 90 ps of setup
-slack in 1.1, and the update pin paths into the partition half a period.
+The placer puts each gate among its registers: the corr and flush gates
+among their nibble's correlators and flush logic, a bank gate at the bank's
+clock pin, and at the top each crossbar and return gate beside its
+partition's local root.
+
+In the partition the clock pin feeds two buffers beside it, one for the free
+registers and one for the 16 gates. Each buffer's net gets a tree of its
+own, and each gate's output another. The gates thus skip the levels that
+the free registers need, and the gated registers come later than the free
+ones by about the gate and one cluster level. The tree builder balances
+through gates when it builds one tree, and it did so by delaying the free
+registers: a single tree took the PHY port registers from 155.8 ps (1.1) to
+183.0 ps at SS on placement wires, which the insertion budget cannot take.
+Without balancing, and with the gates at the leaf level, the gated registers
+came 100 ps after the free ones. With the two trees the PHY port registers
+come at 147.1 ps and the gated registers at 180.7 ps on average (193.0 ps
+at most), so the skew between them is 34 ps on average and 46 ps at most,
+inside our budget of 60 ps (``make clock-gates`` at the clock tree stage).
+The paths between gated and free registers take it as skew. From a free to
+a gated register (ingress to corr) it costs hold margin, which hold repair
+buys. From a gated to a free register (gather word to response) it costs
+setup, against 86 ps of setup slack at that stage.
+
+Sign-off counts the port budgets from the mean arrival over all registers,
+gated ones included, and wants the port registers within 5% of the period
+(47.6 ps) of it. In the partition the mean moves about 24 ps after the free
+port registers at SS, inside that margin, and the PHY inputs, the widest
+budget, lose the same amount of their margin. The top's gated registers are
+data stages beside its port registers, so the top keeps one tree below each
+local root and lets the tree builder balance through its gates. Its mean
+then stays at its free registers, whose ``mc_*`` inputs have the least
+setup slack of the top (19.5 ps in 1.1).
 
 The gates add no stage ahead of the PHY port registers, so the insertion
-delay budget of section Delay budget stands at 560 ps against 595 ps. Gated
-registers see about 595 ps at SS, which no limit bounds.
+delay budget of section Delay budget stands at 560 ps against 595 ps. The
+requirement's limit is there to match the PHY lanes, so it is measured at
+the PHY port registers, as in 1.0 and 1.1. The gated registers of a
+partition come about 34 ps after them, 613 ps at SS if the final 1.1 tree is
+taken as it was, and below the limit once partition 4's late leaf is
+removed.
+
+The enables' gating checks are setup and hold at each gate's enable pin
+against the gate's clock. Some enables start at gated registers (the flush
+units' busy bits, the banks' chip enables) and reach a gate whose clock
+comes before theirs. At the clock tree stage the worst gating check had
+138 ps of setup at SS and 121 ps of hold at FF.
 
 In mode ``shift`` every gate passes ``tck`` through its test enable, and the
 shift paths between gated and free registers get the same hold repair as
@@ -1426,6 +1461,19 @@ Estimate of the gated partition at TT, from the 1.1 split: the free
 registers (about 1,380) draw about 1.6 mW, their tree about 1.0 mW, the
 gates 0.1 mW and leakage 0.7 mW, about 3.4 mW in all. The banks draw
 nothing while their gates are closed.
+
+The idle run starts from reset, holds the PHY inputs still and runs at TT
+alone. It cannot show an enable that stays high after a window, a pass or a
+BIST run, the ingress registers' power under PHY traffic outside training,
+or leakage at SS, which is about seven times that at TT. The bank figures
+rest on the typical-only view, so most of the saving is an estimate.
+
+Sign-off's power on the workload comes from the same kind of activity, read
+from the final netlist with the clock pins, so it counts the gates and what
+they stop. In the burst the corr, flush and bank gates are open in most
+cycles, and only the gather and update stages idle, so the workload figure
+is expected close to 1.1's, with the gates' own power and the hold buffers
+of the gated paths against the saving.
 
 Earlier releases
 ~~~~~~~~~~~~~~~~
