@@ -468,10 +468,10 @@ signoff: layouts
 	$(MAKE) -k --no-print-directory own-checks
 	! test -f $(CHECKS)/levels.failed || { echo "sign-off failed at $$(cat $(CHECKS)/levels.failed)"; exit 1; }
 
-own-checks: flat-timing slvt-share scan-shift reset-x ir-map ir-corners bist-netlist bist-abort
+own-checks: flat-timing slvt-share scan-shift reset-x ir-map ir-corners bist-netlist bist-abort idle-power
 
 own-checks-bad: flat-timing-bad slvt-share-bad scan-shift-bad reset-x-bad ir-map-bad \
-  ir-corners-bad bist-netlist-bad bist-abort-bad
+  ir-corners-bad bist-netlist-bad bist-abort-bad idle-power-bad
 
 # $(1): the check with its inputs, $(2): log, $(3): the failure that it must report.
 define expect-failure

@@ -1,0 +1,98 @@
+# IDLE POWER
+# Each level's final netlist is simulated idle from reset with the kit's cell
+# models, and the nets' activity over the recorded cycles is read into the
+# power engine at the typical corner on the extracted parasitics: the
+# partition alone, then the whole engine flat. The targets and release
+# 1.1's figure are in scripts/idle_power.py.
+.PHONY: idle-power idle-power-1.1 idle-power-bad
+
+IDLE_OUT ?= $(CHECKS)/idle_power
+IDLE_SETTLE_CYCLES = 64
+IDLE_RECORD_CYCLES = 2000
+IDLE_PERIOD_NS = 0.952
+
+# sta runs the same script with the same figures, about 30 times slower.
+IDLE_POWER_SHELL ?= $(LAYOUT_SHELL)
+
+# The port drivers and loads of the sign-off run that extracted the
+# parasitics, as its power step wrote them.
+IDLE_PART_PORTS = $(dir $(PART_PARASITICS))power/ports.sdc
+IDLE_TOP_PORTS = $(dir $(TOP_PARASITICS))power/ports.sdc
+
+# The sign-off outputs of release 1.1 as make release-1.1 rebuilds them from
+# its commit. The baseline of runs/idle-power-1.rst was measured on those of
+# its clean run, clean-signoff-3.
+IDLE_BASELINE_SIGNOFF ?= $(ROOT)/$(BUILD_DIR)/releases/1.1/build/signoff
+
+# $(1): level, $(2): netlists, $(3): folder. The testbench starts the dump
+# once the level is ready and idle, so the dump holds the recorded cycles
+# alone.
+define idle-record
+	rm -rf $(3) && mkdir -p $(3)
+	for netlist in $(2); do test -f $$netlist || { echo "idle power: FAIL no netlist $$netlist"; exit 1; }; done
+	{ echo "--timescale 1ns/1ps"; echo "-nospecify"; $(if $(filter dfea_top,$(1)),echo "+define+DFEA_TOP";) \
+	  cat $(CELL_MODELS); echo $(ROOT)/rtl/dfea_pkg.sv; echo $(ROOT)/model/fakeram_256x64.sv; \
+	  for netlist in $(2); do echo $$netlist; done; echo $(ROOT)/tb/idle_power_tb.sv; } > $(3)/files.f
+	start=$$EPOCHREALTIME; $(call run-simulation,idle_power_tb,$(3)/files.f,+dump=$(3)/idle.vcd \
+	  +settle_cycles=$(IDLE_SETTLE_CYCLES) +record_cycles=$(IDLE_RECORD_CYCLES),$(3)/sim.log); \
+	  awk -v start=$$start -v end=$$EPOCHREALTIME 'BEGIN { printf "idle power: $(1) simulated in %.1f s\n", end - start }'
+	grep -E '^idle_power_tb: ' $(3)/sim.log
+	grep -q 'IDLE RECORD PASS $(1)' $(3)/sim.log || { echo "idle power: FAIL no idle record in $(3)/sim.log"; exit 1; }
+endef
+
+# $(1): level, $(2): folder with the dump.
+define idle-analysis
+	python3 $(ROOT)/scripts/idle_power.py reduce $(2)/idle.vcd $(2)/activity.tsv --scope idle_power_tb.dut
+	$(FLOW) vars > /dev/null
+	start=$$EPOCHREALTIME; . $(FLOW_VARS) && IDLE_LEVEL=$(1) IDLE_LIBS="$$TYPICAL_LIB_FILES" \
+	  IDLE_PART_NETLIST=$(PART_NETLIST) IDLE_TOP_NETLIST=$(TOP_NETLIST) IDLE_PART_SPEF=$(PART_PARASITICS)/TT.spef \
+	  IDLE_SPEF=$(if $(filter dfea_top,$(1)),$(TOP_PARASITICS),$(PART_PARASITICS))/TT.spef \
+	  IDLE_PORTS_SDC=$(if $(filter dfea_top,$(1)),$(IDLE_TOP_PORTS),$(IDLE_PART_PORTS)) IDLE_PERIOD_NS=$(IDLE_PERIOD_NS) \
+	  IDLE_ACTIVITY=$(2)/activity.tsv IDLE_SUMMARY=$(2)/summary.txt IDLE_CLOCKS=$(2)/clock_nets.tsv \
+	  IDLE_TABLE=$(2)/instances.tsv timeout $(CHECK_TIMEOUT_S) $(IDLE_POWER_SHELL) $(ROOT)/scripts/idle_power.tcl \
+	  > $(2)/power.log 2>&1 || { tail -20 $(2)/power.log; exit 1; }; \
+	  awk -v start=$$start -v end=$$EPOCHREALTIME 'BEGIN { printf "idle power: $(1) power session in %.1f s\n", end - start }'
+endef
+
+# $(1): folder of the report, $(2): folder of the partition's run, $(3): folder of the top's run.
+idle_judge = python3 $(ROOT)/scripts/idle_power.py judge $(1)/idle_power.rpt --part $(2)/summary.txt \
+  --top $(3)/summary.txt --cycles $(IDLE_RECORD_CYCLES)
+
+# The judgement exits 1 where a target is missed and 2 where it could not
+# judge. Release 1.1 misses both targets, being the baseline, so its rule
+# fails only on the latter and keeps the figures either way.
+idle-power idle-power-1.1: $(CELL_MODELS)
+	$(call idle-record,dfea_part,$(PART_NETLIST),$(IDLE_OUT)/dfea_part)
+	$(call idle-analysis,dfea_part,$(IDLE_OUT)/dfea_part)
+	$(call idle-record,dfea_top,$(TOP_NETLIST) $(PART_NETLIST),$(IDLE_OUT)/dfea_top)
+	$(call idle-analysis,dfea_top,$(IDLE_OUT)/dfea_top)
+	rm -f $(IDLE_OUT)/idle_power.rpt
+	$(call idle_judge,$(IDLE_OUT),$(IDLE_OUT)/dfea_part,$(IDLE_OUT)/dfea_top) > /dev/null; status=$$?; \
+	  cat $(IDLE_OUT)/idle_power.rpt || exit 1; \
+	  if [ $$status -eq 1 ] && [ "$(IDLE_BASELINE)" = 1 ] && \
+	    grep -q '^idle power: FAIL, .* over the target$$' $(IDLE_OUT)/idle_power.rpt; then \
+	    echo "$@: release 1.1 baseline recorded in $(IDLE_OUT)"; status=0; fi; \
+	  exit $$status
+
+idle-power-1.1: IDLE_BASELINE = 1
+idle-power-1.1 idle-power-bad: IDLE_OUT = $(CHECKS)/idle_power_1.1
+idle-power-1.1 idle-power-bad: PART_NETLIST = $(IDLE_BASELINE_SIGNOFF)/dfea_part/layout/final.v
+idle-power-1.1 idle-power-bad: TOP_NETLIST = $(IDLE_BASELINE_SIGNOFF)/dfea_top/layout/final.v
+idle-power-1.1 idle-power-bad: PART_PARASITICS = $(IDLE_BASELINE_SIGNOFF)/dfea_part/parasitics
+idle-power-1.1 idle-power-bad: TOP_PARASITICS = $(IDLE_BASELINE_SIGNOFF)/dfea_top/parasitics
+
+# The check must fail on release 1.1's partition dump with the clock tree
+# nets cut out. The power engine would then carry the clock port's rate
+# through the buffers by itself, as it would through a clock gate, and give
+# much the same figure. The top's run of make idle-power-1.1 stands beside it.
+IDLE_BAD_OUT = $(CHECKS)/idle_power_bad
+
+idle-power-bad:
+	rm -rf $(IDLE_BAD_OUT) && mkdir -p $(IDLE_BAD_OUT)/dfea_part
+	test -f $(IDLE_OUT)/dfea_part/idle.vcd || { echo "$@: no dump in $(IDLE_OUT)/dfea_part, make idle-power-1.1 first"; exit 1; }
+	test -f $(IDLE_OUT)/dfea_top/summary.txt || { echo "$@: no top run in $(IDLE_OUT)/dfea_top, make idle-power-1.1 first"; exit 1; }
+	sed -f $(ROOT)/tests/cases/idle_clock_nets_cut.sed $(IDLE_OUT)/dfea_part/idle.vcd > $(IDLE_BAD_OUT)/dfea_part/idle.vcd
+	test $$(grep -c '^\$$var' $(IDLE_BAD_OUT)/dfea_part/idle.vcd) -lt $$(grep -c '^\$$var' $(IDLE_OUT)/dfea_part/idle.vcd) || \
+	  { echo "$@: the cut took no net out of the dump"; exit 1; }
+	$(call idle-analysis,dfea_part,$(IDLE_BAD_OUT)/dfea_part)
+	$(call expect-failure,$(call idle_judge,$(IDLE_BAD_OUT),$(IDLE_BAD_OUT)/dfea_part,$(IDLE_OUT)/dfea_top),$(IDLE_BAD_OUT)/idle_power.log,FAIL dfea_part: [0-9]* of [0-9]* clock nets without activity from the simulation)
