@@ -63,11 +63,23 @@ if {$south_band < $bank_height / 2} {
   utl::error FLW 901 "outline leaves only [format %.1f $south_band] um of rows below the banks"
 }
 
-set width [format %.3f $width]
-set height [format %.3f $height]
+# FROZEN OUTLINE
+# The outline was fixed at the RTL freeze of release 1.0 from the rule above, and chip integration places
+# the partition by it, so later releases keep it. The rule's own result is printed beside it, with the
+# utilization that the frozen outline then has.
+set rule_width [format %.3f $width]
+set rule_height [format %.3f $height]
+set width 146.178
+set height 97.470
+set filled [expr {100.0 * ($cell_area + $scan_growth + $port_buffers + $bank_area + $tap_total) / ($width * $height)}]
 puts "outline: cells [format %.1f $cell_area] um2, scan growth [format %.1f $scan_growth] um2,\
   port buffers [format %.1f $port_buffers] um2, banks [format %.1f $bank_area] um2, taps about [format %.1f $tap_total] um2"
-puts "outline: $width x $height um at $::env(CORE_UTILIZATION)%, [format %.1f $south_band] um of rows below the banks"
+puts "outline: $width x $height um (frozen), [format %.1f $filled]% filled; the rule at $::env(CORE_UTILIZATION)%\
+  gives $rule_width x $rule_height um"
+if {$filled > 56.0} {
+  utl::error FLW 902 "the frozen outline would be [format %.1f $filled]% filled"
+}
+set south_band [expr {$height - 8.0 - 2 * $halo_y - $bank_height}]
 
 set ::env(DIE_AREA) "0 0 $width $height"
 set ::env(CORE_AREA) "0 0 $width $height"
