@@ -82,6 +82,11 @@ set_false_path -hold -from [get_ports {core_rst_n presetn}]
 # only through the muxes' consensus terms, which no value of the ports can switch.
 set_false_path -from [get_ports {core_rst_n presetn}] -to [all_registers -data_pins]
 
+# The ports also reach the clock gates' enables, through the asynchronous assertion of the synchronizers,
+# and every gate opens while its reset is held. A reset lasts at least 42 core clock cycles, so the
+# enables settle long before its release, which the synchronizers time.
+set_false_path -from [get_ports {core_rst_n presetn}] -to [get_pins -hierarchical */ENA]
+
 # trst_n resets the TAP directly, also while tck is stopped. The bound is half a tck period.
 set_max_delay -ignore_clock_latency 5000 -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]

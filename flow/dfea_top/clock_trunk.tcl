@@ -146,6 +146,7 @@ foreach name $parts {
 # than the core's in shift mode.
 set loads [lrepeat [llength $parts] {}]
 set mux_loads [lrepeat [llength $parts] {}]
+set gate_loads [lrepeat [llength $parts] {}]
 foreach pin [get_pins -of_objects [get_nets [$root_net getName]] -filter "direction == input"] {
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   if {[[$inst getMaster] getName] eq "dfea_part"} continue
@@ -158,6 +159,8 @@ foreach pin [get_pins -of_objects [get_nets [$root_net getName]] -filter "direct
   }
   if {[regexp {\.u_(apb|tap)_clock_mux/} [$inst getName]]} {
     lset mux_loads $nearest [concat [lindex $mux_loads $nearest] [list [get_full_name $pin]]]
+  } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+    lset gate_loads $nearest [concat [lindex $gate_loads $nearest] [list [get_full_name $pin]]]
   } else {
     lset loads $nearest [concat [lindex $loads $nearest] [list $pin]]
   }
@@ -165,11 +168,15 @@ foreach pin [get_pins -of_objects [get_nets [$root_net getName]] -filter "direct
 # Each local root follows a short chain of LVT buffers, so that the top's registers are clocked later
 # than the partition pin by about the partition's own register latency (130 ps at SS). Without the chain
 # they came about 40 ps at FF earlier, and every PHY input then needed that much more hold delay.
+# The clock gates beside a partition hang on a root of their own, clk_gates_N, straight on the leaf. Their
+# registers sit a gate and a tree below it, so behind the local root they came about 130 ps after the
+# free registers; without the chain they come about with them.
 set delay_cell BUFx4_ASAP7_75t_L
 set delay_stages 3
 set local_y [expr {$strip_y0 + 6 * $row_height}]
+set gates_y [expr {$strip_y0 + 8 * $row_height}]
 set level {}
-foreach x $leaf_x name $parts pins $loads muxes $mux_loads index [lsearch -all $leaf_x *] {
+foreach x $leaf_x name $parts pins $loads muxes $mux_loads gates $gate_loads index [lsearch -all $leaf_x *] {
   set driven [list $name/core_clk]
   set heads {}
   if {[llength $pins]} {
@@ -183,6 +190,9 @@ foreach x $leaf_x name $parts pins $loads muxes $mux_loads index [lsearch -all $
       set heads [drive [get_pins $heads] [expr {$x - $stage * round(1.08 * $dbu)}] $local_y $delay_cell clk_delay_${index}_$stage]
     }
     lappend driven $heads
+  }
+  if {[llength $gates]} {
+    lappend driven [drive [get_pins $gates] $x $gates_y $local_cell clk_gates_$index]
   }
   lappend level [list $x $driven]
 }
@@ -236,7 +246,7 @@ foreach net [$block getNets] {
 # LOCAL TREES
 # The tree builder works below the local roots, behind the APB and TAP clock muxes and on tck alone.
 set clock_nets [lmap net [$block getNets] {
-  if {![regexp {^clk_local_[0-9]+$} [$net getName]]} continue
+  if {![regexp {^clk_(local|gates)_[0-9]+$} [$net getName]]} continue
   $net getName
 }]
 lappend clock_nets {*}$domain_nets
