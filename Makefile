@@ -397,7 +397,8 @@ check-floorplan: $(OUT)/placed.def
 	. $(FLOW_VARS) && PLACED_DEF=$< $(LAYOUT_SHELL) $(ROOT)/scripts/check_floorplan.tcl 2>&1 | \
 	  tee $(OUT)/reports/check_floorplan.log
 
-# The check must fail on a layout with one PHY pin moved to the north edge.
+# The check must fail on a layout with one PHY pin moved to the north edge,
+# and on one whose first clock gate has its test enable tied low.
 check-floorplan-bad: $(OUT)/placed.def
 	$(FLOW) vars > /dev/null
 	. $(FLOW_VARS) && PLACED_DEF=$< CHECK_CASE=$(ROOT)/tests/cases/pin_on_north_edge.tcl \
@@ -406,6 +407,12 @@ check-floorplan-bad: $(OUT)/placed.def
 	  if [ $$status -eq 0 ]; then echo "check-floorplan-bad: the check passed a bad layout"; exit 1; fi; \
 	  grep -q 'FAIL pins: .*phy_dec\[0\] on the north edge' $(OUT)/reports/check_floorplan_bad.log || \
 	  { echo "check-floorplan-bad: the check failed for another reason"; exit 1; }
+	. $(FLOW_VARS) && PLACED_DEF=$< CHECK_CASE=$(ROOT)/tests/cases/gate_without_test_enable.tcl \
+	  $(LAYOUT_SHELL) $(ROOT)/scripts/check_floorplan.tcl > $(OUT)/reports/check_floorplan_gate_bad.log 2>&1; \
+	  status=$$?; grep -E '^FAIL' $(OUT)/reports/check_floorplan_gate_bad.log; \
+	  if [ $$status -eq 0 ]; then echo "check-floorplan-bad: the check passed a gate without its test enable"; exit 1; fi; \
+	  grep -q 'FAIL gate_test_enable: 15 of 16 clock gates' $(OUT)/reports/check_floorplan_gate_bad.log || \
+	  { echo "check-floorplan-bad: the gate case failed for another reason"; exit 1; }
 
 # Sign-off's early checks of the constraints and taps, on the placed layout.
 early: $(OUT)/placed.def

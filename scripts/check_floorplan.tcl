@@ -226,6 +226,29 @@ proc pass_through {inst} {
   expr {$inputs == 1 && $outputs == 1 && ![[$inst getMaster] isSequential]}
 }
 
+# Whether a net is scan_en or reaches it back through buffers and an even
+# number of inverters.
+proc scan_enable_reaches {net scan_enable_net} {
+  set inversions 0
+  while {$net ne "NULL"} {
+    if {$net eq $scan_enable_net} {
+      return [expr {$inversions % 2 == 0}]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match INV* $master]} {
+      incr inversions
+    } elseif {![string match BUF* $master]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
 # The next scan input or scan output port that the net reaches.
 proc next_in_chain {net} {
   set front [list $net]
@@ -291,13 +314,27 @@ for {set chain 0} {$chain < 8} {incr chain} {
 set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
 verdict chain_balance [expr {$spread <= 1}] "lengths $lengths"
 verdict chain_coverage [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops on the chains"
+# The clock gates hold a latch but no state of the design. Each must take
+# scan_en as its test enable, so that it passes the clock in shift.
 set plain_flops {}
+set gates 0
+set gates_off_scan {}
+set scan_enable_net [[$block findBTerm scan_en] getNet]
 foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    incr gates
+    if {![scan_enable_reaches [[$inst findITerm SE] getNet] $scan_enable_net]} {
+      lappend gates_off_scan [$inst getName]
+    }
+    continue
+  }
   if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] && ![is_scan_flop $inst]} {
     lappend plain_flops [$inst getName]
   }
 }
 verdict scan_flops [expr {[llength $plain_flops] == 0}] "[llength $plain_flops] flops without scan [lrange $plain_flops 0 4]"
+verdict gate_test_enable [expr {[llength $gates_off_scan] == 0}] \
+  "[expr {$gates - [llength $gates_off_scan]}] of $gates clock gates with scan_en as test enable [lrange $gates_off_scan 0 4]"
 
 # ROUTING LAYERS
 # Signals and the grid stay on M1 to M6.
