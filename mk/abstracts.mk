@@ -1,0 +1,34 @@
+# ABSTRACTS AGAINST RELEASE 1.1
+# The outline and every pin of each level's abstract, compared with release
+# 1.1's: the partition's view, and the top's hand-off abstract. Release
+# 1.1's come from its worktree (make release-1.1): its partition views, and
+# the top's abstract, which release-abstracts-1.1 writes there with 1.1's own
+# hand-off rules.
+.PHONY: abstracts abstracts-bad release-abstracts-1.1
+
+ABSTRACTS_OUT = $(CHECKS)/abstracts
+ABSTRACT_BASE = $(RELEASES_DIR)/1.1/build
+ABSTRACT_BASE_PART ?= $(ABSTRACT_BASE)/eco/dfea_part/views/dfea_part.lef
+ABSTRACT_BASE_TOP ?= $(ABSTRACT_BASE)/handoff/dfea_top/dfea_top.lef
+ABSTRACT_PART ?= $(ROOT)/$(BUILD_DIR)/dfea_part/views/dfea_part.lef
+ABSTRACT_TOP ?= $(HANDOFF)/dfea_top/dfea_top.lef
+
+abstracts:
+	mkdir -p $(ABSTRACTS_OUT)
+	python3 $(ROOT)/scripts/compare_abstracts.py $(ABSTRACT_BASE_PART) $(ABSTRACT_PART) | tee $(ABSTRACTS_OUT)/dfea_part.rpt
+	python3 $(ROOT)/scripts/compare_abstracts.py $(ABSTRACT_BASE_TOP) $(ABSTRACT_TOP) | tee $(ABSTRACTS_OUT)/dfea_top.rpt
+
+# The comparison must fail on the partition's abstract with one pin moved by
+# one track.
+abstracts-bad:
+	mkdir -p $(CHECKS)/bad
+	sed -f $(ROOT)/tests/cases/pin_moved.sed $(ABSTRACT_PART) > $(CHECKS)/bad/pin_moved.lef
+	if cmp -s $(ABSTRACT_PART) $(CHECKS)/bad/pin_moved.lef; then echo "$@: pin_moved.sed changed nothing"; exit 1; fi
+	$(call expect-failure,python3 $(ROOT)/scripts/compare_abstracts.py $(ABSTRACT_BASE_PART) $(CHECKS)/bad/pin_moved.lef,$(CHECKS)/bad/abstracts.log,FAIL signal pins: .* first that differ: bist_done)
+
+# The top's 1.1 abstract, written in the 1.1 worktree by its own hand-off
+# rules from its final layout.
+release-abstracts-1.1:
+	test -d $(RELEASES_DIR)/1.1 || { echo "$@: no worktree; make release-1.1 first"; exit 1; }
+	$(MAKE) -C $(RELEASES_DIR)/1.1 --no-print-directory LEVEL=dfea_top HANDOFF_UPSTREAM=as-built HANDOFF_RELEASE=1.1 \
+	  THREADS=$(THREADS) $(ABSTRACT_BASE_TOP)
