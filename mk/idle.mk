@@ -74,6 +74,14 @@ idle-power idle-power-1.1: $(CELL_MODELS)
 	    echo "$@: release 1.1 baseline recorded in $(IDLE_OUT)"; status=0; fi; \
 	  exit $$status
 
+# The partition alone, for a partition layout before the top's: its summary,
+# without the judgement, which needs both levels.
+.PHONY: idle-power-part
+idle-power-part: $(CELL_MODELS)
+	$(call idle-record,dfea_part,$(PART_NETLIST),$(IDLE_OUT)/dfea_part)
+	$(call idle-analysis,dfea_part,$(IDLE_OUT)/dfea_part)
+	cat $(IDLE_OUT)/dfea_part/summary.txt
+
 idle-power-1.1: IDLE_BASELINE = 1
 idle-power-1.1 idle-power-bad: IDLE_OUT = $(CHECKS)/idle_power_1.1
 idle-power-1.1 idle-power-bad: PART_NETLIST = $(IDLE_BASELINE_SIGNOFF)/dfea_part/layout/final.v

@@ -1,17 +1,14 @@
 `timescale 1ns/1ps
 
-// The compare register of each bank in part_bist, under the netlist's names.
-// The flops have only QN.
-`define BANK_COMPARE(part) ~{part.\u_bist.mismatch[4]$_SDFF_PP0_ .QN, part.\u_bist.mismatch[3]$_SDFF_PP0_ .QN, \
-  part.\u_bist.mismatch[2]$_SDFF_PP0_ .QN, part.\u_bist.mismatch[1]$_SDFF_PP0_ .QN, \
-  part.\u_bist.mismatch[0]$_SDFF_PP0_ .QN}
-
 module bist_netlist_tb;
 
   import dfea_pkg::*;
+  import dfea_model_pkg::*;
 
   // LEVEL
-  // The level's own bench runs one BIST (test bist_single or mbist_single).
+  // The level's own bench runs the BIST runs that bist_runs lists (test
+  // bist_list or mbist_list) and checks its own ports. This wrapper reads the
+  // BIST pins of every partition as well.
 `ifdef DFEA_TOP
   localparam string LEVEL = "dfea_top";
   localparam int RUN_PARTS = PARTS;
@@ -24,16 +21,9 @@ module bist_netlist_tb;
   wire [RUN_PARTS-1:0] part_done = {bench.dut.u_part_7.bist_done, bench.dut.u_part_6.bist_done,
     bench.dut.u_part_5.bist_done, bench.dut.u_part_4.bist_done, bench.dut.u_part_3.bist_done,
     bench.dut.u_part_2.bist_done, bench.dut.u_part_1.bist_done, bench.dut.u_part_0.bist_done};
-  wire [NIBBLES_PER_PART-1:0] compare [RUN_PARTS];
-
-  assign compare[0] = `BANK_COMPARE(bench.dut.u_part_0);
-  assign compare[1] = `BANK_COMPARE(bench.dut.u_part_1);
-  assign compare[2] = `BANK_COMPARE(bench.dut.u_part_2);
-  assign compare[3] = `BANK_COMPARE(bench.dut.u_part_3);
-  assign compare[4] = `BANK_COMPARE(bench.dut.u_part_4);
-  assign compare[5] = `BANK_COMPARE(bench.dut.u_part_5);
-  assign compare[6] = `BANK_COMPARE(bench.dut.u_part_6);
-  assign compare[7] = `BANK_COMPARE(bench.dut.u_part_7);
+  wire [RUN_PARTS-1:0] part_fail = {bench.dut.u_part_7.bist_fail, bench.dut.u_part_6.bist_fail,
+    bench.dut.u_part_5.bist_fail, bench.dut.u_part_4.bist_fail, bench.dut.u_part_3.bist_fail,
+    bench.dut.u_part_2.bist_fail, bench.dut.u_part_1.bist_fail, bench.dut.u_part_0.bist_fail};
 `else
   localparam string LEVEL = "dfea_part";
   localparam int RUN_PARTS = 1;
@@ -42,102 +32,129 @@ module bist_netlist_tb;
 
   wire [RUN_PARTS-1:0] part_run = bench.bist_run;
   wire [RUN_PARTS-1:0] part_done = bench.bist_done;
-  wire [NIBBLES_PER_PART-1:0] compare [RUN_PARTS];
-
-  assign compare[0] = `BANK_COMPARE(bench.dut);
+  wire [RUN_PARTS-1:0] part_fail = bench.bist_fail;
 `endif
 
-  // RUN MONITOR
-  // Pins and compare registers are read a quarter period after the falling
-  // edge, where both the bench's drive and the netlist have settled. A run
-  // starts at the edge that first samples bist_run high at the partition.
-  longint edges = 0;
-  longint started = -1;
-  longint finished = -1;
-  bit compare_unknown = 1'b0;
-  logic [NIBBLES_PER_PART-1:0] named [RUN_PARTS];
+  localparam int RUN_BANKS = RUN_PARTS * NIBBLES_PER_PART;
 
-  initial begin
-    for (int p = 0; p < RUN_PARTS; p++) named[p] = '0;
-  end
+  typedef logic [RUN_BANKS-1:0] run_flags_t;
+
+  // PIN MONITOR
+  // Pins are read a quarter period after the falling edge, where both the
+  // bench's drive and the netlist have settled. A run starts at the edge that
+  // first samples bist_run high at partition 0. Each partition's flags are
+  // taken from bist_fail in the first five cycles of its own bist_done.
+  longint edges = 0;
+  bit run_previous = 1'b0;
+  bit in_run = 1'b0;
+  longint started = 0;
+  longint done_edge [RUN_PARTS];
+  longint last_done = 0;
+  run_flags_t named = '0;
+  int flag_cycles = 0;
+  bit pins_unknown = 1'b0;
+  string pin_problems = "";
+  run_flags_t runs_named [$];
+  longint runs_cycles [$];
 
   always @(posedge bench.core_clk) edges++;
 
   always @(negedge bench.core_clk) begin
     #(bench.period_ns / 4.0);
-    if (started < 0 && part_run[0] === 1'b1) started = edges + 1;
-    if (started >= 0 && finished < 0) begin
-      for (int p = 0; p < RUN_PARTS; p++) begin
-        if ($isunknown(compare[p])) compare_unknown = 1'b1;
-        else named[p] |= compare[p];
-      end
-      if (&part_done === 1'b1) finished = edges;
+    if (part_run[0] === 1'b1 && !run_previous) begin
+      if (in_run) close_run();
+      in_run = 1'b1;
+      started = edges + 1;
+      named = '0;
+      flag_cycles = 0;
+      last_done = -1;
+      for (int p = 0; p < RUN_PARTS; p++) done_edge[p] = -1;
     end
+    run_previous = part_run[0] === 1'b1;
+    if (started > 0) watch_pins();
   end
 
+  function automatic void watch_pins();
+    for (int p = 0; p < RUN_PARTS; p++) begin
+      longint flag_cycle;
+      if (in_run && $isunknown({part_done[p], part_fail[p]})) pins_unknown = 1'b1;
+      if (part_done[p] === 1'b1 && done_edge[p] < 0) begin
+        done_edge[p] = edges;
+        if (edges > last_done) last_done = edges;
+      end
+      flag_cycle = (done_edge[p] >= 0) ? edges - done_edge[p] : -1;
+      if (flag_cycle >= 0 && flag_cycle < FLAG_CYCLES) begin
+        if (part_done[p] !== 1'b1) note_pin(p, "bist_done fell within the flag cycles");
+        if (part_fail[p] === 1'b1) named[NIBBLES_PER_PART*p + flag_cycle] = 1'b1;
+        if (flag_cycle == FLAG_CYCLES - 1) flag_cycles++;
+      end else if (part_fail[p] === 1'b1) begin
+        note_pin(p, "bist_fail high outside the first five cycles of bist_done");
+      end
+    end
+    if (in_run && flag_cycles == RUN_PARTS) close_run();
+  endfunction
+
+  function automatic void note_pin(int part, string problem);
+    string text;
+    text = RUN_PARTS > 1 ? $sformatf("u_part_%0d %s in run %0d", part, problem, runs_named.size() + 1) :
+                           $sformatf("%s in run %0d", problem, runs_named.size() + 1);
+    if (pin_problems.len() < 400) pin_problems = {pin_problems, "; ", text};
+  endfunction
+
+  function automatic void close_run();
+    runs_named.push_back(named);
+    runs_cycles.push_back(last_done < 0 ? -1 : last_done - started);
+    in_run = 1'b0;
+  endfunction
+
   // RESULT
-  function automatic string bank_name(int part, int bank);
-    return RUN_PARTS > 1 ? $sformatf("u_part_%0d.u_bank_%0d", part, bank) : $sformatf("u_bank_%0d", bank);
+  function automatic string run_names(run_flags_t flags);
+    return flag_names(BANKS'(flags), RUN_PARTS);
   endfunction
 
   final begin
-    bit faulty;
-    logic fail_flag;
-    int fault_bank;
-    int fault_part;
-    string expected;
-    string banks;
+    fakeram_fault_pkg::runs_t lists;
     string problems;
-    int count;
+    string summary;
+    int runs;
 
-    faulty = bench.fault_bit >= 0;
-    fault_bank = -1;
-    void'($sscanf(bench.fault_bank, "u_bank_%d", fault_bank));
+    lists = fakeram_fault_pkg::split_runs(bench.bist_runs);
+    runs = lists.size();
+    problems = pin_problems;
+    if (in_run) begin
+      problems = {problems, $sformatf("; run %0d did not give all its flags", runs_named.size() + 1)};
+      close_run();
+    end
+    if (runs_named.size() != runs) problems = {problems, $sformatf("; %0d runs seen at the pins, %0d listed", runs_named.size(), runs)};
+    if (bench.runs_expected.size() != runs) problems = {problems, $sformatf("; the bench started %0d runs", bench.runs_expected.size())};
+    if (pins_unknown) problems = {problems, "; a BIST pin was unknown"};
+
+    summary = "";
+    for (int r = 0; r < runs && r < runs_named.size(); r++) begin
+      run_flags_t expected;
+      expected = (r < bench.runs_expected.size()) ? run_flags_t'(bench.runs_expected[r]) : '0;
+      $display("bist_netlist_tb: %s run %0d, %s: %0d core cycles from bist_run to bist_done, banks named %s", LEVEL,
+               r + 1, lists[r] == "clean" ? "no fault" : {"faults ", lists[r]}, runs_cycles[r], run_names(runs_named[r]));
 `ifdef DFEA_TOP
-    fault_part = bench.fault_part;
-    fail_flag = bench.bist_result[2];
-`else
-    fault_part = 0;
-    fail_flag = bench.bist_fail_seen;
-`endif
-    expected = faulty ? bank_name(fault_part, fault_bank) : "none";
-
-    banks = "";
-    count = 0;
-    for (int p = 0; p < RUN_PARTS; p++) begin
-      for (int n = 0; n < NIBBLES_PER_PART; n++) begin
-        if (named[p][n]) begin
-          banks = count == 0 ? bank_name(p, n) : {banks, " ", bank_name(p, n)};
-          count++;
-        end
+      if (r < bench.runs_status.size()) begin
+        $display("bist_netlist_tb: %s run %0d, BIST_STATUS %013h, banks %s", LEVEL, r + 1, bench.runs_status[r],
+                 run_names(bench.runs_status[r][BIST_STATUS_BANK +: BANKS]));
+      end else begin
+        problems = {problems, $sformatf("; run %0d never read done", r + 1)};
       end
-    end
-    if (count == 0) banks = "none";
-
-    if (faulty) begin
-      $display("bist_netlist_tb: %s, stuck bit %0d at %0d in %s", LEVEL, bench.fault_bit, bench.fault_stuck,
-               expected);
-    end else begin
-      $display("bist_netlist_tb: %s, no fault", LEVEL);
-    end
-    $display("bist_netlist_tb: %0d core cycles from bist_run to bist_done", finished - started);
-`ifdef DFEA_TOP
-    $display("bist_netlist_tb: BIST_STATUS %b", bench.bist_result);
 `endif
-
-    problems = "";
-    if (started < 0) problems = {problems, "; bist_run never rose"};
-    else if (finished < 0) problems = {problems, "; bist_done never rose"};
-    if (compare_unknown) problems = {problems, "; a compare register was unknown"};
-    if ($isunknown(fail_flag)) problems = {problems, "; fail flag unknown"};
-    else if (faulty && !fail_flag) problems = {problems, $sformatf("; fail flag clear with a fault in %s", expected)};
-    else if (!faulty && fail_flag) problems = {problems, "; fail flag set without a fault"};
-    if (banks != expected) problems = {problems, $sformatf("; banks %s named, expected %s", banks, expected)};
+      for (int i = 0; i < RUN_BANKS; i++) begin
+        string bank;
+        bank = bank_name(i / NIBBLES_PER_PART, i % NIBBLES_PER_PART, RUN_PARTS > 1);
+        if (expected[i] && !runs_named[r][i]) problems = {problems, $sformatf("; run %0d: %s not named", r + 1, bank)};
+        if (!expected[i] && runs_named[r][i]) problems = {problems, $sformatf("; run %0d: %s named without a fault", r + 1, bank)};
+      end
+      summary = {summary, $sformatf("; run %0d banks %s", r + 1, run_names(runs_named[r]))};
+    end
     if (bench.errors != 0) problems = {problems, $sformatf("; %0d bench errors", bench.errors)};
 
     if (problems == "") begin
-      $display("BIST NETLIST PASS %s: fail flag %b, banks %s, %0d cycles", LEVEL, fail_flag, banks,
-               finished - started);
+      $display("BIST NETLIST PASS %s: %0d runs%s", LEVEL, runs, summary);
     end else begin
       $display("BIST NETLIST FAIL %s: %s", LEVEL, problems.substr(2, problems.len() - 1));
     end
