@@ -1,8 +1,8 @@
 # LOCAL ROOT BALANCE
 # The tree builder gives each local root a tree of its own, two to four levels deep by its number of
 # registers, so the local roots' registers came up to 66 ps apart. Each local root gives up as many
-# buffers of its delay chain as its registers are late against the mean of all of them, which the port
-# budgets count from. Trimmed to the earliest local root, the PHY inputs needed 2,600 hold buffers.
+# buffers of its delay chain as its registers are late against the target below. Trimmed to the earliest
+# local root, the PHY inputs needed 2,600 hold buffers.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set block [ord::get_db_block]
@@ -55,10 +55,18 @@ foreach root [$block getInsts] {
   incr arrival_count [llength $arrivals]
   dict set chains [$root getName] $chain
 }
+# A stage's delay is taken at the buffer nearest the local root, whose wire is short.
 set chain [lindex [dict values $chains] 0]
-set chain_stage [expr {([get_property [get_pins [lindex $chain 0]/Y] arrival_max_rise] \
-  - [get_property [get_pins [lindex $chain end]/Y] arrival_max_rise]) / ([llength $chain] - 1)}]
-set target [expr {$arrival_sum / $arrival_count}]
+set chain_stage [expr {[get_property [get_pins [lindex $chain 0]/Y] arrival_max_rise] \
+  - [get_property [get_pins [lindex $chain 0]/A] arrival_max_rise]}]
+# The local trees balance the gated registers against the free ones, so a root with many gated registers
+# comes later than one with few, by up to 120 ps. Every root is therefore brought to the latest root's
+# arrival without its chain, from a chain of four stages, rather than to the mean, from which only the
+# late roots could move.
+set target 0.0
+dict for {root mean} $local_means {
+  set target [expr {max($target, $mean - [llength [dict get $chains $root]] * $chain_stage)}]
+}
 set trimmed {}
 dict for {root mean} $local_means {
   set chain [dict get $chains $root]

@@ -146,7 +146,6 @@ foreach name $parts {
 # than the core's in shift mode.
 set loads [lrepeat [llength $parts] {}]
 set mux_loads [lrepeat [llength $parts] {}]
-set gate_loads [lrepeat [llength $parts] {}]
 foreach pin [get_pins -of_objects [get_nets [$root_net getName]] -filter "direction == input"] {
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   if {[[$inst getMaster] getName] eq "dfea_part"} continue
@@ -159,24 +158,20 @@ foreach pin [get_pins -of_objects [get_nets [$root_net getName]] -filter "direct
   }
   if {[regexp {\.u_(apb|tap)_clock_mux/} [$inst getName]]} {
     lset mux_loads $nearest [concat [lindex $mux_loads $nearest] [list [get_full_name $pin]]]
-  } elseif {[string match ICG* [[$inst getMaster] getName]]} {
-    lset gate_loads $nearest [concat [lindex $gate_loads $nearest] [list [get_full_name $pin]]]
   } else {
     lset loads $nearest [concat [lindex $loads $nearest] [list $pin]]
   }
 }
 # Each local root follows a short chain of LVT buffers, so that the top's registers are clocked later
 # than the partition pin by about the partition's own register latency (130 ps at SS). Without the chain
-# they came about 40 ps at FF earlier, and every PHY input then needed that much more hold delay.
-# The clock gates beside a partition hang on a root of their own, clk_gates_N, straight on the leaf. Their
-# registers sit a gate and a tree below it, so behind the local root they came about 130 ps after the
-# free registers; without the chain they come about with them.
+# they came about 40 ps at FF earlier, and every PHY input then needed that much more hold delay. The
+# local trees balance the clock gates' registers against the free ones, so the roots differ by up to
+# 120 ps, and after_cts.tcl trims each chain of four to the latest root.
 set delay_cell BUFx4_ASAP7_75t_L
-set delay_stages 3
+set delay_stages 4
 set local_y [expr {$strip_y0 + 6 * $row_height}]
-set gates_y [expr {$strip_y0 + 8 * $row_height}]
 set level {}
-foreach x $leaf_x name $parts pins $loads muxes $mux_loads gates $gate_loads index [lsearch -all $leaf_x *] {
+foreach x $leaf_x name $parts pins $loads muxes $mux_loads index [lsearch -all $leaf_x *] {
   set driven [list $name/core_clk]
   set heads {}
   if {[llength $pins]} {
@@ -190,9 +185,6 @@ foreach x $leaf_x name $parts pins $loads muxes $mux_loads gates $gate_loads ind
       set heads [drive [get_pins $heads] [expr {$x - $stage * round(1.08 * $dbu)}] $local_y $delay_cell clk_delay_${index}_$stage]
     }
     lappend driven $heads
-  }
-  if {[llength $gates]} {
-    lappend driven [drive [get_pins $gates] $x $gates_y $local_cell clk_gates_$index]
   }
   lappend level [list $x $driven]
 }
@@ -246,16 +238,20 @@ foreach net [$block getNets] {
 # LOCAL TREES
 # The tree builder works below the local roots, behind the APB and TAP clock muxes and on tck alone.
 set clock_nets [lmap net [$block getNets] {
-  if {![regexp {^clk_(local|gates)_[0-9]+$} [$net getName]]} continue
+  if {![regexp {^clk_local_[0-9]+$} [$net getName]]} continue
   $net getName
 }]
 lappend clock_nets {*}$domain_nets
 lappend clock_nets [[[$block findBTerm tck] getNet] getName]
 
-# The gated clocks get trees of their own too, since the tree builder leaves a net that is not listed
-# unbuffered.
-foreach inst [$block getInsts] {
+# GATED TREES
+# The trees below the clock gates are built first. The local trees then see each gate's clock pin with
+# the latency behind it and tap the gate that much earlier, so that its registers come with the free ones.
+# Built with the local trees, the gated registers came about 130 ps after the free ones, and the crossbar's
+# first stages then needed hold delay on a thousand partition outputs.
+set gated_nets [lmap inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
-  lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
-}
+  [[$inst findITerm GCLK] getNet] getName
+}]
+clock_tree_synthesis -clk_nets $gated_nets -buf_list $::env(CTS_BUF_LIST)
 set ::env(CTS_ARGS) [list -clk_nets [lsort -unique $clock_nets] -buf_list $::env(CTS_BUF_LIST)]

@@ -12,5 +12,13 @@ set_global_routing_layer_adjustment M2 0.0
 set_global_routing_layer_adjustment M4 0.0
 set_global_routing_layer_adjustment M6 0.0
 
+# With the clock gates of release 1.2, the strip's middle above the channel at x = 605 um holds the APB,
+# TAP, BIST and sweep logic beside the gated update and crossbar stages, about 70% of its area in cells
+# after the tree and its hold repair against 38% in 1.1. At 0.25, 107 vertical gcell edges there on M3,
+# M5 and M7 came one or two tracks over, each with free tracks beside it. The vertical layers keep 0.15.
+set_global_routing_layer_adjustment M3 0.15
+set_global_routing_layer_adjustment M5 0.15
+set_global_routing_layer_adjustment M7 0.15
+
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
