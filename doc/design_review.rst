@@ -399,85 +399,85 @@ case and its result on the final layouts.
      - serious
      - None needed: each enable is high in the cycle before the first write, from the same control as the write.
      - The locked benches on the RTL (workload, gaps, hazards, gather, codes); the gate-closed assertions of corr, flush and gather.
-     - pending
+     - Locked benches PASS on the RTL of both levels; gate simulation PASS on the 1.2 partition netlist (part-signoff-3); top netlist pending.
    * - V2
      - A bank accessed by a flush, the gather or BIST while its clock is off.
      - serious
      - None needed: the bank gate's enable is the bank's own chip enable after the BIST mux.
      - The locked benches (workload, gather, bist); memory BIST on both final netlists.
-     - pending
+     - Locked benches PASS on the RTL; BIST PASS on the 1.2 partition netlist, failing banks named; top pending.
    * - V3
      - Scan shift with every enable low.
      - serious
      - None needed: every gate's test enable is ``scan_en``.
      - ``make scan-shift`` through every chain of both final netlists.
-     - pending
+     - ``make scan-shift-part`` PASS on the 1.2 partition netlist (8 chains, 595 and 596 flops); top pending.
    * - V4
      - A reset that arrives while a group's clock is gated.
      - serious
      - None needed: every partition enable holds ``!rst_n``; the top's gated groups hold data only, and their valid bits are free.
      - The locked benches' reset and random-start runs; ``make reset-x`` on the RTL and the final netlists.
-     - pending
+     - Reset and random-start runs PASS on the RTL; ``make reset-x`` PASS on the RTL and the 1.2 partition netlist; top netlist pending.
    * - V5
      - An APB write to a gated code register.
      - minor
      - None needed: the code registers and the APB registers are free-running.
      - The locked top bench (codes, direct updates).
-     - pending
+     - Locked top bench PASS on the RTL (17 of 17 runs).
    * - V6
      - A change between ``func``, ``mbist`` and ``shift``.
      - serious
      - None needed: ``scan_en`` is 0 in ``func`` and ``mbist``, and the bank gates follow the BIST's chip enable.
      - The top bench's test-mode run; BIST on the netlists; sign-off's slack in every mode, gating checks included.
-     - pending
+     - Top bench PASS on the RTL; partition sign-off ``slack`` 51 of 51, gating checks included (part-signoff-3); top pending.
    * - V7
      - As the plan read, the corr gate closed one cycle after the window, before the flush drain takes the last words, so UIs would be lost.
      - serious
      - The RTL's ``accumulate`` lasts to the end of the drain; the plan now says so and names the register behind each enable term. The corr modules assert that every product and pre-accumulator is zero while the gate is closed.
      - The locked workload runs (``lost_uis``) and the corr assertions.
-     - pending
+     - No UI lost in the locked workload runs on the RTL of both levels and in the partition's gate simulation (part-signoff-3).
    * - V8
      - Gated registers one gate and at least one cluster level after the free ones, 69 to 100 ps, over the 60 ps budget.
      - serious
      - The partition builds separate trees for the free registers and for the gates from two buffers at the clock pin, so the gates skip the free tree's levels.
      - ``make clock-gates`` at the clock tree and final stages.
-     - 34 ps on average and 46 ps at most at the clock tree stage (SS, placement wires).
+     - Partition after global routing: PHY port registers 147.4 ps, gated registers 182.3 ps on average and 195.4 ps at most (SS).
    * - V9
      - The port-budget reference (mean arrival over all registers) moves with the gated registers.
      - minor
      - In the partition the mean moves about 24 ps after the free port registers, inside sign-off's 5% of the period; the top balances through its gates, so its mean stays at its port registers.
      - Sign-off ``clocks`` (port skew) and ``slack`` at both levels.
-     - pending
+     - Partition: port registers 25.1 ps from the mean at SS, against 47.6 ps (part-signoff-3 ``clocks``); top pending.
    * - V10
      - Enable paths that start at gated registers have no budget.
      - minor
      - The gating checks are judged with the rest of the timing; their slack is reported at each stage.
      - Sign-off ``slack`` (gating) in every mode at SS and FF; ``make clock-gates``.
-     - 138 ps setup (SS) and 121 ps hold (FF) at the clock tree stage.
+     - Partition sign-off ``slack`` PASS in every mode at SS and FF (part-signoff-3); top pending.
    * - V11
      - A gate-closed assertion on the update return stages would fire, since their data changes while closed.
      - minor
      - Data-only groups carry no such assertion; they are checked where they are read, and the plan says that ``upd_*`` may differ from 1.1 while ``upd_valid`` is low.
      - The locked top bench.
-     - pending
+     - Locked top bench PASS on the RTL.
    * - V12
      - The workload-power target may not be met: in the burst most gates are open, and the gates and hold buffers add power.
      - minor
      - The target stands; sign-off's power reads the clock pins' activity from the final netlist, so the figure shows what the gates cost and save.
      - Sign-off ``power`` at both levels against 1.1's figures.
-     - pending
+     - Partition 27.41 mW against 30.36 mW (part-signoff-3); top pending.
    * - V13
      - Nothing named brings the top's clock pins from 57.9 ps to the 54 ps target, and the bank gates are new candidates.
      - minor
      - The 57.9 ps pin was a register that the 1.1 ECO added beside the built tree (``u_bist_ctrl.gen_part[4].flag_shift[4]``); 1.2 builds the tree with every register from the start. Each bank gate stands at its bank's clock pin.
      - Sign-off ``clocks`` (slew at TT) at both levels.
-     - pending
+     - Partition 23.6 ps at TT against 60 ps (part-signoff-3); top pending.
    * - V14
      - The gated registers' insertion figure was the budget's, and the limit was read at the PHY port registers without a reason.
      - note
      - The plan gives the measured figure and the reason (the limit matches the PHY lanes).
      - The flat timing check's insertion delay at the PHY port registers.
-     - pending
+     - pending (flat timing on the 1.2 layouts).
    * - V15
      - The idle run cannot show an enable left high after a window, pass or BIST run, ingress power under PHY traffic, or leakage at SS, and the bank share rests on the model.
      - note

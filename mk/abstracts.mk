@@ -30,5 +30,5 @@ abstracts-bad:
 # rules from its final layout.
 release-abstracts-1.1:
 	test -d $(RELEASES_DIR)/1.1 || { echo "$@: no worktree; make release-1.1 first"; exit 1; }
-	$(MAKE) -C $(RELEASES_DIR)/1.1 --no-print-directory LEVEL=dfea_top HANDOFF_UPSTREAM=as-built HANDOFF_RELEASE=1.1 \
-	  THREADS=$(THREADS) $(ABSTRACT_BASE_TOP)
+	cd $(RELEASES_DIR)/1.1 && $(MAKE) --no-print-directory LEVEL=dfea_top HANDOFF_UPSTREAM=as-built HANDOFF_RELEASE=1.1 \
+	  THREADS=$(THREADS) $$(pwd -P)/build/handoff/dfea_top/dfea_top.lef

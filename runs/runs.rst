@@ -324,3 +324,30 @@ ps. Each name has a record beside this file.
      - 0
      - 0
      - same layouts
+   * - ``idle-power-1``
+     - both
+     - idle power of release 1.1 from simulated activity: 24.164 mW a partition, 200.771 mW the engine (TT)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - clean-signoff-3 layouts
+   * - ``part-signoff-3``
+     - ``dfea_part``
+     - release 1.2 with clock gates (part-route-6): sign-off FAIL on ``record`` alone (1.1's figures); idle 3.53 mW
+     - +70.1
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 28,987 cells
+   * - ``top-cts-12``
+     - ``dfea_top``
+     - clock tree trials for the 1.2 clock gates (runs/top-cts-12.rst)
+     - -739.5
+     - -1,008
+     - +21.8 (FF)
+     - 15 edges (global route)
+     - not run
+     - 26,632 cells

@@ -5,10 +5,10 @@ dfea_part,core_area_um2,14248
 dfea_part,die_area_um2,14248
 dfea_part,excepted_endpoints,0
 dfea_part,exceptions,5
-dfea_part,hold_slack_ns,0.008594
+dfea_part,hold_slack_ns,0.012478
 dfea_part,period_ns,0.952
-dfea_part,power_mw,30.3571
-dfea_part,setup_slack_ns,0.090824
+dfea_part,power_mw,27.4132
+dfea_part,setup_slack_ns,0.070142
 dfea_part,synth_cells,24967
 dfea_part,timed_endpoints,36449
 dfea_part,wire_length_um,186511
