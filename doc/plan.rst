@@ -1070,22 +1070,22 @@ which these runs keep (runs/ir-corners-1.rst compares the flow's own values).
 
    VSS drop at 1.25 times peak at SS, both levels added, from 0 (blue) to the
    3% limit (red) and beyond (magenta, none). Each partition's own drop is
-   added to the top's drop at its supply pins (clean-signoff-2).
+   added to the top's drop at its supply pins (clean-signoff-3, release 1.1).
 
 .. figure:: images/ir_total_VDD.png
 
    VDD drop at 1.25 times peak at SS, both levels added, on the same scale
-   (clean-signoff-2).
+   (clean-signoff-3, release 1.1).
 
 .. figure:: images/ir_part_VSS.png
 
    VSS drop of the partition alone at 1.25 times peak at SS, from 0 to its
-   0.5% share (clean-signoff-2).
+   0.5% share (clean-signoff-3, release 1.1).
 
 .. figure:: images/ir_part_VDD.png
 
    VDD drop of the partition alone at 1.25 times peak at SS, from 0 to its
-   0.5% share (clean-signoff-2).
+   0.5% share (clean-signoff-3, release 1.1).
 
 The pictures are written by ``make ir-images`` from the corner with the
 highest drop. The map of a level is drawn from the solver's voltage at each

@@ -78,7 +78,9 @@ legalizer then moved about 5,000 cells out of the rows below the
 partitions; the PHY inputs of partition 6 missed setup by up to 1,055 ps. It
 was taken back.
 
-The layout goes on from the last trial. The local roots still lie 180 ps
-apart, and the setup misses on scan and reset paths are for the repair after
-global routing and the layout ECO to close, as in 1.1 (top-cts-4 was at
--720 ps in mode shift).
+With a chain of one, the local roots lay 180 ps apart, since a root that
+clocks many gated registers comes later than one with few. The chains went
+back to four stages, and ``after_cts.tcl`` now trims each root to the latest
+root's arrival without its chain, not to the mean, from which only the late
+roots could move: the roots came within a chain stage of each other. The
+layout from this tree (top-route-26) is in runs/top-route-26.rst.

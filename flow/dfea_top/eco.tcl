@@ -46,8 +46,12 @@ repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOL
 # Each driver of a pin over its slew limit takes the next larger size of its cell. repair_design buffered
 # some 800 long wires here and cost 67 ps of setup, for a few pins at most 47 ps over the limit. The
 # limit is held 5% lower here, so that the pins keep some of it once sign-off extracts the final layout:
-# without that, sign-off read a test-mode pin in the core clock mux at 322.4 ps against 320.
+# without that, sign-off read a pin on the core clock mux's inverted test_mode at 322.4 ps against 320.
 set_max_transition 304 [current_design]
+# The test controls are held by case analysis in every mode, which leaves their nets out of the timer's
+# slew report, but sign-off judges them too, so they are let go here, after the last timing repair.
+unset_case_analysis [get_ports test_mode]
+catch {unset_case_analysis [get_ports scan_en]}
 for {set round 1} {$round <= 3} {incr round} {
   with_output_to_variable slews { report_check_types -max_slew -violators -digits 4 }
   set drivers {}
