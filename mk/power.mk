@@ -33,6 +33,7 @@ IR_RC ?= $(KIT_DIR)/setRC.tcl
 
 volts_SS = 0.63
 volts_TT = 0.70
+volts_TT_plain = 0.70
 volts_FF = 0.77
 view_SS = slow
 view_TT = typical
@@ -118,6 +119,13 @@ $(foreach corner,$(POWER_CORNERS),$(foreach rail,VDD VSS, \
   $(eval $(call ir-run,$(corner),dfea_part,$(rail),$(PART_LAYOUT_DB),)) \
   $(eval $(call ir-run,$(corner),dfea_top,$(rail),$(TOP_LAYOUT_DB),$(BUMP_TABLE)))))
 
+# The typical corner once more on sign-off's own power, without the bank
+# top-up, for the comparison with sign-off's drop.
+$(foreach rail,VDD VSS, \
+  $(eval $(call ir-run,TT_plain,dfea_part,$(rail),$(PART_LAYOUT_DB),)) \
+  $(eval $(call ir-run,TT_plain,dfea_top,$(rail),$(TOP_LAYOUT_DB),$(BUMP_TABLE))))
+IR_SIGNOFF_SOLVES = $(foreach level,$(POWER_LEVELS),$(foreach rail,VDD VSS,$(IR_CORNERS_OUT)/TT_plain/$(level)/$(rail).voltage.csv))
+
 # The maps and limits of each corner come from the IR map check. A drop over
 # the limit leaves its report for the summary, which fails on it.
 $(IR_CORNERS_OUT)/%/ir_map.rpt: $(foreach level,$(POWER_LEVELS),$(foreach rail,VDD VSS,$(IR_CORNERS_OUT)/%/$(level)/$(rail).voltage.csv)) \
@@ -134,19 +142,19 @@ ir_corners_run = python3 $(ROOT)/scripts/ir_corners.py $(1) $(2) $(POWER_OUT)/co
 
 ir-corners: $(IR_CORNERS_OUT)/corners.rpt
 
-$(IR_CORNERS_OUT)/corners.rpt: $(IR_CORNER_MAPS) $(POWER_OUT)/corners.rpt $(ROOT)/scripts/ir_corners.py $(TOP_LAYOUT_DEF)
+$(IR_CORNERS_OUT)/corners.rpt: $(IR_CORNER_MAPS) $(IR_SIGNOFF_SOLVES) $(POWER_OUT)/corners.rpt $(ROOT)/scripts/ir_corners.py $(TOP_LAYOUT_DEF)
 	$(call ir_corners_run,$(IR_CORNERS_OUT),$@.new)
 	mv $@.new $@
 
 # The check must fail on a typical top whose VDD grid sits 20 mV lower
 # everywhere, 3.6% more at 1.25 times peak and far from sign-off's figure.
-ir-corners-bad: $(IR_CORNER_MAPS)
+ir-corners-bad: $(IR_CORNER_MAPS) $(IR_SIGNOFF_SOLVES)
 	rm -rf $(CHECKS)/bad/ir_corners
-	$(foreach corner,$(POWER_CORNERS),$(foreach level,$(POWER_LEVELS),mkdir -p $(CHECKS)/bad/ir_corners/$(corner)/$(level); \
+	$(foreach corner,$(POWER_CORNERS) TT_plain,$(foreach level,$(POWER_LEVELS),mkdir -p $(CHECKS)/bad/ir_corners/$(corner)/$(level); \
 	  cp $(IR_CORNERS_OUT)/$(corner)/$(level)/V*.voltage.csv $(IR_CORNERS_OUT)/$(corner)/$(level)/V*.log \
 	  $(CHECKS)/bad/ir_corners/$(corner)/$(level)/;))
-	awk -F, -v OFS=, 'NR > 1 { $$6 = sprintf("%.6f", $$6 - 0.020) } { print }' $(IR_CORNERS_OUT)/TT/dfea_top/VDD.voltage.csv \
-	  > $(CHECKS)/bad/ir_corners/TT/dfea_top/VDD.voltage.csv
+	$(foreach corner,TT TT_plain,awk -F, -v OFS=, 'NR > 1 { $$6 = sprintf("%.6f", $$6 - 0.020) } { print }' \
+	  $(IR_CORNERS_OUT)/$(corner)/dfea_top/VDD.voltage.csv > $(CHECKS)/bad/ir_corners/$(corner)/dfea_top/VDD.voltage.csv;)
 	$(foreach corner,$(POWER_CORNERS),python3 $(ROOT)/scripts/ir_map.py $(CHECKS)/bad/ir_corners/$(corner) $(volts_$(corner)) \
 	  dfea_part=$(CHECKS)/bad/ir_corners/$(corner)/dfea_part dfea_top=$(CHECKS)/bad/ir_corners/$(corner)/dfea_top > /dev/null;)
 	$(call expect-failure,$(call ir_corners_run,$(CHECKS)/bad/ir_corners,$(CHECKS)/bad/ir_corners/corners.rpt),$(CHECKS)/bad/ir_corners.log,FAIL TT dfea_top VDD)

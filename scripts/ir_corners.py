@@ -13,9 +13,11 @@ USAGE = "usage: ir_corners.py FOLDER REPORT POWER_REPORT TOP_DEF dfea_part=SIGNO
 CORNERS = {"SS": 0.63, "TT": 0.70, "FF": 0.77}
 LEVELS = ("dfea_part", "dfea_top")
 
-# The typical corner must give sign-off's worst drop to this fraction. Its power is sign-off's plus the
-# bank top-up, about 0.5% more.
+# A typical solve on sign-off's own power, without the bank top-up, must give sign-off's worst drop to
+# this fraction. With clock gates the banks draw less than 3 mW on the workload, and the top-up then added
+# 8% at the top, where it had added about 0.5% before.
 SIGNOFF_TOLERANCE = 0.02
+SIGNOFF_SOLVE = "TT_plain"
 
 # The solver's own sum of instance power must be the power table's.
 POWER_TOLERANCE = 1e-4
@@ -181,13 +183,13 @@ def main():
     for level in LEVELS:
         for rail in RAILS:
             try:
-                mine = read_rail(folder / "TT" / level / f"{rail}.voltage.csv", CORNERS["TT"], rail)[2].max()
+                mine = read_rail(folder / SIGNOFF_SOLVE / level / f"{rail}.voltage.csv", CORNERS["TT"], rail)[2].max()
                 theirs = read_rail(Path(signoff[level]) / f"{rail}.voltage.csv", CORNERS["TT"], rail)[2].max()
             except (CheckError, KeyError) as error:
                 failures.append(f"TT {level} {rail}: no comparison with sign-off ({error})")
                 continue
             ratio = mine / theirs - 1.0
-            lines.append(f"sign-off TT {level} {rail}: {1e3 * mine:.3f} mV here, {1e3 * theirs:.3f} mV in "
+            lines.append(f"sign-off TT {level} {rail}: {1e3 * mine:.3f} mV here without the top-up, {1e3 * theirs:.3f} mV in "
                          f"{signoff[level]}, {100 * ratio:+.2f}%")
             if abs(ratio) > SIGNOFF_TOLERANCE:
                 failures.append(f"TT {level} {rail}: {1e3 * mine:.3f} mV, {100 * ratio:+.2f}% from sign-off's "

@@ -128,6 +128,11 @@ def main():
             handle.write("instance\twatts\n")
             for row in rows:
                 handle.write(f"{row[0]}\t{row[5] + top_up.get(row[0], 0.0):.6e}\n")
+        if corner == "TT":
+            with open(folder / "dfea_part_TT_plain.watts", "w") as handle:
+                handle.write("instance\twatts\n")
+                for row in rows:
+                    handle.write(f"{row[0]}\t{row[5]:.6e}\n")
 
     # TOP
     # Each placement of the partition draws the partition run's power, as in sign-off.
@@ -161,6 +166,13 @@ def main():
                 handle.write(f"{row[0]}\t{row[5]:.6e}\n")
             for row in parts:
                 handle.write(f"{row[0]}\t{part_total[corner]:.6e}\n")
+        if corner == "TT":
+            with open(folder / "dfea_top_TT_plain.watts", "w") as handle:
+                handle.write("instance\twatts\n")
+                for row in own:
+                    handle.write(f"{row[0]}\t{row[5]:.6e}\n")
+                for row in parts:
+                    handle.write(f"{row[0]}\t{part_plain[corner]:.6e}\n")
 
     # TABLE
     lines.append(f"{'corner':6} {'level':9} {'internal':>9} {'switching':>9} {'leakage':>8} {'top-up':>7} "
