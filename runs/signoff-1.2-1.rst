@@ -32,8 +32,15 @@ Verdicts
 ::
 
     SIGNOFF PASS dfea_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dfea_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The top's verdict is in the section Top below.
+The partition's run is part-signoff-4, after its power and slack figures
+were recorded on part-signoff-3's identical layout. The top's first full run
+(top-signoff-6) passed every check but ``levels``, which read the
+partition's report while part-signoff-4 was running, and ``record``. Its
+figures were recorded (``--only placement,exceptions,power,routing
+--record``), and top-signoff-7 then passed with ``levels``, ``goals`` (4 of
+4) and ``record`` (18 of 18); its DRC took 55 minutes.
 
 Figures
 -------
@@ -133,12 +140,20 @@ equal top-signoff-7's (``make own-checks SIGNOFF_OUT=...``):
    * - IR maps at 1.25 times peak
      - PASS: 1.010% VDD and 1.142% VSS at TT, both levels added.
    * - IR at each corner
-     - the drops pass at every corner (worst 1.246% VSS at SS against 3%),
-       but the check failed its comparison with sign-off at the top (+8.3%
-       VDD, +5.7% VSS): its power adds the bank top-up to 3 mW per bank,
-       which added about 0.5% in 1.1 and 8% with the gated banks, which
-       draw 2.61 mW on the workload. The comparison now uses a typical
-       solve without the top-up (``scripts/ir_corners.py``).
+     - PASS: worst 1.246% VSS at SS against 3%, both levels added; the
+       partition's own at most 0.383% (VSS, FF) against its 0.5% share. The
+       first run failed its comparison with sign-off at the top (+8.3% VDD,
+       +5.7% VSS) while every drop passed: its power tops every bank up to
+       3 mW, which added about 0.5% in 1.1 and 8% with the gated banks, which
+       draw 2.61 mW on the workload. The comparison now takes a typical solve
+       without the top-up (02bba8d): -0.03% VDD and 0.00% VSS at the top,
+       0.00% at the partition. ``make ir-corners-bad`` still fails as it
+       must.
+   * - bad cases
+     - every ``-bad`` target of the own checks failed as it must on these
+       layouts (flat timing, SLVT share, scan shift, four-state reset, IR
+       map, IR corners, BIST on the netlists, BIST abort, idle power, the
+       abstract comparison).
 
 Idle power
 ----------
