@@ -399,25 +399,25 @@ case and its result on the final layouts.
      - serious
      - None needed: each enable is high in the cycle before the first write, from the same control as the write.
      - The locked benches on the RTL (workload, gaps, hazards, gather, codes); the gate-closed assertions of corr, flush and gather.
-     - Locked benches PASS on the RTL of both levels; gate simulation PASS on the 1.2 partition netlist (part-signoff-3); top netlist pending.
+     - Locked benches PASS on the RTL of both levels; gate simulation PASS on both 1.2 netlists (part-signoff-4, top-signoff-7).
    * - V2
      - A bank accessed by a flush, the gather or BIST while its clock is off.
      - serious
      - None needed: the bank gate's enable is the bank's own chip enable after the BIST mux.
      - The locked benches (workload, gather, bist); memory BIST on both final netlists.
-     - Locked benches PASS on the RTL; BIST PASS on the 1.2 partition netlist, failing banks named; top pending.
+     - Locked benches PASS on the RTL; BIST PASS on both 1.2 netlists, failing partition and bank named (runs/signoff-1.2-1.rst).
    * - V3
      - Scan shift with every enable low.
      - serious
      - None needed: every gate's test enable is ``scan_en``.
      - ``make scan-shift`` through every chain of both final netlists.
-     - ``make scan-shift-part`` PASS on the 1.2 partition netlist (8 chains, 595 and 596 flops); top pending.
+     - ``make scan-shift`` PASS on both 1.2 netlists: 8 chains in the partition, 68 at the top.
    * - V4
      - A reset that arrives while a group's clock is gated.
      - serious
      - None needed: every partition enable holds ``!rst_n``; the top's gated groups hold data only, and their valid bits are free.
      - The locked benches' reset and random-start runs; ``make reset-x`` on the RTL and the final netlists.
-     - Reset and random-start runs PASS on the RTL; ``make reset-x`` PASS on the RTL and the 1.2 partition netlist; top netlist pending.
+     - Reset and random-start runs PASS on the RTL; ``make reset-x`` PASS on the RTL and both 1.2 netlists.
    * - V5
      - An APB write to a gated code register.
      - minor
@@ -429,13 +429,13 @@ case and its result on the final layouts.
      - serious
      - None needed: ``scan_en`` is 0 in ``func`` and ``mbist``, and the bank gates follow the BIST's chip enable.
      - The top bench's test-mode run; BIST on the netlists; sign-off's slack in every mode, gating checks included.
-     - Top bench PASS on the RTL; partition sign-off ``slack`` 51 of 51, gating checks included (part-signoff-3); top pending.
+     - Top bench PASS on the RTL; sign-off ``slack`` PASS in every mode at SS and FF at both levels, gating checks included.
    * - V7
      - As the plan read, the corr gate closed one cycle after the window, before the flush drain takes the last words, so UIs would be lost.
      - serious
      - The RTL's ``accumulate`` lasts to the end of the drain; the plan now says so and names the register behind each enable term. The corr modules assert that every product and pre-accumulator is zero while the gate is closed.
      - The locked workload runs (``lost_uis``) and the corr assertions.
-     - No UI lost in the locked workload runs on the RTL of both levels and in the partition's gate simulation (part-signoff-3).
+     - No UI lost in the locked workload runs on the RTL and in the gate simulation of both levels.
    * - V8
      - Gated registers one gate and at least one cluster level after the free ones, 69 to 100 ps, over the 60 ps budget.
      - serious
@@ -447,13 +447,13 @@ case and its result on the final layouts.
      - minor
      - In the partition the mean moves about 24 ps after the free port registers, inside sign-off's 5% of the period; the top balances through its gates, so its mean stays at its port registers.
      - Sign-off ``clocks`` (port skew) and ``slack`` at both levels.
-     - Partition: port registers 25.1 ps from the mean at SS, against 47.6 ps (part-signoff-3 ``clocks``); top pending.
+     - Port registers 25.1 ps (partition) and 9.1 ps (top) from the mean at SS, against 47.6 ps (sign-off ``clocks``).
    * - V10
      - Enable paths that start at gated registers have no budget.
      - minor
      - The gating checks are judged with the rest of the timing; their slack is reported at each stage.
      - Sign-off ``slack`` (gating) in every mode at SS and FF; ``make clock-gates``.
-     - Partition sign-off ``slack`` PASS in every mode at SS and FF (part-signoff-3); top pending.
+     - Sign-off ``slack`` PASS in every mode at SS and FF at both levels (part-signoff-4, top-signoff-7).
    * - V11
      - A gate-closed assertion on the update return stages would fire, since their data changes while closed.
      - minor
@@ -465,19 +465,19 @@ case and its result on the final layouts.
      - minor
      - The target stands; sign-off's power reads the clock pins' activity from the final netlist, so the figure shows what the gates cost and save.
      - Sign-off ``power`` at both levels against 1.1's figures.
-     - Partition 27.41 mW against 30.36 mW (part-signoff-3); top pending.
+     - 27.41 mW against 30.36 mW (partition), 223.3 mW against 251.5 mW (top).
    * - V13
      - Nothing named brings the top's clock pins from 57.9 ps to the 54 ps target, and the bank gates are new candidates.
      - minor
      - The 57.9 ps pin was a register that the 1.1 ECO added beside the built tree (``u_bist_ctrl.gen_part[4].flag_shift[4]``); 1.2 builds the tree with every register from the start. Each bank gate stands at its bank's clock pin.
      - Sign-off ``clocks`` (slew at TT) at both levels.
-     - Partition 23.6 ps at TT against 60 ps (part-signoff-3); top pending.
+     - 23.6 ps (partition) and 28.7 ps (top) at TT against 60 ps.
    * - V14
      - The gated registers' insertion figure was the budget's, and the limit was read at the PHY port registers without a reason.
      - note
      - The plan gives the measured figure and the reason (the limit matches the PHY lanes).
      - The flat timing check's insertion delay at the PHY port registers.
-     - pending (flat timing on the 1.2 layouts).
+     - 562.8 ps at the PHY port registers at SS (flat timing on the 1.2 layouts).
    * - V15
      - The idle run cannot show an enable left high after a window, pass or BIST run, ingress power under PHY traffic, or leakage at SS, and the bank share rests on the model.
      - note

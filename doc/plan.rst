@@ -1475,6 +1475,10 @@ cycles, and only the gather and update stages idle, so the workload figure
 is expected close to 1.1's, with the gates' own power and the hold buffers
 of the gated paths against the saving.
 
+Measured on the 1.2 layouts (runs/signoff-1.2-1.rst), a partition draws
+3.534 mW idle at TT (registers 1.758, clock tree 1.098, gates 0.010,
+leakage 0.668) and the engine 31.037 mW, 15.5% of 1.1's 200.771 mW.
+
 Earlier releases
 ~~~~~~~~~~~~~~~~
 

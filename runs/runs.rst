@@ -351,3 +351,21 @@ ps. Each name has a record beside this file.
      - 15 edges (global route)
      - not run
      - 26,632 cells
+   * - ``part-signoff-4``
+     - ``dfea_part``
+     - release 1.2 layout (part-route-6) after the figures were recorded: SIGNOFF PASS
+     - +70.1
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 28,987 cells
+   * - ``top-signoff-7``
+     - ``dfea_top``
+     - release 1.2 layout (top-route-26): SIGNOFF PASS with ``levels``, ``goals`` and ``record``; own checks PASS (runs/signoff-1.2-1.rst)
+     - +14.5
+     - 0
+     - +14.7
+     - 0
+     - 0
+     - 28,902 cells
