@@ -149,6 +149,12 @@ equal top-signoff-7's (``make own-checks SIGNOFF_OUT=...``):
        without the top-up (02bba8d): -0.03% VDD and 0.00% VSS at the top,
        0.00% at the partition. ``make ir-corners-bad`` still fails as it
        must.
+   * - abstracts against 1.1
+     - PASS: the partition's view (1,271 signal pins, 108 supply shapes) and
+       the top's hand-off abstract (outline 1,225.314 x 154.17 um, 8,602
+       signal pins, 830 supply shapes) equal 1.1's in outline, pin order and
+       every pin's layer and shapes (``make abstracts``, with the top's 1.2
+       abstract written by its hand-off rule alone).
    * - bad cases
      - every ``-bad`` target of the own checks failed as it must on these
        layouts (flat timing, SLVT share, scan shift, four-state reset, IR
@@ -210,3 +216,24 @@ The top's own cells drew 7.435 mW in 1.1 and 2.734 mW in 1.2 (registers
 0.998, clock tree 1.677, gates 0.012, leakage 0.047). Peak power on the
 workload, by sign-off: 30.36 to 27.41 mW for the partition, 251.5 to
 223.3 mW for the top with its partitions.
+
+Earlier releases rebuilt
+------------------------
+
+``make release-1.1 THREADS=4`` checked out commit 62cb360 in a worktree
+under ``build/releases/1.1`` and ran its ``make signoff`` there, beside this
+work::
+
+    release 1.1: commit 62cb360, started 2026-12-26T13:11:18Z, ended 2026-12-26T16:11:54Z, make signoff exit 0
+    release 1.1 dfea_part: SIGNOFF PASS; not passed: none
+    release 1.1 dfea_top: SIGNOFF PASS; not passed: none
+
+``lock`` was not applicable there, since no locked files stand beside the
+worktree. The rebuilt 1.1 top DEF and both levels' abstracts equal, byte for
+byte, those of release 1.1's clean run and hand-off, and every own check of
+1.1 passed (exit 0). ``make release-abstracts-1.1`` then wrote the 1.1 top's
+abstract in that worktree by 1.1's own hand-off rules.
+
+``make release-1.0 THREADS=4`` on commit 4ea05f4 was started at 15:58 UTC;
+its partition signed off (``SIGNOFF PASS dfea_part: 28 passed``) and its
+top's sign-off was still running when this record was written.
