@@ -104,3 +104,34 @@ idle-power-bad:
 	  { echo "$@: the cut took no net out of the dump"; exit 1; }
 	$(call idle-analysis,dfea_part,$(IDLE_BAD_OUT)/dfea_part)
 	$(call expect-failure,$(call idle_judge,$(IDLE_BAD_OUT),$(IDLE_BAD_OUT)/dfea_part,$(IDLE_OUT)/dfea_top),$(IDLE_BAD_OUT)/idle_power.log,FAIL dfea_part: [0-9]* of [0-9]* clock nets without activity from the simulation)
+
+# PEAK POWER BY GROUP
+# Sign-off's power figure on the workload, split into the idle run's groups
+# (banks, registers, clock tree, gates, logic) and leakage, for release 1.2
+# and for release 1.1, each from its own sign-off run and idle run. make
+# idle-power and make idle-power-1.1 first.
+.PHONY: peak-split peak-split-bad
+PEAK_OUT = $(CHECKS)/peak_split
+
+# $(1): sign-off outputs, $(2): idle-power folder, $(3): label.
+peak_split = python3 $(ROOT)/scripts/peak_split.py --label "$(3)" \
+  --part-power $(1)/dfea_part/power/instances.tsv --part-groups $(2)/dfea_part/instances.tsv \
+  --top-power $(1)/dfea_top/power/instances.tsv --top-groups $(2)/dfea_top/instances.tsv
+
+peak-split:
+	mkdir -p $(PEAK_OUT)
+	$(call peak_split,$(SIGNOFF_OUT),$(IDLE_OUT),release 1.2: $(SIGNOFF_OUT)) > $(PEAK_OUT)/1.2.txt || { cat $(PEAK_OUT)/1.2.txt; exit 1; }
+	$(call peak_split,$(IDLE_BASELINE_SIGNOFF),$(CHECKS)/idle_power_1.1,release 1.1: $(IDLE_BASELINE_SIGNOFF)) \
+	  > $(PEAK_OUT)/1.1.txt || { cat $(PEAK_OUT)/1.1.txt; exit 1; }
+	cat $(PEAK_OUT)/1.1.txt $(PEAK_OUT)/1.2.txt
+
+# The split must fail where the partition's group table lacks its first
+# register.
+peak-split-bad:
+	mkdir -p $(CHECKS)/bad
+	awk -F'\t' '!done && $$3 == "registers" { done = 1; next } { print }' $(IDLE_OUT)/dfea_part/instances.tsv \
+	  > $(CHECKS)/bad/peak_groups.tsv
+	test $$(wc -l < $(CHECKS)/bad/peak_groups.tsv) -lt $$(wc -l < $(IDLE_OUT)/dfea_part/instances.tsv)
+	$(call expect-failure,python3 $(ROOT)/scripts/peak_split.py --label bad \
+	  --part-power $(SIGNOFF_OUT)/dfea_part/power/instances.tsv --part-groups $(CHECKS)/bad/peak_groups.tsv \
+	  --top-power $(SIGNOFF_OUT)/dfea_top/power/instances.tsv --top-groups $(IDLE_OUT)/dfea_top/instances.tsv,$(CHECKS)/bad/peak_split.log,FAIL .*1 instances with power and no group)
