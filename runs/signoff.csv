@@ -1,6 +1,6 @@
 name,figure,value
 dfea_part,bench_lost_uis,0
-dfea_part,cell_area_um2,4186.89
+dfea_part,cell_area_um2,4190.44
 dfea_part,core_area_um2,14248
 dfea_part,die_area_um2,14248
 dfea_part,excepted_endpoints,0
@@ -9,9 +9,9 @@ dfea_part,hold_slack_ns,0.012478
 dfea_part,period_ns,0.952
 dfea_part,power_mw,27.4132
 dfea_part,setup_slack_ns,0.070142
-dfea_part,synth_cells,24967
-dfea_part,timed_endpoints,36449
-dfea_part,wire_length_um,186511
+dfea_part,synth_cells,25057
+dfea_part,timed_endpoints,36194
+dfea_part,wire_length_um,184027
 dfea_top,bench_code_latency_cycles,10
 dfea_top,bench_lost_uis,0
 dfea_top,bench_update_pass_cycles,172
@@ -20,11 +20,11 @@ dfea_top,core_area_um2,185765
 dfea_top,die_area_um2,188907
 dfea_top,excepted_endpoints,3692
 dfea_top,exceptions,38
-dfea_top,hold_slack_ns,0.013228
+dfea_top,hold_slack_ns,0.014694
 dfea_top,max_delays_ns,5.952
 dfea_top,period_ns,0.952
 dfea_top,power_mw,223.285
-dfea_top,setup_slack_ns,0.019507
-dfea_top,synth_cells,8685
-dfea_top,timed_endpoints,53717
+dfea_top,setup_slack_ns,0.014486
+dfea_top,synth_cells,8733
+dfea_top,timed_endpoints,54107
 dfea_top,wire_length_um,646738

@@ -56,3 +56,9 @@ input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# Release 1.2 draws no more on the workload than release 1.1, whose
+# sign-off gave the partition 30.36 mW at TT.
+[[goal]]
+figure = "power_mw"
+max = 30.36

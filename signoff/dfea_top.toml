@@ -82,3 +82,9 @@ input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+# Release 1.2 draws no more on the workload than release 1.1, whose
+# sign-off gave the top with its eight partitions 251.4 mW at TT.
+[[goal]]
+figure = "power_mw"
+max = 251.4
