@@ -517,8 +517,8 @@ far partitions no other wire.
 .. image:: images/dfea_top_clock.png
    :width: 100%
 
-The core clock of the final layout (top-route-25), drawn by
-``make clock-image``: the trunk from the port in the south-west corner, the
+The core clock of the final layout of release 1.2 (clean-signoff-5), drawn
+by ``make clock-image``: the trunk from the port in the south-west corner, the
 H-tree with its buffers, and the eight partition clock pins.
 
 The insertion delay is measured at the partitions' PHY port registers, at SS
@@ -1070,22 +1070,22 @@ which these runs keep (runs/ir-corners-1.rst compares the flow's own values).
 
    VSS drop at 1.25 times peak at SS, both levels added, from 0 (blue) to the
    3% limit (red) and beyond (magenta, none). Each partition's own drop is
-   added to the top's drop at its supply pins (clean-signoff-3, release 1.1).
+   added to the top's drop at its supply pins (clean-signoff-5, release 1.2).
 
 .. figure:: images/ir_total_VDD.png
 
    VDD drop at 1.25 times peak at SS, both levels added, on the same scale
-   (clean-signoff-3, release 1.1).
+   (clean-signoff-5, release 1.2).
 
 .. figure:: images/ir_part_VSS.png
 
    VSS drop of the partition alone at 1.25 times peak at SS, from 0 to its
-   0.5% share (clean-signoff-3, release 1.1).
+   0.5% share (clean-signoff-5, release 1.2).
 
 .. figure:: images/ir_part_VDD.png
 
    VDD drop of the partition alone at 1.25 times peak at SS, from 0 to its
-   0.5% share (clean-signoff-3, release 1.1).
+   0.5% share (clean-signoff-5, release 1.2).
 
 The pictures are written by ``make ir-images`` from the corner with the
 highest drop. The map of a level is drawn from the solver's voltage at each

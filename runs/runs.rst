@@ -369,3 +369,30 @@ ps. Each name has a record beside this file.
      - 0
      - 0
      - 28,902 cells
+   * - ``clean-signoff-4``
+     - both
+     - ``make signoff`` in a fresh clone of 5b8356b beside the locked files (18:46 to 20:49 UTC, exit 0): both levels PASS, own checks PASS; not the release run, since the power goals came in 04b4e55 (runs/release-1.2.rst)
+     - +14.5
+     - 0
+     - +14.7
+     - 0
+     - 0
+     - layouts of top-signoff-7
+   * - ``clean-signoff-5``
+     - both
+     - release 1.2: ``make signoff`` in a fresh clone of 04b4e55 beside the locked files, 20:52 to 22:45 UTC, exit 0: both levels PASS with ``lock``, ``equiv``, ``rtl``, ``record``, ``goals`` (power at most 1.1's) and ``levels``; own checks PASS, every bad case fails (runs/release-1.2.rst)
+     - +14.5
+     - 0
+     - +14.7
+     - 0
+     - 0
+     - 28,987 and 28,902 cells
+   * - ``release-1.2``
+     - both
+     - ``signoff run --release`` in the same clone, ``lock`` judged: partition PASS (17 min), top PASS (66 min); ``make handoff`` manifests name them
+     - +14.5
+     - 0
+     - +14.7
+     - 0
+     - 0
+     - clean-signoff-5 layouts
