@@ -17,8 +17,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 0.952,
-      "target_ns": 0.952
+      "period_ns": 0.909,
+      "target_ns": 0.909
     }
   ],
   "reset": {

@@ -9,7 +9,7 @@
 IDLE_OUT ?= $(CHECKS)/idle_power
 IDLE_SETTLE_CYCLES = 64
 IDLE_RECORD_CYCLES = 2000
-IDLE_PERIOD_NS = 0.952
+IDLE_PERIOD_NS = 0.909
 
 # sta runs the same script with the same figures, about 30 times slower.
 IDLE_POWER_SHELL ?= $(LAYOUT_SHELL)

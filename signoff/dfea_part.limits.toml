@@ -13,10 +13,12 @@ ir_drop_pct = 0.4
 top_layer = "M6"
 top_supply_layer = "M6"
 
+# Speed grade DDR5-8800 from release 1.3: 1,100 MHz (8,800 MT/s over 8), 0.909 ns.
+# A layout closed here also serves the 1,050 MHz grade of releases 1.0 to 1.2.
 [[timing.clock]]
 name = "core_clk"
 modes = ["func", "mbist"]
-period_ns = 0.952
+period_ns = 0.909
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]

@@ -32,7 +32,8 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 # PORT BUDGETS
 # The top's 340 ps PHY budget plus its port buffer and wire gives 380 ps at
 # the partition's south pins. North pins face the top's strip registers and
-# get half the period. Every port is timed against tck at 4.5 ns in shift.
+# get half the period, 454.5 ps in the SDC and 0.454 ns here. Every port is
+# timed against tck at 4.5 ns in shift.
 [[timing.port]]
 name = "phy_*"
 modes = ["func", "mbist"]
@@ -44,8 +45,8 @@ load_ff = 4
 [[timing.port]]
 name = ["core_clk", "core_rst_n", "win_*", "gth_*", "upd_*", "bist_*", "scan_*", "test_mode"]
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.476]
-output_ns = [0.0, 0.476]
+input_ns = [0.0, 0.454]
+output_ns = [0.0, 0.454]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 

@@ -50,7 +50,7 @@ driver = "BUFx2_ASAP7_75t_R"
 [[timing.port]]
 name = ["scan_*", "test_mode"]
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.476]
+input_ns = [0.0, 0.454]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 

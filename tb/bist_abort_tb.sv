@@ -4,7 +4,7 @@ module bist_abort_tb;
 
   import dfea_pkg::*;
 
-  localparam realtime CORE_NS = 0.952;
+  localparam realtime CORE_NS = 0.909;
   localparam int RESET_CYCLES = 8;
   localparam int MARCH_CYCLES = 2560;
   localparam int CLEAR_CYCLES = BANK_WORDS;

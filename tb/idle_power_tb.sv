@@ -4,7 +4,7 @@ module idle_power_tb;
 
   import dfea_pkg::*;
 
-  localparam realtime CORE_NS = 0.952;
+  localparam realtime CORE_NS = 0.909;
   localparam realtime PCLK_NS = 10.0;
   localparam realtime PCLK_PHASE_NS = 0.31;  // keeps pclk edges off core_clk edges
   localparam realtime CORE_RESET_NS = 40.0;  // minimum lengths of the interface specification

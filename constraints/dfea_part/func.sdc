@@ -1,7 +1,9 @@
 source /opt/signoff/sdc.tcl
 
 # CORE CLOCK
-create_clock -name core_clk -period 952 [get_ports core_clk]
+# DDR5-8800 grade, 1,100 MHz.
+set core_period 909
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -38,7 +40,7 @@ set_output_delay {*}$outside -min 0 [get_ports {phy_code[*]}]
 # Half the period each side, for the top's registers in the strip.
 set strip_inputs [get_ports {core_rst_n win_open win_step[*] gth_req_* upd_* bist_run scan_in[*]}]
 set strip_outputs [get_ports {win_idle gth_rsp_* bist_done bist_fail scan_out[*]}]
-set_input_delay {*}$outside -max 476 $strip_inputs
+set_input_delay {*}$outside -max [expr {$core_period / 2.0}] $strip_inputs
 set_input_delay {*}$outside -min 0 $strip_inputs
-set_output_delay {*}$outside -max 476 $strip_outputs
+set_output_delay {*}$outside -max [expr {$core_period / 2.0}] $strip_outputs
 set_output_delay {*}$outside -min 0 $strip_outputs

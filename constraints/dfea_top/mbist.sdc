@@ -1,7 +1,9 @@
 source /opt/signoff/sdc.tcl
 
 # CLOCKS
-create_clock -name core_clk -period 952 [get_ports core_clk]
+# DDR5-8800 grade, 1,100 MHz.
+set core_period 909
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 create_clock -name tck -period 10000 [get_ports tck]
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -69,14 +71,14 @@ set_output_delay {*}$tck_outside -min 0 [get_ports jtag_tdo]
 # half the period, as the partition gives its north pins. The outputs get a bound of one core clock
 # period.
 set scan_inputs [get_ports {scan_in[*]}]
-set_input_delay {*}$core_outside -max 476 $scan_inputs
+set_input_delay {*}$core_outside -max [expr {$core_period / 2.0}] $scan_inputs
 set_input_delay {*}$core_outside -min 0 $scan_inputs
-set_max_delay -ignore_clock_latency 952 -to [get_ports {scan_out[*]}]
+set_max_delay -ignore_clock_latency $core_period -to [get_ports {scan_out[*]}]
 
 # RESETS
 # core_rst_n and presetn are asserted asynchronously and released through the synchronizers of their
 # domains. The bound keeps their spread at the synchronizers within one core clock period.
-set_max_delay -ignore_clock_latency 952 -from [get_ports {core_rst_n presetn}]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {core_rst_n presetn}]
 set_false_path -hold -from [get_ports {core_rst_n presetn}]
 
 # With test_mode low the reset muxes pass the synchronizers' outputs. The ports reach register data pins
@@ -96,10 +98,10 @@ set_false_path -hold -from [get_ports trst_n]
 # Settings, commands and results pass between pclk and core_clk through two-flop synchronizers with their
 # data held, as do BIST start, status and results between tck and core_clk. Each path is bounded by one
 # core clock period, and no hold relation exists between the asynchronous clocks.
-set_max_delay -ignore_clock_latency 952 -from [get_clocks pclk] -to [get_clocks core_clk]
-set_max_delay -ignore_clock_latency 952 -from [get_clocks core_clk] -to [get_clocks pclk]
-set_max_delay -ignore_clock_latency 952 -from [get_clocks tck] -to [get_clocks core_clk]
-set_max_delay -ignore_clock_latency 952 -from [get_clocks core_clk] -to [get_clocks tck]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks pclk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks tck] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks core_clk]
