@@ -220,6 +220,10 @@ foreach {check side} {setup max hold min} {
       [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
   }
 }
+if {[info exists ::env(FLAT_ENDPOINTS)] && $::env(FLAT_ENDPOINTS) ne ""} {
+  source [file join [file dirname [info script]] endpoint_list.tcl]
+  write_endpoints $::env(FLAT_ENDPOINTS)
+}
 report_checks -path_delay max -format full_clock_expanded -digits 1 > $::env(FLAT_REPORT).paths
 report_checks -path_delay min -format full_clock_expanded -digits 1 >> $::env(FLAT_REPORT).paths
 
