@@ -130,7 +130,7 @@ Clocks and resets
      - notes
    * - ``core_clk``
      - west edge, south-west corner
-     - 1,050 MHz. Insertion delay at most 595 ps and skew across the
+     - 1,100 MHz (1,050 MHz up to release 1.2). Insertion delay at most 595 ps and skew across the
        partitions within 100 ps, to match the PHY lanes. ``tck`` replaces it
        through the test clock mux in mode ``shift``.
    * - ``core_rst_n``

@@ -82,7 +82,7 @@ pin, and every output comes from one.
 ====================  =====  ==================================================
 port                  dir    meaning
 ====================  =====  ==================================================
-``core_clk``          in     core clock, 1,050 MHz; ``tck`` in mode shift
+``core_clk``          in     core clock, 1,100 MHz; ``tck`` in mode shift
 ``core_rst_n``        in     synchronous reset, active low, from the top's
                              reset synchronizer
 ``phy_dec[159:0]``    in     decisions, ``[8*b + u]``
@@ -206,7 +206,7 @@ Ports
 =======================  =====  =========  ======================================
 port                     dir    clock      meaning
 =======================  =====  =========  ======================================
-``core_clk``             in     -          core clock, 1,050 MHz
+``core_clk``             in     -          core clock, 1,100 MHz
 ``core_rst_n``           in     async      core reset, active low
 ``pclk``                 in     -          APB clock, 100 MHz
 ``presetn``              in     async      APB reset, active low

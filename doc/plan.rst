@@ -11,7 +11,8 @@ The top level ``dfea_top`` holds the shared logic and eight placements of one
 hardened partition, ``dfea_part`` (``u_part_0`` to ``u_part_7``, west to
 east). Each partition serves 20 DQ bits as five x4 nibbles and holds one
 256 x 64 SRAM bank per nibble, 40 banks in all. The core clock runs at
-1,050 MHz (DDR5-8400 over 8). We estimate about 26,000 instances in each
+1,100 MHz (DDR5-8800 over 8) from release 1.3, and at 1,050 MHz (DDR5-8400)
+up to release 1.2. We estimate about 26,000 instances in each
 partition and 15,000 in the top's own logic, about 223,000 as placed.
 
 What is seen at the ports and registers of both levels is defined in the
@@ -163,7 +164,7 @@ Clocks, resets and modes
      - period
      - domain
    * - ``core_clk``
-     - 0.952 ns
+     - 0.909 ns (0.952 ns up to release 1.2)
      - correlators, banks, gather, update unit, sequencer, core end of the
        crossings
    * - ``pclk``
@@ -1131,12 +1132,12 @@ pins, counted from the mean clock arrival at its registers like the top's.
      - south
      - 380 ps
      - the top's 340 ps plus its port buffer and 2 um of wire, about 40 ps at
-       SS (estimate). The partition keeps 952 - 380 - 30 = 542 ps.
+       SS (estimate). The partition keeps 909 - 380 - 30 = 499 ps.
    * - ``win_*``, ``gth_*``, ``upd_*``, ``bist_*``, ``core_rst_n``
      - north
-     - 476 ps
+     - 454.5 ps
      - half the period, because the strip registers on the other side hang
-       from the partition's local root. Each side keeps 476 - 30 = 446 ps.
+       from the partition's local root. Each side keeps 454.5 - 30 = 424.5 ps.
    * - ``scan_in``, ``scan_out``, ``scan_en``
      - north
      - 4.5 ns
@@ -1485,6 +1486,163 @@ Earlier releases
 ``make release-1.0`` and ``make release-1.1`` check out the released commit
 as a git worktree under ``build/releases/`` and run its own ``make signoff``
 there, which rebuilds its layouts and signs them off.
+
+Speed grade 1,100 MHz
+---------------------
+
+Release 1.3 runs ``core_clk`` at 0.909 ns, the DDR5-8800 grade (8,800 MT/s
+over 8). Function, outlines, pins and every other target stay as in 1.2, so
+1.3 can stand where 1.2 stood, and a layout closed at 0.909 ns also serves the
+1,050 MHz grade. The port budgets stay in ps (340 ps for ``phy_*``, 475 ps for
+``mc_*``), so the whole 43.3 ps comes out of the paths inside. Each SDC sets
+the period once, and every bound that follows from it (the crossings, the
+resets, the scan outputs and the strip budgets of half a period) is derived
+from that line. Peak power for the IR drop is taken at 1,100 MHz, with each
+bank at 3 mW times 1,100 / 1,050, 3.14 mW.
+
+Baseline
+~~~~~~~~
+
+The 1.2 layouts timed with the 1.3 constraints (runs/grade-baseline-1.rst)
+meet hold everywhere and setup in mode ``shift`` and at FF. The partition
+keeps +20.9 ps at SS, on the flush loop. The top misses by 28.3 ps at SS in
+``func`` and ``mbist`` (87 endpoints, TNS -1,004 ps), and flat timing gives
+the same paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 35 35
+
+   * - class
+     - baseline (top, SS)
+     - cause
+     - fix
+   * - ports ``mc_*``
+     - 7, -28.3 ps
+     - The budget leaves 282 ps from port to register after the derates on
+       about 600 ps of clock. Hold repair after the tree, on estimated wires
+       with a 25 ps margin, puts chains of the kit's delay cells on the
+       direct inputs, which are three times slower at SS than at FF (273 ps
+       at SS where about 50 ps at FF is needed). The response register's
+       enable takes ``mc_rsp_ready`` through six gates.
+     - On the routed layout, each delay cell of an ``mc_*`` or ``scan_in``
+       input chain whose path misses its setup margin takes the fastest
+       smaller cell that keeps the hold margin (the ECO's hold trim). The
+       registers stay beside their ports at the west end of the strip.
+   * - ports ``phy_*``, ``apb_*``, ``jtag_*``, scan
+     - none
+     - 
+     - 
+   * - flush loop
+     - none, partition +20.9 ps
+     - The read-add-write adder with its saturation, one bank read and one
+       write slot per word and frame.
+     - None needed. Its retiming is not taken up, so its forwarding of the
+       in-flight sum stays as reviewed.
+   * - bank paths
+     - none
+     - Bank views are typical-only, timed with a 10% derate (estimate).
+     - None.
+   * - gather
+     - 42, -21.8 ps
+     - The crossbar output register in the middle ORs the second stages of
+       all eight partitions, and a far partition's second stage stood halfway
+       to it (300 um). The request stages beside the partitions are fed
+       from the sequencer in the middle.
+     - The second stage goes three quarters of the way to the middle, since
+       the path into it had 162 ps to spare (l13-1). Sizing and buffering of
+       the request wires by the repair after the tree.
+   * - update unit
+     - 27, -23.2 ps
+     - The dead band compare from the sequencer's pass settings, and the
+       return stages of the far partitions, 550 um from the unit.
+     - Repair after the tree and on the routed layout.
+   * - crossings' bounds
+     - 1, -1.3 ps
+     - The APB link's response into ``pclk`` against its one-period bound.
+     - Repair; the bound stays one core period.
+   * - rest
+     - 10, -26.9 ps
+     - The sequencer's per-partition window registers and its collected idle
+       bit, the update unit's code read into the APB link, the BIST start of
+       partition 0. All are wires of 500 to 600 um across half the strip.
+     - Repair after the tree and on the routed layout.
+
+No fix changes a cycle at any port, so the interface specification is
+unchanged and the locked benches apply as they are. Were the routed top
+still short, the next step would be a register stage on the update return
+path. The code update has two spare edges (10 of 12), and one more edge
+would make the pass 173 cycles against 180. That change would go into the
+interface specification first.
+
+Stage budgets at 0.909 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A stage between two registers of one local tree keeps 909 - 30 (setup
+uncertainty) - 30 to 40 (setup time) - 50 to 60 (clock to output) = about
+790 ps at SS for logic and wire. A stage between local roots at opposite
+ends of the strip loses up to another 30 ps to the 5% derates on the
+branches that the two clocks do not share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - pipeline, stage
+     - distance
+     - contents
+   * - PHY input, port to ``u_ingress``
+     - 2 um + 20 um
+     - top port buffer (partition's 380 ps includes it), pin register;
+       909 - 380 - 30 = 499 ps
+   * - flush, pre-accumulator to sum
+     - within a nibble
+     - 64-bit read word split in four 16-bit saturating adds, write mux
+   * - flush, sum to bank write
+     - 30 um
+     - write data register to the bank's pins (M4, west edge)
+   * - gather, pin register to first stage
+     - 10 to 20 um
+     - across the partition's north edge, half a period each side
+   * - gather, first to second stage
+     - up to 370 um
+     - repeated wire on M4 and M6
+   * - gather, second stage to output
+     - up to 120 um
+     - 8:1 AND-OR into ``gather_data`` at the update unit
+   * - update, output word to step
+     - in the middle
+     - dead band compare of six counters, step encode
+   * - update, bus to return stage
+     - up to 550 um
+     - repeated wire; the partition's ``upd_*`` pin register follows with
+       half a period
+   * - ``mc_*`` input, port to register
+     - west end, 10 um
+     - 909 - 475 - 30 - derates = 282 ps, of which hold delay takes what
+       the FF corner needs
+
+Judging the fixes
+~~~~~~~~~~~~~~~~~
+
+Each fix is judged after placement, with the scan flops, clock gates, OCV and
+uncertainty in, and again after the clock tree. Routing starts only once the
+tree stage is within about 5% of the period (45 ps) and global routing has no
+overflow. The last misses are repaired by the scripted ECO stage on the routed
+layout, in functional, shift and again functional mode, each on OpenROAD's
+extraction, the one that sign-off uses.
+
+Spare cells in the flow
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 has no spare cells. From 1.3 they are designed in by the flow at
+both levels, as a scripted stage right after global placement (``spares.tcl``
+of each level): at least 1.1's count and spacing (12 groups in the
+partition, 48 at the top), a mix that can rebuild a gate, a mux and a flop,
+inputs tied, off the scan chains and on the rows. ``make spare-report``
+gives their count, mix and the largest distance from any cell to a group,
+and ``make spare-trial`` rebuilds one gate of the partition from a spare by
+wiring alone.
 
 Estimates and risks
 -------------------
