@@ -12,7 +12,10 @@ requirements, the interface specification and the plan, before it was
 implemented. Cases V1 to V15 come from a review of the release 1.2 clock
 gates from the requirements, the interface specification and the plan,
 before the layouts: V1 to V6 are the commonest cases, which the review found
-sound, and V7 to V15 its findings. Each fix is in the
+sound, and V7 to V15 its findings. Cases W1 to W13 come from a review of the
+release 1.3 speed grade (plan section Speed grade 1,100 MHz) from the
+requirements, the interface specification and the plan, before the 1.3
+layouts: W1 to W5 are the commonest cases, W6 to W13 its findings. Each fix is in the
 design plan or the interface specification. A
 serious case breaks function or misses a limit while a minor one costs area or
 margin. The last two columns name the bench run or check that covers the
@@ -484,3 +487,81 @@ case and its result on the final layouts.
      - Listed in the plan; the bank figures are marked as estimates.
      - Not covered: the idle run starts from reset.
      - open
+   * - W1
+     - A back-to-back flush to one word after a retiming of the read-add-write loop: one added stage puts the write of word w in the read slot of word w+2, a read and a write in one cycle on a single-port bank.
+     - serious
+     - The loop is not retimed in 1.3. The plan states that a retiming needs two stages, a six-cycle gate tail and a new interface timing first, and that the flush loop's +20.9 ps rests partly on the typical-only bank view.
+     - The locked benches' flush hazard runs on the RTL and both final netlists (sign-off ``bench`` and ``gatesim``).
+     - not yet run on the 1.3 layouts
+   * - W2
+     - An ``mc_*`` handshake with ready low for one cycle and for many: a registered ``mc_rsp_ready`` would give a response twice; the interface said that every ``mc_*`` input is registered.
+     - serious
+     - ``mc_rsp_ready`` enables the response register directly, as in 1.2, and the interface specification now says so. The response logic is not changed, so no cycle changes.
+     - The locked top bench's handshake runs with ready low for one and several cycles (``workload``, ``mc``), on the RTL and both final netlists.
+     - not yet run on the 1.3 layouts
+   * - W3
+     - A code update while an APB write lands on the same bit.
+     - none
+     - The update bus has one writer and APB code writes are served only while idle, as in 1.2.
+     - Locked top bench.
+     - not yet run on the 1.3 layouts
+   * - W4
+     - A BIST run at speed on the bank paths, whose views are typical-only: no slack is given for them, and the netlist BIST runs untimed.
+     - minor
+     - The bank paths are timed at SS and FF with a 10% derate on the bank and marked as estimates; no figure gives the derate at which they reach zero slack.
+     - Sign-off ``slack`` in mode ``mbist``; ``make bist-netlist``.
+     - not yet run on the 1.3 layouts
+   * - W5
+     - A change between ``func``, ``mbist`` and ``shift``.
+     - none
+     - ``shift`` keeps its 10 ns ``tck``; ``mbist`` shares the core period; the gates pass ``tck`` through ``scan_en``.
+     - Sign-off ``slack`` in every mode at SS and FF; ``make scan-shift``.
+     - not yet run on the 1.3 layouts
+   * - W6
+     - The hold trim changes cells one at a time but names no corner or mode: it could take out delay that mode ``shift`` needs, and a later round could take out delay that the shift round put back.
+     - serious
+     - The trim checks hold at SS and FF with the functional constraints, runs in the first functional ECO round only, and the shift round after it repairs shift-mode hold on extracted wires.
+     - Sign-off ``slack`` (hold) in every mode at SS and FF; the final stage reports of the top.
+     - not yet run on the 1.3 layouts
+   * - W7
+     - ``scan_in`` paths cannot miss setup in ``shift``, so listing them in the trim can only remove hold delay.
+     - minor
+     - In ``func`` the partitions' views keep setup checks on ``scan_in``, and at l13-1 ``scan_in[2]`` to ``u_part_0`` was the second-worst setup path (+1.0 ps) behind an HB3 port buffer; the shift round restores shift-mode hold.
+     - Sign-off ``slack`` of the top in ``func`` and ``shift``.
+     - not yet run on the 1.3 layouts
+   * - W8
+     - Moving the gather second stage three quarters of the way to the middle: its clock comes from the partition's gate beside the partition's local root, so the move lengthens its clock.
+     - serious
+     - Tried in l13-2, where the path out of the stage got worse (-124 ps before the ECO against -66 ps). The stage stays halfway, as in 1.2.
+     - Runs l13-2 and l13-3; sign-off ``slack`` and ``clocks`` of the top.
+     - not yet run on the 1.3 layouts
+   * - W9
+     - The response register's six gates after ``mc_rsp_ready`` have no fix.
+     - minor
+     - After the ECO the response paths are no longer the worst at the top; the RTL is not changed. A recoding with ``mc_rsp_ready`` as the last select is the fallback, with no cycle change.
+     - Sign-off ``slack`` of the top and flat timing.
+     - not yet run on the 1.3 layouts
+   * - W10
+     - A register stage on the update return path moves the settle count, which the locked benches check.
+     - minor
+     - The plan lists the settle count with the fallback and says that the locked benches would no longer apply; the stage is not built.
+     - Not built.
+     - not built
+   * - W11
+     - The port skew margin of 5% of the period still read 47.6 ps, and the ``mc_*`` budget of 282 ps was not derived.
+     - minor
+     - The plan gives 45.5 ps at 0.909 ns and derives the 282 ps.
+     - Sign-off ``clocks`` (port skew).
+     - not yet run on the 1.3 layouts
+   * - W12
+     - The spare flops are not scan flops, and their tied clocks leave unclocked endpoints.
+     - minor
+     - Spares are off the chains by the release's own target, and the plan says that an ECO using a spare flop must say so. Their data pins are tied and their outputs open, so no timing path starts or ends in one.
+     - ``make spare-report``; sign-off ``constrained`` and ``structure``.
+     - not yet run on the 1.3 layouts
+   * - W13
+     - The flush loop's margin rests partly on the bank's typical-only view.
+     - minor
+     - Marked as an estimate in the plan.
+     - Sign-off ``slack`` of the partition.
+     - not yet run on the 1.3 layouts

@@ -243,9 +243,12 @@ port                     dir    clock      meaning
                                            every register
 =======================  =====  =========  ======================================
 
-The top registers ``mc_*`` inputs beside their pins, and every ``mc_*``
-output comes from a register, because the two 475 ps budgets leave no room
-for a path from ``mc_req_valid`` to ``mc_req_ready``.
+Every ``mc_*`` output comes from a register, because the two 475 ps budgets
+leave no room for a path from ``mc_req_valid`` to ``mc_req_ready``. The
+request inputs are registered at their pins. ``mc_rsp_ready`` is not: it
+enables the response register directly, so that a response is taken at the
+edge at which ``mc_rsp_valid`` and ``mc_rsp_ready`` are both high and the next
+response, or a low ``mc_rsp_valid``, shows from that edge on.
 
 Commands
 ~~~~~~~~

@@ -871,7 +871,7 @@ setup, against 86 ps of setup slack at that stage.
 
 Sign-off counts the port budgets from the mean arrival over all registers,
 gated ones included, and wants the port registers within 5% of the period
-(47.6 ps) of it. In the partition the mean moves about 24 ps after the free
+(47.6 ps at 0.952 ns, 45.5 ps at 0.909 ns) of it. In the partition the mean moves about 24 ps after the free
 port registers at SS, inside that margin, and the PHY inputs, the widest
 budget, lose the same amount of their margin. The top's gated registers are
 data stages beside its port registers, so the top keeps one tree below each
@@ -1519,26 +1519,37 @@ the same paths.
      - fix
    * - ports ``mc_*``
      - 7, -28.3 ps
-     - The budget leaves 282 ps from port to register after the derates on
-       about 600 ps of clock. Hold repair after the tree, on estimated wires
+     - The budget leaves about 282 ps from port to register at SS: 909 - 475
+       - 30 (uncertainty) - 28 (setup) = 376 ps, less 94 ps between the
+       reference register's late arrival and the capture register's early
+       one (both derated, 5% each way, on about 600 ps of clock, plus their
+       placement on different local roots). Hold repair after the tree, on estimated wires
        with a 25 ps margin, puts chains of the kit's delay cells on the
        direct inputs, which are three times slower at SS than at FF (273 ps
        at SS where about 50 ps at FF is needed). The response register's
        enable takes ``mc_rsp_ready`` through six gates.
      - On the routed layout, each delay cell of an ``mc_*`` or ``scan_in``
        input chain whose path misses its setup margin takes the fastest
-       smaller cell that keeps the hold margin (the ECO's hold trim). The
-       registers stay beside their ports at the west end of the strip.
+       smaller cell that keeps the hold margin at SS and FF (the ECO's hold
+       trim, in its first functional round only, so that the shift round
+       that follows restores any hold that mode ``shift`` needs). The port
+       registers stay beside their ports at the west end of the strip. The
+       command queue's entries and read side, which feed only the sequencer,
+       are left to placement (l13-2, below).
    * - ports ``phy_*``, ``apb_*``, ``jtag_*``, scan
      - none
      - 
      - 
    * - flush loop
      - none, partition +20.9 ps
-     - The read-add-write adder with its saturation, one bank read and one
-       write slot per word and frame.
-     - None needed. Its retiming is not taken up, so its forwarding of the
-       in-flight sum stays as reviewed.
+     - The pre-accumulator word into the 16-bit saturating adds, with one
+       bank read and one write slot per word and frame. The bank's read data
+       enters the same adds from a typical-only view with a 10% derate, so
+       its share of the slack is an estimate.
+     - None. The loop is not retimed, so its read and write slots stay as in
+       1.2. A retimed loop would need two added stages, not one (with one,
+       the write lands in the next word's read slot), a flush gate tail of
+       six cycles and a new interface timing, in that order.
    * - bank paths
      - none
      - Bank views are typical-only, timed with a 10% derate (estimate).
@@ -1549,9 +1560,12 @@ the same paths.
        all eight partitions, and a far partition's second stage stood halfway
        to it (300 um). The request stages beside the partitions are fed
        from the sequencer in the middle.
-     - The second stage goes three quarters of the way to the middle, since
-       the path into it had 162 ps to spare (l13-1). Sizing and buffering of
-       the request wires by the repair after the tree.
+     - The second stage stays halfway to the middle. Its clock comes from
+       the partition's gate beside the partition's local root, so moving it
+       three quarters of the way (l13-2) made its clock later and the path
+       out of it worse (-124 ps before the ECO, against -66 ps halfway in
+       l13-1), even though the path into it had 162 ps to spare. Repair
+       after the tree and the routed ECO.
    * - update unit
      - 27, -23.2 ps
      - The dead band compare from the sequencer's pass settings, and the
@@ -1572,8 +1586,11 @@ No fix changes a cycle at any port, so the interface specification is
 unchanged and the locked benches apply as they are. Were the routed top
 still short, the next step would be a register stage on the update return
 path. The code update has two spare edges (10 of 12), and one more edge
-would make the pass 173 cycles against 180. That change would go into the
-interface specification first.
+would make the pass 173 cycles against 180. The sequencer counts
+``SETTLE`` from the edge at which the last code reaches ``phy_code``, so that
+count would move by the same edge. The change would go into the interface
+specification first, and the locked benches, which check the pass and the
+settle time, would no longer apply as they are.
 
 Stage budgets at 0.909 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1619,8 +1636,8 @@ branches that the two clocks do not share.
        half a period
    * - ``mc_*`` input, port to register
      - west end, 10 um
-     - 909 - 475 - 30 - derates = 282 ps, of which hold delay takes what
-       the FF corner needs
+     - about 282 ps at SS (derived in the table above), of which hold delay
+       takes what the FF corner needs
 
 Judging the fixes
 ~~~~~~~~~~~~~~~~~
@@ -1639,7 +1656,10 @@ Release 1.2 has no spare cells. From 1.3 they are designed in by the flow at
 both levels, as a scripted stage right after global placement (``spares.tcl``
 of each level): at least 1.1's count and spacing (12 groups in the
 partition, 48 at the top), a mix that can rebuild a gate, a mux and a flop,
-inputs tied, off the scan chains and on the rows. ``make spare-report``
+inputs tied, off the scan chains and on the rows. The spare flops are plain
+flops with their clock tied, so they are neither clock sinks nor scan flops.
+A flop that an ECO takes from the spares is off the chains, and that ECO must
+say so. ``make spare-report``
 gives their count, mix and the largest distance from any cell to a group,
 and ``make spare-trial`` rebuilds one gate of the partition from a spare by
 wiring alone.
