@@ -1,12 +1,17 @@
 # IDLE POWER
-# Each level's final netlist is simulated idle from reset with the kit's cell
-# models, and the nets' activity over the recorded cycles is read into the
-# power engine at the typical corner on the extracted parasitics: the
-# partition alone, then the whole engine flat. The targets and release
-# 1.1's figure are in scripts/idle_power.py.
-.PHONY: idle-power idle-power-1.1 idle-power-bad
+# Each level's final netlist is simulated idle with the kit's cell models,
+# and the nets' activity over the recorded cycles is read into the power
+# engine at the typical corner on the extracted parasitics: the partition
+# alone, then the whole engine flat. The targets and release 1.1's figure are
+# in scripts/idle_power.py. Three runs are recorded: idle from reset, idle
+# after real work (idle-power-activity) and idle with random PHY words
+# outside any window (idle-power-ingress).
+.PHONY: idle-power idle-power-reset idle-power-activity idle-power-ingress idle-power-1.1 idle-power-bad \
+  idle-power-activity-bad idle-power-ingress-bad
 
 IDLE_OUT ?= $(CHECKS)/idle_power
+IDLE_ACTIVITY_OUT = $(IDLE_OUT)/activity
+IDLE_INGRESS_OUT = $(IDLE_OUT)/ingress
 IDLE_SETTLE_CYCLES = 64
 IDLE_RECORD_CYCLES = 2000
 IDLE_PERIOD_NS = 0.909
@@ -24,20 +29,20 @@ IDLE_TOP_PORTS = $(dir $(TOP_PARASITICS))power/ports.sdc
 # its clean run, clean-signoff-3.
 IDLE_BASELINE_SIGNOFF ?= $(ROOT)/$(BUILD_DIR)/releases/1.1/build/signoff
 
-# $(1): level, $(2): netlists, $(3): folder. The testbench starts the dump
-# once the level is ready and idle, so the dump holds the recorded cycles
-# alone.
+# $(1): level, $(2): netlists, $(3): folder, $(4): the testbench's run
+# (reset when empty). The testbench starts the dump once the level is ready
+# and idle, so the dump holds the recorded cycles alone.
 define idle-record
 	rm -rf $(3) && mkdir -p $(3)
 	for netlist in $(2); do test -f $$netlist || { echo "idle power: FAIL no netlist $$netlist"; exit 1; }; done
 	{ echo "--timescale 1ns/1ps"; echo "-nospecify"; $(if $(filter dfea_top,$(1)),echo "+define+DFEA_TOP";) \
 	  cat $(CELL_MODELS); echo $(ROOT)/rtl/dfea_pkg.sv; echo $(ROOT)/model/fakeram_256x64.sv; \
 	  for netlist in $(2); do echo $$netlist; done; echo $(ROOT)/tb/idle_power_tb.sv; } > $(3)/files.f
-	start=$$EPOCHREALTIME; $(call run-simulation,idle_power_tb,$(3)/files.f,+dump=$(3)/idle.vcd \
+	start=$$EPOCHREALTIME; $(call run-simulation,idle_power_tb,$(3)/files.f,+dump=$(3)/idle.vcd +run=$(or $(4),reset) \
 	  +settle_cycles=$(IDLE_SETTLE_CYCLES) +record_cycles=$(IDLE_RECORD_CYCLES),$(3)/sim.log); \
 	  awk -v start=$$start -v end=$$EPOCHREALTIME 'BEGIN { printf "idle power: $(1) simulated in %.1f s\n", end - start }'
 	grep -E '^idle_power_tb: ' $(3)/sim.log
-	grep -q 'IDLE RECORD PASS $(1)' $(3)/sim.log || { echo "idle power: FAIL no idle record in $(3)/sim.log"; exit 1; }
+	grep -q 'IDLE RECORD PASS $(1) $(or $(4),reset)$$' $(3)/sim.log || { echo "idle power: FAIL no idle record in $(3)/sim.log"; exit 1; }
 endef
 
 # $(1): level, $(2): folder with the dump.
@@ -58,10 +63,16 @@ endef
 idle_judge = python3 $(ROOT)/scripts/idle_power.py judge $(1)/idle_power.rpt --part $(2)/summary.txt \
   --top $(3)/summary.txt --cycles $(IDLE_RECORD_CYCLES)
 
+# All three runs, each to its end, so that one miss does not hide another.
+idle-power:
+	status=0; for run in reset activity ingress; do \
+	  $(MAKE) --no-print-directory idle-power-$$run || { echo "idle power: FAIL idle-power-$$run"; status=1; }; \
+	done; exit $$status
+
 # The judgement exits 1 where a target is missed and 2 where it could not
 # judge. Release 1.1 misses both targets, being the baseline, so its rule
 # fails only on the latter and keeps the figures either way.
-idle-power idle-power-1.1: $(CELL_MODELS)
+idle-power-reset idle-power-1.1: $(CELL_MODELS)
 	$(call idle-record,dfea_part,$(PART_NETLIST),$(IDLE_OUT)/dfea_part)
 	$(call idle-analysis,dfea_part,$(IDLE_OUT)/dfea_part)
 	$(call idle-record,dfea_top,$(TOP_NETLIST) $(PART_NETLIST),$(IDLE_OUT)/dfea_top)
@@ -73,6 +84,77 @@ idle-power idle-power-1.1: $(CELL_MODELS)
 	    grep -q '^idle power: FAIL, .* over the target$$' $(IDLE_OUT)/idle_power.rpt; then \
 	    echo "$@: release 1.1 baseline recorded in $(IDLE_OUT)"; status=0; fi; \
 	  exit $$status
+
+# AFTER ACTIVITY
+# The same record and targets once the level has worked: a window on random
+# PHY words, an update pass and a BIST run, and at the top APB settings
+# writes and counter and code reads and a code write. Every clock net behind
+# a gate must also stay still over the record, which shows that each enable
+# fell again.
+idle-power-activity: $(CELL_MODELS)
+	$(call idle-record,dfea_part,$(PART_NETLIST),$(IDLE_ACTIVITY_OUT)/dfea_part,activity)
+	$(call idle-analysis,dfea_part,$(IDLE_ACTIVITY_OUT)/dfea_part)
+	$(call idle-record,dfea_top,$(TOP_NETLIST) $(PART_NETLIST),$(IDLE_ACTIVITY_OUT)/dfea_top,activity)
+	$(call idle-analysis,dfea_top,$(IDLE_ACTIVITY_OUT)/dfea_top)
+	rm -f $(IDLE_ACTIVITY_OUT)/idle_power.rpt
+	$(call idle_judge,$(IDLE_ACTIVITY_OUT),$(IDLE_ACTIVITY_OUT)/dfea_part,$(IDLE_ACTIVITY_OUT)/dfea_top) \
+	  --gates-closed --title "Idle power at TT (0.70 V) after a window, an update pass, BIST and APB traffic" \
+	  > /dev/null; status=$$?; cat $(IDLE_ACTIVITY_OUT)/idle_power.rpt || exit 1; exit $$status
+
+# The check must fail where the corr gates' enable is left high after the
+# pass: the case ORs it with a code bit that is 0 from reset and 1 once the
+# pass has stepped the codes. Only the simulation takes the changed copy.
+# The power session reads the released netlist and its parasitics, so the
+# gated nets' toggles come from the simulation and the annotation stays
+# whole. The top's run of make idle-power-activity stands beside it.
+IDLE_ACTIVITY_BAD_OUT = $(CHECKS)/idle_power_activity_bad
+
+idle-power-activity-bad: $(CELL_MODELS)
+	rm -rf $(IDLE_ACTIVITY_BAD_OUT) && mkdir -p $(IDLE_ACTIVITY_BAD_OUT)
+	test -f $(IDLE_ACTIVITY_OUT)/dfea_top/summary.txt || \
+	  { echo "$@: no top run in $(IDLE_ACTIVITY_OUT)/dfea_top, make idle-power-activity first"; exit 1; }
+	sed -f $(ROOT)/tests/cases/idle_enable_after_pass.sed $(PART_NETLIST) > $(IDLE_ACTIVITY_BAD_OUT)/dfea_part.v
+	test $$(grep -c 'idle_enable_held ));$$' $(IDLE_ACTIVITY_BAD_OUT)/dfea_part.v) -eq 5 || \
+	  { echo "$@: the case did not change the five corr gates"; exit 1; }
+	$(call idle-record,dfea_part,$(IDLE_ACTIVITY_BAD_OUT)/dfea_part.v,$(IDLE_ACTIVITY_BAD_OUT)/dfea_part,activity)
+	$(call idle-analysis,dfea_part,$(IDLE_ACTIVITY_BAD_OUT)/dfea_part)
+	$(call expect-failure,$(call idle_judge,$(IDLE_ACTIVITY_BAD_OUT),$(IDLE_ACTIVITY_BAD_OUT)/dfea_part,$(IDLE_ACTIVITY_OUT)/dfea_top) \
+	  --gates-closed,$(IDLE_ACTIVITY_BAD_OUT)/idle_power.log,FAIL dfea_part: [0-9]* of [0-9]* clock nets behind a gate toggle)
+
+# INGRESS UNDER PHY TRAFFIC
+# Idle from reset, but with a random PHY word and valid bits in every cycle
+# and no window. The figure has no limit. It is set against the idle run
+# from reset of the same netlists, which must be there and newer than them.
+idle-power-ingress: $(CELL_MODELS)
+	for level in dfea_part dfea_top; do \
+	  test $(IDLE_OUT)/$$level/summary.txt -nt $(PART_NETLIST) -a $(IDLE_OUT)/$$level/summary.txt -nt $(TOP_NETLIST) || \
+	    { echo "idle power: FAIL no run from reset of these netlists in $(IDLE_OUT)/$$level, make idle-power-reset first"; exit 1; }; \
+	done
+	$(call idle-record,dfea_part,$(PART_NETLIST),$(IDLE_INGRESS_OUT)/dfea_part,ingress)
+	$(call idle-analysis,dfea_part,$(IDLE_INGRESS_OUT)/dfea_part)
+	$(call idle-record,dfea_top,$(TOP_NETLIST) $(PART_NETLIST),$(IDLE_INGRESS_OUT)/dfea_top,ingress)
+	$(call idle-analysis,dfea_top,$(IDLE_INGRESS_OUT)/dfea_top)
+	for level in dfea_part dfea_top; do \
+	  cmp -s $(IDLE_OUT)/$$level/files.f $(IDLE_INGRESS_OUT)/$$level/files.f || \
+	    { echo "idle power: FAIL the run from reset in $(IDLE_OUT)/$$level simulated other files"; exit 1; }; \
+	done
+	rm -f $(IDLE_INGRESS_OUT)/ingress.rpt
+	python3 $(ROOT)/scripts/idle_power.py ingress $(IDLE_INGRESS_OUT)/ingress.rpt \
+	  --part $(IDLE_INGRESS_OUT)/dfea_part/summary.txt --top $(IDLE_INGRESS_OUT)/dfea_top/summary.txt \
+	  --idle-part $(IDLE_OUT)/dfea_part/summary.txt --idle-top $(IDLE_OUT)/dfea_top/summary.txt \
+	  --cycles $(IDLE_RECORD_CYCLES) > /dev/null; status=$$?; cat $(IDLE_INGRESS_OUT)/ingress.rpt || exit 1; exit $$status
+
+# The comparison must refuse a traffic run whose PHY inputs stand still, which
+# would give no change at all: the run from reset is passed as the traffic
+# run.
+idle-power-ingress-bad:
+	mkdir -p $(CHECKS)/bad
+	test -f $(IDLE_INGRESS_OUT)/dfea_top/summary.txt || \
+	  { echo "$@: no run in $(IDLE_INGRESS_OUT), make idle-power-ingress first"; exit 1; }
+	$(call expect-failure,python3 $(ROOT)/scripts/idle_power.py ingress $(CHECKS)/bad/ingress.rpt \
+	  --part $(IDLE_OUT)/dfea_part/summary.txt --top $(IDLE_INGRESS_OUT)/dfea_top/summary.txt \
+	  --idle-part $(IDLE_OUT)/dfea_part/summary.txt --idle-top $(IDLE_OUT)/dfea_top/summary.txt \
+	  --cycles $(IDLE_RECORD_CYCLES),$(CHECKS)/bad/ingress.log,FAIL dfea_part: 325 PHY input bits never toggle under PHY traffic)
 
 # The partition alone, for a partition layout before the top's: its summary,
 # without the judgement, which needs both levels.

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import sys
 
@@ -14,6 +15,7 @@ BASELINE_ENGINE_MW = 200.771
 BASELINE_RUN = "idle-power-1"
 
 PARTS = 8
+PHY_PORT_BITS = {"dfea_part": 160 + 160 + 5, "dfea_top": 1280 + 1280 + 40}
 
 
 # REDUCE
@@ -187,6 +189,7 @@ SUMMARY_LINES = {
     "window": re.compile(r"window ([\d.]+) ns, (\d+) core cycles$"),
     "pins": re.compile(r"pins (\d+) annotated (\d+) unconnected (\d+) unannotated (\d+)$"),
     "clock": re.compile(r"clock nets (\d+) annotated (\d+) toggling (\d+)$"),
+    "gated": re.compile(r"gated clock nets (\d+) toggling (\d+)$"),
     "registers": re.compile(r"registers (\d+) gated (\d+) banks (\d+) gated (\d+)$"),
     "group": re.compile(rf"group (\S+) (banks|registers|clock_tree|gates|rest) {NUMBER} {NUMBER} {NUMBER} {NUMBER} (\d+)$"),
     "engine": re.compile(rf"engine {NUMBER}$"),
@@ -268,10 +271,60 @@ def split_table(groups, title):
     return lines
 
 
+def check_level(level, label, summary, cycles, say, errors):
+    """The lines that tell how far a level's run can be trusted, and the failures among them."""
+    pins, annotated, unconnected, unannotated = summary["pins"]
+    clock_nets, clock_annotated, clock_toggling = summary["clock"]
+    registers, gated, banks, gated_banks = summary["registers"]
+    share = annotated / pins if pins else 0.0
+    say(f"{label}: {summary['cycles']} core cycles recorded ({summary['window_ns']:.3f} ns)")
+    say(f"{label}: {annotated} of {pins} pins ({100 * share:.2f}%) have activity from the simulation, "
+        f"{unconnected} pins unconnected, {unannotated} others without")
+    say(f"{label}: {clock_annotated} of {clock_nets} clock nets have activity from the simulation, "
+        f"{clock_toggling} of them toggle")
+    if "gated" in summary:
+        say(f"{label}: {summary['gated'][1]} of {summary['gated'][0]} clock nets behind a gate toggle")
+    say(f"{label}: {gated} of {registers} registers ({100 * gated / max(registers, 1):.1f}%) and "
+        f"{gated_banks} of {banks} banks are behind a clock gate")
+    for note in summary["notes"]:
+        say(f"{label}: {note}")
+    for failure in summary["failures"]:
+        errors.append(f"{label}: {failure}")
+    if summary["level"] != level or summary["corner"] != "TT":
+        errors.append(f"{label}: the summary is of {summary['level']} at {summary['corner']}")
+    if summary["cycles"] != cycles:
+        errors.append(f"{label}: {summary['cycles']} core cycles recorded, not {cycles}")
+    if share < ANNOTATION_FLOOR:
+        errors.append(f"{label}: {100 * share:.2f}% of pins annotated from the simulation, "
+                      f"under {100 * ANNOTATION_FLOOR:.0f}%")
+    if clock_annotated < clock_nets:
+        errors.append(f"{label}: {clock_nets - clock_annotated} of {clock_nets} clock nets without activity "
+                      f"from the simulation")
+    total = level_total(summary["groups"]["all"])
+    if abs(total - summary["engine_w"]) > 1e-3 * abs(summary["engine_w"]):
+        errors.append(f"{label}: the groups add up to {mw(total):.4f} mW, the power engine's total is "
+                      f"{mw(summary['engine_w']):.4f} mW")
+
+
+def gates_verdict(level, summary, say, errors, misses):
+    """Every clock net behind a gate must stay still over the record."""
+    if "gated" not in summary:
+        errors.append(f"{level}: no 'gated clock nets' line in the summary")
+        return
+    nets, toggling = summary["gated"]
+    if nets == 0:
+        errors.append(f"{level}: no clock net behind a gate")
+    verdict = "FAIL" if toggling else "PASS"
+    say(f"{verdict} {level}: {toggling} of {nets} clock nets behind a gate toggle")
+    if toggling:
+        misses.append(level)
+
+
 def judge(arguments):
     lines = []
     errors = []
     misses = []
+    gates_open = []
 
     def say(line=""):
         lines.append(line)
@@ -286,39 +339,11 @@ def judge(arguments):
         except Unparsed as unparsed:
             errors.append(f"{level}: unparsed line {unparsed}")
 
-    say("Idle power at TT (0.70 V) from simulated activity")
+    say(arguments.title)
     say()
     for level, summary in summaries.items():
-        pins, annotated, unconnected, unannotated = summary["pins"]
-        clock_nets, clock_annotated, clock_toggling = summary["clock"]
-        registers, gated, banks, gated_banks = summary["registers"]
-        share = annotated / pins if pins else 0.0
-        say(f"{level}: {summary['cycles']} core cycles recorded ({summary['window_ns']:.3f} ns)")
-        say(f"{level}: {annotated} of {pins} pins ({100 * share:.2f}%) have activity from the simulation, "
-            f"{unconnected} pins unconnected, {unannotated} others without")
-        say(f"{level}: {clock_annotated} of {clock_nets} clock nets have activity from the simulation, "
-            f"{clock_toggling} of them toggle")
-        say(f"{level}: {gated} of {registers} registers ({100 * gated / max(registers, 1):.1f}%) and "
-            f"{gated_banks} of {banks} banks are behind a clock gate")
-        for note in summary["notes"]:
-            say(f"{level}: {note}")
-        for failure in summary["failures"]:
-            errors.append(f"{level}: {failure}")
-        if summary["level"] != level or summary["corner"] != "TT":
-            errors.append(f"{level}: the summary is of {summary['level']} at {summary['corner']}")
-        if summary["cycles"] != arguments.cycles:
-            errors.append(f"{level}: {summary['cycles']} core cycles recorded, not {arguments.cycles}")
-        if share < ANNOTATION_FLOOR:
-            errors.append(f"{level}: {100 * share:.2f}% of pins annotated from the simulation, "
-                          f"under {100 * ANNOTATION_FLOOR:.0f}%")
-        if clock_annotated < clock_nets:
-            errors.append(f"{level}: {clock_nets - clock_annotated} of {clock_nets} clock nets without activity "
-                          f"from the simulation")
+        check_level(level, level, summary, arguments.cycles, say, errors)
         groups = summary["groups"]
-        total = level_total(groups["all"])
-        if abs(total - summary["engine_w"]) > 1e-3 * abs(summary["engine_w"]):
-            errors.append(f"{level}: the groups add up to {mw(total):.4f} mW, the power engine's total is "
-                          f"{mw(summary['engine_w']):.4f} mW")
         say()
         if level == "dfea_part":
             for line in split_table(groups["all"], "Partition dfea_part (mW)"):
@@ -363,17 +388,212 @@ def judge(arguments):
             f"({limit:.3f} mW)")
         if verdict == "FAIL":
             misses.append("whole engine")
+    if arguments.gates_closed:
+        for level, summary in summaries.items():
+            gates_verdict(level, summary, say, errors, gates_open)
 
     for error in errors:
         say(f"FAIL {error}")
     if errors:
         say("idle power: FAIL, the check could not judge")
         status = 2
-    elif misses:
-        say(f"idle power: FAIL, {' and '.join(misses)} over the target")
+    elif misses or gates_open:
+        reasons = []
+        if misses:
+            reasons.append(f"{' and '.join(misses)} over the target")
+        if gates_open:
+            reasons.append(f"clock gates open in {' and '.join(gates_open)}")
+        say(f"idle power: FAIL, {', '.join(reasons)}")
         status = 1
     else:
         say("idle power: PASS")
+        status = 0
+    with open(arguments.report, "w") as report:
+        report.write("\n".join(lines) + "\n")
+    return status
+
+
+# INGRESS
+# The run with PHY traffic against the idle run from reset on the same
+# netlists, instance by instance.
+def read_instances(path):
+    """Power of each leaf instance as the power session wrote it: group and total in watts."""
+    instances = {}
+    with open(path) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if header != ["instance", "cell", "group", "internal_w", "switching_w", "leakage_w", "total_w"]:
+            raise Unparsed(f"{path}:1: header {header}")
+        for number, line in enumerate(handle, 2):
+            fields = line.rstrip("\n").split("\t")
+            try:
+                if len(fields) != 7:
+                    raise ValueError
+                instances[fields[0]] = (fields[2].replace("_", " "), float(fields[5]),
+                                        float(fields[3]) + float(fields[4]), float(fields[6]))
+            except ValueError:
+                raise Unparsed(f"{path}:{number}: {line.strip()!r}") from None
+    if not instances:
+        raise Unparsed(f"{path}: no instance")
+    return instances
+
+
+def read_port_toggles(path):
+    """Toggles of each PHY input port bit, from the level's own scope in the activity table."""
+    toggles = {}
+    with open(path) as handle:
+        if not handle.readline().startswith("window_ns\t"):
+            raise Unparsed(f"{path}:1: no window line")
+        for number, line in enumerate(handle, 2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 4 or not fields[1].isdigit():
+                raise Unparsed(f"{path}:{number}: {line.strip()!r}")
+            if re.fullmatch(r"phy_(dec|err|valid)\[\d+\]", fields[0]):
+                toggles[fields[0]] = int(fields[1])
+    return toggles
+
+
+def unit_of(name, level):
+    """The RTL unit of an instance. At the top the eight partitions' units are summed."""
+    placed = re.match(r"u_part_\d+/", name)
+    name = name[placed.end():] if placed else name
+    match = re.match(r"([^./]+)[./]", name)
+    unit = match.group(1) if match else "no unit"
+    if level == "dfea_top":
+        unit = f"{'partitions' if placed else 'top'}: {unit}"
+    return unit
+
+
+def register_of(name):
+    """A register's name without its placement, bit index and cell suffix."""
+    name = re.sub(r"^u_part_\d+/", "", name)
+    return re.sub(r"(\[\d+\])*(\$.*)?$", "", name)
+
+
+def ingress(arguments):
+    lines = []
+    errors = []
+    gates_open = []
+
+    def say(line=""):
+        lines.append(line)
+        print(line)
+
+    say("Ingress power at TT (0.70 V) with random PHY words outside any window")
+    say()
+    runs = {}
+    for level, traffic, still in (("dfea_part", arguments.part, arguments.idle_part),
+                                  ("dfea_top", arguments.top, arguments.idle_top)):
+        run = {}
+        for kind, path in (("traffic", traffic), ("reset", still)):
+            label = f"{level} {'PHY traffic' if kind == 'traffic' else 'from reset'}"
+            folder = os.path.dirname(os.path.abspath(path))
+            try:
+                summary = read_summary(path)
+                check_level(level, label, summary, arguments.cycles, say, errors)
+                run[kind] = (summary, read_instances(os.path.join(folder, "instances.tsv")),
+                             read_port_toggles(os.path.join(folder, "activity.tsv")))
+            except FileNotFoundError as missing:
+                errors.append(f"{label}: no file {missing.filename}")
+            except Unparsed as unparsed:
+                errors.append(f"{label}: unparsed line {unparsed}")
+            say()
+        if len(run) < 2:
+            continue
+
+        # PHY inputs
+        moving, still_ports = run["traffic"][2], run["reset"][2]
+        if len(moving) != PHY_PORT_BITS[level] or len(still_ports) != PHY_PORT_BITS[level]:
+            errors.append(f"{level}: {len(moving)} and {len(still_ports)} PHY input bits in the dumps, "
+                          f"not {PHY_PORT_BITS[level]}")
+        quiet = sorted(name for name, count in moving.items() if count == 0)
+        if quiet:
+            errors.append(f"{level}: {len(quiet)} PHY input bits never toggle under PHY traffic, first {quiet[:3]}")
+        busy = sorted(name for name, count in still_ports.items() if count)
+        if busy:
+            errors.append(f"{level}: {len(busy)} PHY input bits toggle in the run from reset, first {busy[:3]}")
+        if moving:
+            counts = sorted(moving.values())
+            say(f"{level}: {len(counts)} PHY input bits toggle {counts[0]} to {counts[-1]} times in "
+                f"{arguments.cycles} cycles, {sum(counts) / len(counts) / arguments.cycles:.3f} a cycle on average")
+        if set(run["traffic"][1]) != set(run["reset"][1]):
+            errors.append(f"{level}: the two runs' instance tables name different instances")
+            continue
+        gates_verdict(level, run["traffic"][0], say, errors, gates_open)
+        say()
+        runs[level] = run
+
+    # FIGURES
+    titles = {"dfea_part": "partition", "dfea_top": "whole engine"}
+    if runs:
+        say("Power (mW)")
+        say()
+        say(f"{'':16}{'from reset':>12}{'PHY traffic':>13}{'change':>10}")
+        for level, run in runs.items():
+            before = mw(level_total(run["reset"][0]["groups"]["all"]))
+            after = mw(level_total(run["traffic"][0]["groups"]["all"]))
+            say(f"{titles[level]:16}{before:>12.3f}{after:>13.3f}{after - before:>+10.3f}  "
+                f"({100 * (after - before) / before:+.1f}%)")
+        if "dfea_top" in runs:
+            engine = mw(level_total(runs["dfea_top"]["traffic"][0]["groups"]["all"]))
+            say()
+            say(f"With PHY traffic the whole engine draws {100 * engine / BASELINE_ENGINE_MW:.1f}% of release 1.1's "
+                f"idle {BASELINE_ENGINE_MW:.3f} mW ({BASELINE_RUN}).")
+        say()
+        say("Change by group, dynamic and leakage (mW)")
+        say()
+        say(f"{'':16}" + "".join(f"{titles[level]:>14}" for level in runs))
+        for category in CATEGORIES + ["leakage"]:
+            values = []
+            for level, run in runs.items():
+                if category == "leakage":
+                    change = sum(run["traffic"][0]["groups"]["all"][name][2] - run["reset"][0]["groups"]["all"][name][2]
+                                 for name in CATEGORIES)
+                else:
+                    change = sum(run["traffic"][0]["groups"]["all"][category][index]
+                                 - run["reset"][0]["groups"]["all"][category][index] for index in (0, 1))
+                values.append(mw(change))
+            say(f"{category:16}" + "".join(f"{value:>+14.3f}" for value in values))
+
+    for level, run in runs.items():
+        traffic, reset = run["traffic"][1], run["reset"][1]
+        units = {}
+        registers = {}
+        for name, (group, _, _, total) in traffic.items():
+            change = total - reset[name][3]
+            unit = units.setdefault(unit_of(name, level), {})
+            unit[group] = unit.get(group, 0.0) + change
+            if group == "registers":
+                entry = registers.setdefault(register_of(name), [0, 0.0])
+                entry[0] += 1
+                entry[1] += change
+        scope = "whole engine, the eight partitions summed" if level == "dfea_top" else "partition"
+        say()
+        say(f"Change by unit, {scope}, units that moved by more than 1 uW (mW)")
+        say()
+        say(f"{'':24}" + "".join(f"{category:>11}" for category in CATEGORIES) + f"{'total':>11}")
+        for unit, groups in sorted(units.items(), key=lambda item: -sum(item[1].values())):
+            if abs(sum(groups.values())) < 1e-6:
+                continue
+            say(f"{unit:24}" + "".join(f"{mw(groups.get(category, 0.0)):>+11.3f}" for category in CATEGORIES)
+                + f"{mw(sum(groups.values())):>+11.3f}")
+        say()
+        say(f"Registers that take the change, {scope}, those that moved by more than 1 uW (mW)")
+        say()
+        for name, (count, change) in sorted(registers.items(), key=lambda item: -item[1][1]):
+            if abs(change) >= 1e-6:
+                say(f"{name:40}{count:>7} registers{mw(change):>+11.3f}")
+    say()
+
+    for error in errors:
+        say(f"FAIL {error}")
+    if errors:
+        say("ingress power: FAIL, the check could not judge")
+        status = 2
+    elif gates_open:
+        say(f"ingress power: FAIL, clock gates open under PHY traffic in {' and '.join(gates_open)}")
+        status = 1
+    else:
+        say("ingress power: figures recorded, no limit")
         status = 0
     with open(arguments.report, "w") as report:
         report.write("\n".join(lines) + "\n")
@@ -393,10 +613,21 @@ def main():
     command.add_argument("--part", required=True)
     command.add_argument("--top", required=True)
     command.add_argument("--cycles", type=int, required=True)
+    command.add_argument("--title", default="Idle power at TT (0.70 V) from simulated activity")
+    command.add_argument("--gates-closed", action="store_true")
+    command = commands.add_parser("ingress")
+    command.add_argument("report")
+    command.add_argument("--part", required=True)
+    command.add_argument("--top", required=True)
+    command.add_argument("--idle-part", required=True)
+    command.add_argument("--idle-top", required=True)
+    command.add_argument("--cycles", type=int, required=True)
     arguments = parser.parse_args()
     if arguments.command == "reduce":
         reduce(arguments)
         return 0
+    if arguments.command == "ingress":
+        return ingress(arguments)
     return judge(arguments)
 
 

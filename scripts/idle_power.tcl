@@ -259,13 +259,19 @@ set clock_table [open $::env(IDLE_CLOCKS) w]
 puts $clock_table "net\tgated\ttoggles\tduty"
 set clock_annotated 0
 set clock_toggling 0
+set gated_nets 0
+set gated_toggling {}
 foreach item $clock_nets {
   lassign $item name gated
+  incr gated_nets $gated
   if {[info exists activity($name)]} {
     lassign $activity($name) toggles duty
     incr clock_annotated
     if {$toggles > 0} {
       incr clock_toggling
+      if {$gated} {
+        lappend gated_toggling $name
+      }
     }
   } else {
     lassign {- -} toggles duty
@@ -274,6 +280,10 @@ foreach item $clock_nets {
 }
 close $clock_table
 note "clock nets [llength $clock_nets] annotated $clock_annotated toggling $clock_toggling"
+note "gated clock nets $gated_nets toggling [llength $gated_toggling]"
+if {[llength $gated_toggling]} {
+  note "note gated clock nets that toggle, first: [lrange $gated_toggling 0 4]"
+}
 if {[llength $data_loads]} {
   note "note clock nets reach [llength $data_loads] register data pins, first: [lrange $data_loads 0 4]"
 }
