@@ -8,8 +8,11 @@ TOOLS_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
 
 # LAYOUT
 # The flow runs every OpenROAD step in the layout tool, which takes the same
-# command line and scripts.
-LAYOUT_FLOW_ARGS = OPENROAD_EXE=$(LAYOUT_EXE)
+# command line and scripts. At the top its repairs price a period's 1% at
+# 10% of area, not the default 2.7%: the strip holds 15 times the cells'
+# area in free sites, and at 1,100 MHz the ECO stopped 18 ps short of its
+# margin with "further steps gained less than they cost" (run l13-1).
+LAYOUT_FLOW_ARGS = OPENROAD_EXE=$(LAYOUT_EXE) $(if $(filter dfea_top,$(LEVEL)),PNR_AREA_PER_PERIOD=10)
 LAYOUT_SHELL = $(LAYOUT_EXE) -no_init -no_splash -threads $(THREADS) -exit
 
 # SYNTHESIS
@@ -26,6 +29,10 @@ define synthesis-summary
 endef
 
 # SIMULATION
+# Options that keep a simulation on one thread, for checks that run beside
+# other jobs.
+SIMULATION_ONE_THREAD = --threads 1 --build-threads 1
+
 # $(1): top module, $(2): file list, $(3): plusargs, $(4): log.
 define run-simulation
 	$(SIMULATOR_EXE) sim -f $(2) --top $(1) $(3) > $(4) 2>&1 || { tail -20 $(4); exit 1; }
