@@ -46,8 +46,13 @@ module mc_if
   logic [2:0]            end_write_ptr;
   logic [2:0]            end_read_ptr;
   logic                  end_ready;
-  logic                  rsp_load;
-  logic                  rsp_taken;
+  logic [1:0]            status_next;
+  logic                  valid_held;      // next response state with mc_rsp_ready low
+  logic [1:0]            status_held;
+  logic [2:0]            read_ptr_held;
+  logic                  valid_taken;     // and with mc_rsp_ready high
+  logic [1:0]            status_taken;
+  logic [2:0]            read_ptr_taken;
 
   logic [2:0]            held;
   logic [3:0]            held_total;
@@ -116,10 +121,19 @@ module mc_if
 
   // RESPONSE REGISTER
   // mc_rsp_ready enables this register directly, because the response must
-  // change at the edge that takes it.
+  // change at the edge that takes it. The next state for each value of ready
+  // comes from registers alone, and ready only selects between them, so that
+  // the port's 475 ps budget leaves its path one mux deep.
   assign end_ready = (end_write_ptr != end_read_ptr);
-  assign rsp_taken = mc_rsp_valid && mc_rsp_ready;
-  assign rsp_load = end_ready && (!mc_rsp_valid || mc_rsp_ready);
+  assign status_next = end_refused_q[end_read_ptr[1:0]] ? STATUS_REFUSED : STATUS_DONE;
+
+  assign valid_held = mc_rsp_valid || end_ready;
+  assign status_held = (!mc_rsp_valid && end_ready) ? status_next : mc_rsp_status;
+  assign read_ptr_held = end_read_ptr + {2'b00, !mc_rsp_valid && end_ready};
+
+  assign valid_taken = end_ready;
+  assign status_taken = end_ready ? status_next : (mc_rsp_valid ? STATUS_DONE : mc_rsp_status);
+  assign read_ptr_taken = end_read_ptr + {2'b00, end_ready};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -128,17 +142,10 @@ module mc_if
       end_read_ptr <= '0;
       taken_ptr <= '0;
     end else begin
-      if (rsp_load) begin
-        mc_rsp_valid <= 1'b1;
-        mc_rsp_status <= end_refused_q[end_read_ptr[1:0]] ? STATUS_REFUSED : STATUS_DONE;
-        end_read_ptr <= end_read_ptr + 3'd1;
-      end else if (rsp_taken) begin
-        mc_rsp_valid <= 1'b0;
-        mc_rsp_status <= STATUS_DONE;
-      end
-      if (rsp_taken) begin
-        taken_ptr <= taken_ptr + 3'd1;
-      end
+      mc_rsp_valid <= mc_rsp_ready ? valid_taken : valid_held;
+      mc_rsp_status <= mc_rsp_ready ? status_taken : status_held;
+      end_read_ptr <= mc_rsp_ready ? read_ptr_taken : read_ptr_held;
+      taken_ptr <= mc_rsp_ready ? taken_ptr + {2'b00, mc_rsp_valid} : taken_ptr;
     end
   end
 

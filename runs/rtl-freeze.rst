@@ -36,3 +36,24 @@ and the top's wiring of them, which make applies to a copy of the sources
 356a6b6, so that make still rebuilds the 1.0 layouts. The bench and model
 changes are a second patch, ``eco/bench.patch``. Both levels were built again
 as an ECO on the 1.0 layouts and signed off (``runs/release-1.1.rst``).
+
+Release 1.3
+-----------
+
+Release 1.3 changes one module after the freeze, ``mc_if``, for the speed
+grade of 1,100 MHz. The reason is the timing of the ``mc_*`` ports. In the
+baseline (runs/grade-baseline-1.rst, the 1.2 layouts timed at 0.909 ns) the
+worst path of the top was ``mc_rsp_ready`` to ``u_mc_if.mc_rsp_status[1]``
+at -28.3 ps, and after the layout of run l13-5 sign-off's slack check still
+failed on ``mc_rsp_ready`` to ``u_mc_if.end_read_ptr[2]`` at -3.6 ps, the
+top's worst path. The response register's next state went through six gates
+after the port.
+
+The response register now takes its next state for ready low and for ready
+high from registers alone, and ``mc_rsp_ready`` only selects between the two.
+No register, port or cycle changes. The old and new module were proved
+equivalent register for register by Yosys (``equiv_make``, ``equiv_simple``
+and ``equiv_induct`` on the 84 register bits, all proven), and the locked
+benches run unchanged on the new RTL. The interface specification, with the
+top's ports, now says that ``mc_rsp_ready`` enables the
+response register directly.
