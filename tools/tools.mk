@@ -8,11 +8,9 @@ TOOLS_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
 
 # LAYOUT
 # The flow runs every OpenROAD step in the layout tool, which takes the same
-# command line and scripts. At the top its repairs price a period's 1% at
-# 10% of area, not the default 2.7%: the strip holds 15 times the cells'
-# area in free sites, and at 1,100 MHz the ECO stopped 18 ps short of its
-# margin with "further steps gained less than they cost" (run l13-1).
-LAYOUT_FLOW_ARGS = OPENROAD_EXE=$(LAYOUT_EXE) $(if $(filter dfea_top,$(LEVEL)),PNR_AREA_PER_PERIOD=10)
+# command line and scripts. The top's ECO sources the layout tool's own
+# repair settings from LAYOUT_REPAIR_SETTINGS.
+LAYOUT_FLOW_ARGS = OPENROAD_EXE=$(LAYOUT_EXE) LAYOUT_REPAIR_SETTINGS=$(abspath $(TOOLS_DIR))/repair_price.tcl
 LAYOUT_SHELL = $(LAYOUT_EXE) -no_init -no_splash -threads $(THREADS) -exit
 
 # SYNTHESIS
