@@ -314,9 +314,31 @@ for {set chain 0} {$chain < 8} {incr chain} {
 set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
 verdict chain_balance [expr {$spread <= 1}] "lengths $lengths"
 verdict chain_coverage [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops on the chains"
+
+# SCAN FLOPS AND CLOCK GATES
+# A spare flop has its clock pin on a tie cell's net, so it is neither a
+# clock sink nor a scan flop.
+proc is_spare_flop {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ne "CLK"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+        return 1
+      }
+    }
+    return 0
+  }
+  return 0
+}
+
 # The clock gates hold a latch but no state of the design. Each must take
 # scan_en as its test enable, so that it passes the clock in shift.
 set plain_flops {}
+set spare_flops 0
 set gates 0
 set gates_off_scan {}
 set scan_enable_net [[$block findBTerm scan_en] getNet]
@@ -329,10 +351,15 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] && ![is_scan_flop $inst]} {
-    lappend plain_flops [$inst getName]
+    if {[is_spare_flop $inst]} {
+      incr spare_flops
+    } else {
+      lappend plain_flops [$inst getName]
+    }
   }
 }
-verdict scan_flops [expr {[llength $plain_flops] == 0}] "[llength $plain_flops] flops without scan [lrange $plain_flops 0 4]"
+verdict scan_flops [expr {[llength $plain_flops] == 0}] \
+  "[llength $plain_flops] flops without scan [lrange $plain_flops 0 4], $spare_flops spare flops off the chains"
 verdict gate_test_enable [expr {[llength $gates_off_scan] == 0}] \
   "[expr {$gates - [llength $gates_off_scan]}] of $gates clock gates with scan_en as test enable [lrange $gates_off_scan 0 4]"
 

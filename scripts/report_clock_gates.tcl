@@ -59,7 +59,8 @@ foreach corner $::env(CORNERS) property {arrival_max_rise arrival_min_rise} {
     }
     set pin [get_pins [$inst getName]/[[$clock_pin getMTerm] getName]]
     set arrival [get_property $pin $property]
-    if {$arrival eq "" || $arrival eq "INF"} continue
+    # Spare flops have their clock pins tied, so they carry no arrival.
+    if {$arrival eq "" || ![string is double -strict $arrival] || abs($arrival) > 1e20} continue
     dict lappend groups $class $arrival
     if {$gate ne ""} {
       dict lappend groups "gate $gate" $arrival

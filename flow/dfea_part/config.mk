@@ -65,6 +65,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_HOME)/flow/$(DESIGN_NAME)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_HOME)/flow/$(DESIGN_NAME)/scan_enable_buffer.tcl
 
+# Spare groups for a metal-only ECO, added by spares.tcl at the end of global
+# placement. The grid over the rows is at most SPARE_PITCH_UM in x and y.
+export SPARE_PITCH_UM = 36
+export SPARE_MIN_GROUPS = 12
+
 # CLOCK TREE
 # Port budgets follow the tree, so the constraints are read again once it is
 # built and repair runs after that. The tree is SLVT, in clusters of at most

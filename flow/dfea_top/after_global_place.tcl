@@ -8,3 +8,4 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 source [file join [file dirname [info script]] scan_enable_buffer.tcl]
 source [file join [file dirname [info script]] datapath_placement.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] spares.tcl]

@@ -70,6 +70,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_R
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_HOME)/flow/$(DESIGN_NAME)/after_global_place.tcl
 
+# Spare groups for a metal-only ECO, added by spares.tcl at the end of global placement. Each band of
+# rows (the south margin and the strip) gets its own grid of at most SPARE_PITCH_UM.
+export SPARE_PITCH_UM = 50
+export SPARE_MIN_GROUPS = 48
+
 # CLOCK TREE
 # The trunk and H-tree are placed by clock_trunk.tcl, which also names the nets that the tree builder may
 # work on. The local trees are LVT, as in the partition.
