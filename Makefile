@@ -298,11 +298,11 @@ ECO_ROUNDS = $(shell seq 1 $(words $(ECO_MODES)))
 # $(1): round, $(2): mode.
 define eco-round
 $(FLOW) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_2_eco_$(1)_$(2) STAGE_DB=$@ \
-	  ECO_SDC=$(ROOT)/constraints/$(LEVEL)/$(2).sdc ECO_SPEF=$(OUT)/reports/eco_$(1)_$(2).spef \
+	  ECO_SDC=$(ROOT)/constraints/$(LEVEL)/$(2).sdc ECO_SPEF=$(OUT)/reports/eco_$(1)_$(2).spef ECO_TRIM=$(if $(filter 1,$(1)),1,0) \
 	  ECO_DRC_REPORT=$(OUT)/reports/eco_$(1)_$(2)_drc.rpt EXTRACTION_EXE=$(EXTRACTION_EXE) \
 	  EXTRACTION_SCRIPT=$(EXTRACTION_SCRIPT) > /dev/null
 	grep -E '^eco:|Number of violations' $(FLOW_LOGS)/5_2_eco_$(1)_$(2).log | tail -2
-	grep -q 'Number of violations = 0' $(FLOW_LOGS)/5_2_eco_$(1)_$(2).log
+	grep 'Number of violations' $(FLOW_LOGS)/5_2_eco_$(1)_$(2).log | tail -1 | grep -q 'Number of violations = 0\.'
 
 endef
 
@@ -475,10 +475,12 @@ signoff: layouts
 	$(MAKE) -k --no-print-directory own-checks
 	! test -f $(CHECKS)/levels.failed || { echo "sign-off failed at $$(cat $(CHECKS)/levels.failed)"; exit 1; }
 
-own-checks: flat-timing slvt-share scan-shift reset-x ir-map ir-corners bist-netlist bist-abort idle-power
+own-checks: flat-timing slvt-share scan-shift reset-x ir-map ir-corners bist-netlist bist-abort idle-power clock-enables \
+  code-steps
 
 own-checks-bad: flat-timing-bad slvt-share-bad scan-shift-bad reset-x-bad ir-map-bad \
-  ir-corners-bad bist-netlist-bad bist-abort-bad idle-power-bad
+  ir-corners-bad bist-netlist-bad bist-abort-bad idle-power-bad idle-power-activity-bad idle-power-ingress-bad \
+  clock-enables-bad code-steps-bad
 
 # $(1): the check with its inputs, $(2): log, $(3): the failure that it must report.
 define expect-failure

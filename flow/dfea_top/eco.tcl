@@ -30,7 +30,48 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 
+# HOLD TRIM
+# Hold repair after the tree works on estimated wires with a 25 ps margin, and the kit's delay cells are
+# about three times slower at SS than at FF. On the memory controller and scan inputs, whose budgets leave
+# the least setup slack, it left chains of up to four delay cells (273 ps at SS) where hold needed about
+# 50 ps at FF, and these paths set the worst setup slack of l13-1. Each delay cell on such a chain takes
+# the fastest of the smaller candidates that keeps the hold margin at both corners, while the path misses
+# its setup margin. One cell changes at a time and the timer is updated before the next. The trim runs in
+# the first functional round alone, so that the shift round after it repairs any hold that shift mode
+# then lacks, and no later round takes that delay out again.
+set trim_candidates {BUFx2_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
+set trimmed 0
+set trim_ports [expr {[info exists ::env(ECO_TRIM)] && $::env(ECO_TRIM) ? {mc_req_valid mc_req_op[*] mc_req_step[*] mc_rsp_ready scan_in[*]} : {}}]
+foreach port [expr {[llength $trim_ports] ? [get_ports $trim_ports] : {}}] {
+  set net [get_nets -of_objects $port]
+  while {[llength $net]} {
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {[llength $loads] != 1} break
+    set cell [get_cells -of_objects $loads]
+    set master [get_property $cell ref_name]
+    if {![regexp {^(HB|BUF)} $master]} break
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    if {[regexp {^HB} $master] && [get_property $output slack_max] < $::env(ECO_SETUP_MARGIN)} {
+      foreach candidate $trim_candidates {
+        if {$candidate eq $master} break
+        replace_cell $cell $candidate
+        if {[get_property $output slack_min] >= $::env(ECO_HOLD_MARGIN)} {
+          puts "eco: [get_full_name $cell] from $master to $candidate on [get_full_name $port]"
+          incr trimmed
+          break
+        }
+        replace_cell $cell $master
+      }
+    }
+    set net [get_nets -of_objects $output]
+  }
+}
+puts "eco: $trimmed delay cells trimmed on input ports"
+
 # REPAIR
+# The layout tool's own settings for the repair come from the tools' folder.
+source $::env(LAYOUT_REPAIR_SETTINGS)
+
 # Setup and hold only. A repair of slew and load here buffered some 950 long wires and cost 40 ps of
 # setup. Only new and resized cells may move: every other cell is locked while the new ones are legalized.
 set before [dict create]
@@ -121,5 +162,11 @@ dict for {name net} $nets {
 }
 puts "eco: [llength $changed] new or resized cells, [dict size $nets] nets routed again"
 global_route -end_incremental
-detailed_route -output_drc $::env(ECO_DRC_REPORT) -verbose 0
+# A call that stops with violations left goes on from its own wires in the next one. In l13-1 a single
+# call left 369 violations in the middle of the strip, where the crossbar output and update unit stand.
+for {set call 1} {$call <= 3} {incr call} {
+  detailed_route -output_drc $::env(ECO_DRC_REPORT) -verbose 0
+  if {[file size $::env(ECO_DRC_REPORT)] == 0} break
+  puts "eco: detailed route call $call left violations, routing again"
+}
 write_db $::env(STAGE_DB)
