@@ -785,6 +785,14 @@ Partition
        ``test_mode``). The bank does nothing at an edge with its enable low,
        so the gate changes no access.
 
+The tail of a gate is the number of cycles its enable may stay high after
+its group's last access: one for the corr gates, four for the flush gates,
+none for the gather and bank gates. At the top it is one for the crossbar
+output word, which ``gather_valid`` clears a cycle after the last response,
+and none for the other gates. ``make clock-enables`` holds every enable to
+its tail, and to being high in every cycle in which its registers take a
+new value (runs/clock-enables-1.rst).
+
 The enables come from free-running registers of ``part_ctrl`` and of the
 units themselves, and one enable net serves the five corr gates and one the
 five flush gates. Of about 4,770 registers of the partition, 3,388 (71%) are

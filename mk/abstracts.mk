@@ -1,14 +1,14 @@
-# ABSTRACTS AGAINST RELEASE 1.1
+# ABSTRACTS AGAINST RELEASE 1.2
 # The outline and every pin of each level's abstract, compared with release
-# 1.1's: the partition's view, and the top's hand-off abstract. Release
-# 1.1's come from its worktree (make release-1.1): its partition views, and
-# the top's abstract, which release-abstracts-1.1 writes there with 1.1's own
+# 1.2's: the partition's view, and the top's hand-off abstract. Release
+# 1.2's come from its worktree (make release-1.2): its partition views, and
+# the top's abstract, which release-abstracts-1.2 writes there with 1.2's own
 # hand-off rules.
-.PHONY: abstracts abstracts-bad release-abstracts-1.1
+.PHONY: abstracts abstracts-bad release-abstracts-1.2
 
 ABSTRACTS_OUT = $(CHECKS)/abstracts
-ABSTRACT_BASE = $(RELEASES_DIR)/1.1/build
-ABSTRACT_BASE_PART ?= $(ABSTRACT_BASE)/eco/dfea_part/views/dfea_part.lef
+ABSTRACT_BASE = $(RELEASES_DIR)/1.2/build
+ABSTRACT_BASE_PART ?= $(ABSTRACT_BASE)/dfea_part/views/dfea_part.lef
 ABSTRACT_BASE_TOP ?= $(ABSTRACT_BASE)/handoff/dfea_top/dfea_top.lef
 ABSTRACT_PART ?= $(ROOT)/$(BUILD_DIR)/dfea_part/views/dfea_part.lef
 ABSTRACT_TOP ?= $(HANDOFF)/dfea_top/dfea_top.lef
@@ -26,9 +26,9 @@ abstracts-bad:
 	if cmp -s $(ABSTRACT_PART) $(CHECKS)/bad/pin_moved.lef; then echo "$@: pin_moved.sed changed nothing"; exit 1; fi
 	$(call expect-failure,python3 $(ROOT)/scripts/compare_abstracts.py $(ABSTRACT_BASE_PART) $(CHECKS)/bad/pin_moved.lef,$(CHECKS)/bad/abstracts.log,FAIL signal pins: .* first that differ: bist_done)
 
-# The top's 1.1 abstract, written in the 1.1 worktree by its own hand-off
+# The top's 1.2 abstract, written in the 1.2 worktree by its own hand-off
 # rules from its final layout.
-release-abstracts-1.1:
-	test -d $(RELEASES_DIR)/1.1 || { echo "$@: no worktree; make release-1.1 first"; exit 1; }
-	cd $(RELEASES_DIR)/1.1 && $(MAKE) --no-print-directory LEVEL=dfea_top HANDOFF_UPSTREAM=as-built HANDOFF_RELEASE=1.1 \
+release-abstracts-1.2:
+	test -d $(RELEASES_DIR)/1.2 || { echo "$@: no worktree; make release-1.2 first"; exit 1; }
+	cd $(RELEASES_DIR)/1.2 && $(MAKE) --no-print-directory LEVEL=dfea_top HANDOFF_UPSTREAM=as-built HANDOFF_RELEASE=1.2 \
 	  THREADS=$(THREADS) $$(pwd -P)/build/handoff/dfea_top/dfea_top.lef

@@ -15,9 +15,10 @@ PART_CELL = "dfea_part"
 BANKS_PER_PART = 5
 PARTS = 8
 
-# Each busy bank draws 3 mW at peak. The bank's view has a typical corner only, and where its own figure
-# (internal and leakage) comes out lower, the difference is added to the bank.
-BANK_PEAK_W = 3.0e-3
+# Each busy bank draws 3 mW at peak at 1,050 MHz, so 3 mW times 1,100 / 1,050 at the 1,100 MHz grade. The
+# bank's view has a typical corner only, and where its own figure (internal and leakage) comes out lower,
+# the difference is added to the bank.
+BANK_PEAK_W = 3.0e-3 * 1100 / 1050
 
 # Pins whose activity the workload does not set, as a share of all pins, at most.
 UNSET_SHARE = 0.05
