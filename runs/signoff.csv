@@ -1,17 +1,17 @@
 name,figure,value
 dfea_part,bench_lost_uis,0
-dfea_part,cell_area_um2,4190.44
+dfea_part,cell_area_um2,4187.49
 dfea_part,core_area_um2,14248
 dfea_part,die_area_um2,14248
 dfea_part,excepted_endpoints,0
 dfea_part,exceptions,5
-dfea_part,hold_slack_ns,0.012478
-dfea_part,period_ns,0.952
-dfea_part,power_mw,27.4132
-dfea_part,setup_slack_ns,0.070142
-dfea_part,synth_cells,25057
+dfea_part,hold_slack_ns,0.007736
+dfea_part,period_ns,0.909
+dfea_part,power_mw,28.6415
+dfea_part,setup_slack_ns,0.03332
+dfea_part,synth_cells,24936
 dfea_part,timed_endpoints,36194
-dfea_part,wire_length_um,184027
+dfea_part,wire_length_um,185470
 dfea_top,bench_code_latency_cycles,10
 dfea_top,bench_lost_uis,0
 dfea_top,bench_update_pass_cycles,172

@@ -101,8 +101,11 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # The routed layout's last misses are repaired in func and then shift mode (eco.tcl). The repair after
 # the tree works on estimated wires, and the port budgets move with the clock arrivals. The margins cover
 # sign-off's extraction, which read the routed layout 16 ps slower on the longest setup paths and 8 ps
-# tighter on hold than the router's own (top-route-20 against top-signoff-2).
-export ECO_SETUP_MARGIN = 20
+# tighter on hold than the router's own (top-route-20 against top-signoff-2). The ECO times both corners
+# in one session, where the port budgets' reference register is the one nearest the mean at both, while
+# sign-off times one corner a session: on the mc_rsp_ready path the last round read +14.4 ps where
+# sign-off read -4.6 ps (run l13-6), so setup takes 35 ps.
+export ECO_SETUP_MARGIN = 35
 export ECO_HOLD_MARGIN = 15
 
 # FINAL LAYOUT
