@@ -526,7 +526,7 @@ case and its result on the final layouts.
    * - W7
      - ``scan_in`` paths cannot miss setup in ``shift``, so listing them in the trim can only remove hold delay.
      - minor
-     - In ``func`` the partitions' views keep setup checks on ``scan_in``, and at l13-1 ``scan_in[2]`` to ``u_part_0`` was the second-worst setup path (+1.0 ps) behind an HB3 port buffer; the shift round restores shift-mode hold.
+     - Confirmed: with ``scan_in`` in the trim, ``scan_in[65]`` missed hold in ``shift`` at FF by 6.1 ps at sign-off (run l13-7). The scan inputs were taken out of the trim.
      - Sign-off ``slack`` of the top in ``func`` and ``shift``.
      - not yet run on the 1.3 layouts
    * - W8

@@ -1536,8 +1536,7 @@ the same paths.
        direct inputs, which are three times slower at SS than at FF (273 ps
        at SS where about 50 ps at FF is needed). The response register's
        enable takes ``mc_rsp_ready`` through six gates.
-     - On the routed layout, each delay cell of an ``mc_*`` or ``scan_in``
-       input chain whose path misses its setup margin takes the fastest
+     - On the routed layout, each delay cell of an ``mc_*`` input chain whose path misses its setup margin takes the fastest
        smaller cell that keeps the hold margin at SS and FF (the ECO's hold
        trim, in its first functional round only, so that the shift round
        that follows restores any hold that mode ``shift`` needs). The port

@@ -104,7 +104,9 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # tighter on hold than the router's own (top-route-20 against top-signoff-2). The ECO times both corners
 # in one session, where the port budgets' reference register is the one nearest the mean at both, while
 # sign-off times one corner a session: on the mc_rsp_ready path the last round read +14.4 ps where
-# sign-off read -4.6 ps (run l13-6), so setup takes 35 ps.
+# sign-off read -4.6 ps (run l13-6), so setup takes 35 ps. Hold stays at 15 ps: at 25 ps the shift round
+# put hold delay on the memory controller inputs that left their functional setup at +1.1 ps in the
+# ECO's own reading (run l13-8).
 export ECO_SETUP_MARGIN = 35
 export ECO_HOLD_MARGIN = 15
 

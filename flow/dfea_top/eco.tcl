@@ -32,16 +32,17 @@ foreach corner $::env(CORNERS) {
 
 # HOLD TRIM
 # Hold repair after the tree works on estimated wires with a 25 ps margin, and the kit's delay cells are
-# about three times slower at SS than at FF. On the memory controller and scan inputs, whose budgets leave
-# the least setup slack, it left chains of up to four delay cells (273 ps at SS) where hold needed about
-# 50 ps at FF, and these paths set the worst setup slack of l13-1. Each delay cell on such a chain takes
+# about three times slower at SS than at FF. On the memory controller inputs, whose budget leaves the
+# least setup slack, it left chains of up to four delay cells (273 ps at SS) where hold needed about 50 ps
+# at FF, and these paths set the worst setup slack of l13-1. The scan inputs are left out: trimmed in
+# l13-7, one of them missed hold in shift mode at sign-off. Each delay cell on such a chain takes
 # the fastest of the smaller candidates that keeps the hold margin at both corners, while the path misses
 # its setup margin. One cell changes at a time and the timer is updated before the next. The trim runs in
 # the first functional round alone, so that the shift round after it repairs any hold that shift mode
 # then lacks, and no later round takes that delay out again.
 set trim_candidates {BUFx2_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
 set trimmed 0
-set trim_ports [expr {[info exists ::env(ECO_TRIM)] && $::env(ECO_TRIM) ? {mc_req_valid mc_req_op[*] mc_req_step[*] mc_rsp_ready scan_in[*]} : {}}]
+set trim_ports [expr {[info exists ::env(ECO_TRIM)] && $::env(ECO_TRIM) ? {mc_req_valid mc_req_op[*] mc_req_step[*] mc_rsp_ready} : {}}]
 foreach port [expr {[llength $trim_ports] ? [get_ports $trim_ports] : {}}] {
   set net [get_nets -of_objects $port]
   while {[llength $net]} {
