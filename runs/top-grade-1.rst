@@ -1,4 +1,4 @@
-Closing the top at 1,100 MHz (runs l13-1 to l13-6)
+Closing the top at 1,100 MHz (runs l13-1 to l13-9)
 ==================================================
 
 Each run built both levels from the RTL with ``make layouts`` at 0.909 ns.
@@ -72,7 +72,27 @@ folder of their own on the partition of l13-4.
        +19.7, +15.2 (shift, hold) and +14.4 ps on OpenROAD's
        extraction, with 92, 385 and 13 cells changed and no violation
        left. The flow's own final report reads +3.4 ps setup and
-       +17.1 ps hold at FF.
+       +17.1 ps hold at FF. Sign-off's slack check: -4.6 ps on
+       ``mc_rsp_ready`` to ``u_mc_if.mc_rsp_status[0]``, where the ECO had
+       read +14.4 ps.
+   * - l13-7
+     - ECO setup margin 35 ps
+     - The ECO reached +35.4 ps in its first round and +22.1 ps after the
+       shift round. Sign-off: setup +21.6 ps at SS (``mc_req_step[4]``),
+       but hold in ``shift`` at FF -6.1 ps on ``scan_in[65]`` to a
+       crossbar stage, a scan input whose delay cell the trim had
+       reduced.
+   * - l13-8
+     - ECO hold margin 25 ps
+     - The shift round added hold delay on the ``mc_*`` inputs and the
+       last functional round ended at +1.1 ps on ``u_mc_if.req_valid_q``.
+       Stopped before sign-off.
+   * - l13-9
+     - hold margin 15 ps again, scan inputs out of the trim
+     - ECO rounds at +32.0, +15.1 (shift, hold) and +19.1 ps
+       (``u_mc_if.req_op_q[0]``), no violation left. The flow's final
+       report reads +29.9 ps setup and +16.8 ps hold at FF. These are the
+       layouts of release 1.3.
 
 The top's repairs were sensitive to small changes of the netlist: the same
 placement script gave +4.7 ps after the tree in l13-1 and -180 ps in l13-5,
