@@ -23,6 +23,45 @@ with_output_to_variable setup_messages {
   check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 }
 
+# SPARE FLOPS
+# The spare flops have their clock pins on a tie cell's net, so they are
+# unclocked on purpose. They are taken out of the unclocked list, which
+# must then hold nothing else.
+set spare_flops 0
+set kept {}
+set in_unclocked 0
+set unclocked {}
+foreach line [split $setup_messages \n] {
+  if {[regexp {^Warning: There are \d+ unclocked register/latch pins\.} $line]} {
+    set in_unclocked 1
+    continue
+  }
+  if {$in_unclocked && [regexp {^\s+(\S+)$} $line -> name]} {
+    set tied 0
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins $name]] -filter "direction == output"] {
+      if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+        set tied 1
+      }
+    }
+    if {$tied} {
+      incr spare_flops
+    } else {
+      lappend unclocked $name
+    }
+    continue
+  }
+  set in_unclocked 0
+  lappend kept $line
+}
+if {[llength $unclocked]} {
+  lappend kept "Warning: [llength $unclocked] unclocked register pins that are not tied spares." \
+    {*}[lmap name $unclocked { string cat "  " $name }]
+}
+set setup_messages [string trim [join $kept \n]]
+if {$setup_messages ne ""} {
+  append setup_messages \n
+}
+
 # SLACK BY CORNER
 set report [open $::env(TIMING_REPORT) w]
 puts $report "mode $::env(TIMING_MODE), global placement, wires estimated from the placement"
@@ -36,6 +75,7 @@ puts $report "constraint messages: [expr {[string length [string trim $sdc_messa
 puts -nonewline $report $sdc_messages
 puts $report "check_setup: [expr {[string length [string trim $setup_messages]] ? {} : {clean}}]"
 puts -nonewline $report $setup_messages
+puts $report "spare flops with tied clocks: $spare_flops"
 close $report
 
 report_checks -corner slow -path_delay max -group_path_count 10 -format end >> $::env(TIMING_REPORT)
