@@ -15,16 +15,16 @@ dfea_part,wire_length_um,185470
 dfea_top,bench_code_latency_cycles,10
 dfea_top,bench_lost_uis,0
 dfea_top,bench_update_pass_cycles,172
-dfea_top,cell_area_um2,3472.94
+dfea_top,cell_area_um2,3562.13
 dfea_top,core_area_um2,185765
 dfea_top,die_area_um2,188907
-dfea_top,excepted_endpoints,3692
+dfea_top,excepted_endpoints,3316
 dfea_top,exceptions,38
-dfea_top,hold_slack_ns,0.014694
-dfea_top,max_delays_ns,5.952
-dfea_top,period_ns,0.952
+dfea_top,hold_slack_ns,0.003209
+dfea_top,max_delays_ns,5.909
+dfea_top,period_ns,0.909
 dfea_top,power_mw,223.285
-dfea_top,setup_slack_ns,0.014486
-dfea_top,synth_cells,8733
+dfea_top,setup_slack_ns,0.010601
+dfea_top,synth_cells,8755
 dfea_top,timed_endpoints,54107
-dfea_top,wire_length_um,646738
+dfea_top,wire_length_um,620777
