@@ -492,55 +492,55 @@ case and its result on the final layouts.
      - serious
      - The loop is not retimed in 1.3. The plan states that a retiming needs two stages, a six-cycle gate tail and a new interface timing first, and that the flush loop's +20.9 ps rests partly on the typical-only bank view.
      - The locked benches' flush hazard runs on the RTL and both final netlists (sign-off ``bench`` and ``gatesim``).
-     - not yet run on the 1.3 layouts
+     - Locked benches PASS on the RTL and, in sign-off's ``gatesim``, on both final netlists (1.3 sign-off runs of both levels).
    * - W2
      - An ``mc_*`` handshake with ready low for one cycle and for many: a registered ``mc_rsp_ready`` would give a response twice; the interface said that every ``mc_*`` input is registered.
      - serious
      - ``mc_rsp_ready`` enables the response register directly, as in 1.2, and the interface specification now says so. The response logic is not changed, so no cycle changes.
      - The locked top bench's handshake runs with ready low for one and several cycles (``workload``, ``mc``), on the RTL and both final netlists.
-     - not yet run on the 1.3 layouts
+     - Locked top bench PASS, 17 runs, on the RTL and the final netlist; top setup +10.6 ps at SS (1.3 sign-off).
    * - W3
      - A code update while an APB write lands on the same bit.
      - none
      - The update bus has one writer and APB code writes are served only while idle, as in 1.2.
      - Locked top bench.
-     - not yet run on the 1.3 layouts
+     - Locked top bench PASS (1.3 sign-off).
    * - W4
      - A BIST run at speed on the bank paths, whose views are typical-only: no slack is given for them, and the netlist BIST runs untimed.
      - minor
      - The bank paths are timed at SS and FF with a 10% derate on the bank and marked as estimates; no figure gives the derate at which they reach zero slack.
      - Sign-off ``slack`` in mode ``mbist``; ``make bist-netlist``.
-     - not yet run on the 1.3 layouts
+     - Sign-off ``slack`` PASS in ``mbist`` at SS and FF at both levels; ``make bist-netlist`` PASS on both final netlists. The zero-slack derate of the bank paths was not computed.
    * - W5
      - A change between ``func``, ``mbist`` and ``shift``.
      - none
      - ``shift`` keeps its 10 ns ``tck``; ``mbist`` shares the core period; the gates pass ``tck`` through ``scan_en``.
      - Sign-off ``slack`` in every mode at SS and FF; ``make scan-shift``.
-     - not yet run on the 1.3 layouts
+     - Sign-off ``slack`` PASS in every mode at SS and FF at both levels; ``make scan-shift`` PASS, 8 and 68 chains.
    * - W6
      - The hold trim changes cells one at a time but names no corner or mode: it could take out delay that mode ``shift`` needs, and a later round could take out delay that the shift round put back.
      - serious
      - The trim checks hold at SS and FF with the functional constraints, runs in the first functional ECO round only, and the shift round after it repairs shift-mode hold on extracted wires.
      - Sign-off ``slack`` (hold) in every mode at SS and FF; the final stage reports of the top.
-     - not yet run on the 1.3 layouts
+     - Sign-off ``slack`` PASS in every mode: worst hold +3.2 ps (top, ``shift``, FF), +7.7 ps (partition, FF); flat hold +3.1 ps in ``shift`` at FF.
    * - W7
      - ``scan_in`` paths cannot miss setup in ``shift``, so listing them in the trim can only remove hold delay.
      - minor
      - Confirmed: with ``scan_in`` in the trim, ``scan_in[65]`` missed hold in ``shift`` at FF by 6.1 ps at sign-off (run l13-7). The scan inputs were taken out of the trim.
      - Sign-off ``slack`` of the top in ``func`` and ``shift``.
-     - not yet run on the 1.3 layouts
+     - Top hold in ``shift`` at FF +3.2 ps after the change (1.3 sign-off).
    * - W8
      - Moving the gather second stage three quarters of the way to the middle: its clock comes from the partition's gate beside the partition's local root, so the move lengthens its clock.
      - serious
      - Tried in l13-2, where the path out of the stage got worse (-124 ps before the ECO against -66 ps). The stage stays halfway, as in 1.2.
      - Runs l13-2 and l13-3; sign-off ``slack`` and ``clocks`` of the top.
-     - not yet run on the 1.3 layouts
+     - Top setup +10.6 ps at SS with the stage halfway (1.3 sign-off).
    * - W9
      - The response register's six gates after ``mc_rsp_ready`` have no fix.
      - minor
-     - After the ECO the response paths are no longer the worst at the top; the RTL is not changed. A recoding with ``mc_rsp_ready`` as the last select is the fallback, with no cycle change.
+     - Confirmed at sign-off after run l13-5 (-3.6 ps on ``mc_rsp_ready`` to ``end_read_ptr[2]``). The response register was recoded with ``mc_rsp_ready`` as its last select, with no register, port or cycle change (runs/rtl-freeze.rst).
      - Sign-off ``slack`` of the top and flat timing.
-     - not yet run on the 1.3 layouts
+     - Top setup +10.6 ps at SS, the ``mc_*`` paths no longer the worst (1.3 sign-off).
    * - W10
      - A register stage on the update return path moves the settle count, which the locked benches check.
      - minor
@@ -552,16 +552,16 @@ case and its result on the final layouts.
      - minor
      - The plan gives 45.5 ps at 0.909 ns and derives the 282 ps.
      - Sign-off ``clocks`` (port skew).
-     - not yet run on the 1.3 layouts
+     - Port registers 21.4 ps (top) and 22.6 ps (partition) from the mean at SS, against 45.5 ps (1.3 sign-off ``clocks``).
    * - W12
      - The spare flops are not scan flops, and their tied clocks leave unclocked endpoints.
      - minor
      - Spares are off the chains by the release's own target, and the plan says that an ECO using a spare flop must say so. Their data pins are tied and their outputs open, so no timing path starts or ends in one.
      - ``make spare-report``; sign-off ``constrained`` and ``structure``.
-     - not yet run on the 1.3 layouts
+     - ``make spare-report`` PASS at both levels; sign-off ``constrained`` and ``structure`` PASS at both levels.
    * - W13
      - The flush loop's margin rests partly on the bank's typical-only view.
      - minor
      - Marked as an estimate in the plan.
      - Sign-off ``slack`` of the partition.
-     - not yet run on the 1.3 layouts
+     - Partition setup +33.3 ps at SS (1.3 sign-off); bank paths estimates.
