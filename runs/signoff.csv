@@ -23,7 +23,7 @@ dfea_top,exceptions,38
 dfea_top,hold_slack_ns,0.003209
 dfea_top,max_delays_ns,5.909
 dfea_top,period_ns,0.909
-dfea_top,power_mw,223.285
+dfea_top,power_mw,233.567
 dfea_top,setup_slack_ns,0.010601
 dfea_top,synth_cells,8755
 dfea_top,timed_endpoints,54107
