@@ -485,8 +485,8 @@ case and its result on the final layouts.
      - The idle run cannot show an enable left high after a window, pass or BIST run, ingress power under PHY traffic, or leakage at SS, and the bank share rests on the model.
      - note
      - Listed in the plan; the bank figures are marked as estimates.
-     - Not covered: the idle run starts from reset.
-     - open
+     - ``make idle-power``: from release 1.3 also idle after a window, a pass, a BIST run and APB traffic, and with the PHY inputs toggling.
+     - 1.3 layouts: after activity 3.649 mW a partition and 32.092 mW the engine, no gated clock net toggling; ingress with PHY traffic 5.707 mW and 49.987 mW (runs/release-1.3.rst). Leakage at SS is still not measured.
    * - W1
      - A back-to-back flush to one word after a retiming of the read-add-write loop: one added stage puts the write of word w in the read slot of word w+2, a read and a write in one cycle on a single-port bank.
      - serious

@@ -1472,9 +1472,12 @@ gates 0.1 mW and leakage 0.7 mW, about 3.4 mW in all. The banks draw
 nothing while their gates are closed.
 
 The idle run starts from reset, holds the PHY inputs still and runs at TT
-alone. It cannot show an enable that stays high after a window, a pass or a
-BIST run, the ingress registers' power under PHY traffic outside training,
-or leakage at SS, which is about seven times that at TT. The bank figures
+alone. From release 1.3 two more runs stand beside it: one idle after a
+window, an update pass, a BIST run and APB traffic, held to the same
+targets and to no gated clock net toggling, and one with the PHY inputs
+toggling outside a window, whose ingress power is recorded against no limit
+(runs/idle-power-2.rst). None shows leakage at SS, which is about seven
+times that at TT. The bank figures
 rest on the typical-only view, so most of the saving is an estimate.
 
 Sign-off's power on the workload comes from the same kind of activity, read

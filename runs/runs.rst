@@ -396,3 +396,129 @@ ps. Each name has a record beside this file.
      - 0
      - 0
      - clean-signoff-5 layouts
+   * - ``grade-baseline-1``
+     - both, flat
+     - release 1.2 layouts (clean-signoff-5) timed at 0.909 ns; failing endpoints by class (runs/grade-baseline-1.rst)
+     - -28.3
+     - -1,004.0
+     - +11.3
+     - not run
+     - not run
+     - 1.2 layouts
+   * - ``l13-1``
+     - both
+     - final of the partition; top ECO round 1 left 369 router violations (runs/top-grade-1.rst)
+     - +1.9 (ECO)
+     - 0
+     - +9.1 (partition)
+     - 0
+     - 369
+     - 28,616 and 31,743 cells
+   * - ``l13-2``
+     - both
+     - spares, ECO hold trim, second gather stage moved: top -169 ps after the tree, ECO route not closed
+     - -103.8 (routed)
+     - not read
+     - +6.5 (partition)
+     - 0
+     - left
+     - 28,616 cells (partition)
+   * - ``l13-3``
+     - dfea_part
+     - partition hold margin 20 ps: global route one track over; stopped
+     - not read
+     - not read
+     - not read
+     - 1
+     - not run
+     - -
+   * - ``l13-4``
+     - both
+     - mc_if queue's read side to placement: top -240 ps after the tree, global route one track over; stopped
+     - -240 (tree)
+     - not read
+     - not read
+     - 1
+     - not run
+     - -
+   * - ``l13-5``
+     - both
+     - 1.2 placement of mc_if with the ECO changes: sign-off slack -3.6 ps (mc_rsp_ready)
+     - -3.6 (sign-off)
+     - -7.0
+     - +10.5
+     - 0
+     - 0
+     - 31,743 cells
+   * - ``l13-6``
+     - both
+     - mc_if response recoded, ECO repair price: sign-off slack -4.6 ps (mc_rsp_ready)
+     - -4.6 (sign-off)
+     - -4.6
+     - +1.9 (shift)
+     - 0
+     - 0
+     - 28,075 cells
+   * - ``l13-7``
+     - both
+     - ECO setup margin 35 ps: setup met (+21.6), hold in shift -6.1 ps on a trimmed scan input
+     - +21.6 (sign-off)
+     - 0
+     - -6.1 (shift, FF)
+     - 0
+     - 0
+     - 29,129 cells
+   * - ``l13-8``
+     - dfea_top
+     - ECO hold margin 25 ps: the shift round cost the mc_* inputs their setup (+1.1 ps in the ECO); stopped before sign-off
+     - +1.1 (ECO)
+     - 0
+     - not read
+     - 0
+     - 0
+     - -
+   * - ``l13-9``
+     - both
+     - scan inputs out of the trim, hold margin 15 ps: the release 1.3 layouts
+     - +10.6 (sign-off)
+     - 0
+     - +3.2 (shift, FF)
+     - 0
+     - 0
+     - 28,616 and 29,155 cells
+   * - ``part-signoff-1.3``
+     - dfea_part
+     - layouts of l13-9: SIGNOFF PASS, 29 passed, and SIGNOFF PASS in its release run (record 15 of 15)
+     - +33.3
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 28,616 cells
+   * - ``top-signoff-1.3``
+     - dfea_top
+     - layouts of l13-9: 25 passed, power, ir and levels could not read the partition's report, record held 1.2's figures (runs/release-1.3.rst)
+     - +10.6
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 29,155 cells
+   * - ``top-release-1.3``
+     - dfea_top
+     - release run of the same layout: SIGNOFF PASS, 30 passed, lock, levels, goals and record 18 of 18
+     - +10.6
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 29,155 cells
+   * - ``release-1.2-rebuilt``
+     - both
+     - make release-1.2 (commit 04b4e55, 1,050 MHz): both levels SIGNOFF PASS, own checks PASS, DEFs equal clean-signoff-5's
+     - +14.5
+     - 0
+     - +14.7
+     - 0
+     - 0
+     - 1.2 layouts
