@@ -191,7 +191,10 @@ from the top's release run, since the normal run lost those checks.
        0.807% (share 2.5%); the two added, 0.988% VDD and 1.095% VSS,
        against 3%
    * - IR at every corner
-     - @IR_CORNERS@
+     - PASS: worst 1.251% VSS at SS against 3%, each bank topped up to
+       3.14 mW at peak; partition at most 0.366% (SS VDD) of its 0.5%, top at
+       most 0.945% (SS VSS) of its 2.5%; the typical solve equals sign-off's
+       drop within 0.03%
    * - idle power from reset (TT)
      - PASS: partition 3.647 mW (limit 5.0), engine 32.079 mW, 16.0% of
        1.1's 200.771 mW (limit 25%)
@@ -218,7 +221,9 @@ from the top's release run, since the normal run lost those checks.
 four-state reset, IR map, BIST netlist, BIST abort twice, clock enables,
 code steps, spare report, idle power after activity and under PHY traffic)
 ended with exit 0: each check failed on its bad input with the failure it
-must report. ``idle-power-bad`` and ``ir-corners-bad`` were @BAD_REST@
+must report. ``ir-corners-bad`` failed as it must too. ``idle-power-bad`` was not run:
+it reads release 1.1's sign-off outputs, which ``make release-1.1``
+rebuilds, and that was not run for this release.
 
 Release 1.2 rebuilt
 -------------------
