@@ -79,40 +79,40 @@ All ports are on ``core_clk``. Every input except ``core_clk``,
 ``core_rst_n``, ``scan_en`` and ``test_mode`` goes into a register beside its
 pin, and every output comes from one.
 
-====================  =====  ==================================================
-port                  dir    meaning
-====================  =====  ==================================================
-``core_clk``          in     core clock, 1,100 MHz; ``tck`` in mode shift
-``core_rst_n``        in     synchronous reset, active low, from the top's
-                             reset synchronizer
-``phy_dec[159:0]``    in     decisions, ``[8*b + u]``
-``phy_err[159:0]``    in     error signs, ``[8*b + u]``
-``phy_valid[4:0]``    in     one bit for each nibble
-``phy_code[719:0]``   out    codes, ``[36*b + 6*c +: 6]``
-``win_open``          in     the window is open (see Windows)
-``win_step[4:0]``     in     the window's step; held while ``win_open`` is high
-``win_idle``          out    no window open, nothing left to flush, no bank
-                             clear and no BIST running
-``gth_req_valid``     in     gather request
-``gth_req_bit[4:0]``  in     local bit, 0 to 19
-``gth_req_step[4:0]`` in     step of the counters to read
-``gth_req_codes``     in     1: return the bit's codes instead of its counters
-``gth_rsp_valid``     out    gather response
-``gth_rsp_data[127:0]`` out  gather word
-``upd_valid``         in     code update
-``upd_all``           in     1: apply to all 20 bits; 0: to ``upd_bit`` alone
-``upd_bit[4:0]``      in     local bit, 0 to 19
-``upd_op[11:0]``      in     operation for code ``c`` at ``[2*c +: 2]``
-``upd_value[35:0]``   in     value for code ``c`` at ``[6*c +: 6]``, for load
-``bist_run``          in     memory BIST request, a level
-``bist_done``         out    BIST finished; held until ``bist_run`` falls
-``bist_fail``         out    bank fail flags, one a cycle, while ``bist_done``
-                             reports (see BIST); low otherwise
-``scan_in[7:0]``      in     scan chain inputs
-``scan_out[7:0]``     out    scan chain outputs
-``scan_en``           in     scan shift enable
-``test_mode``         in     1 in scan modes; holds every bank disabled
-====================  =====  ==================================================
+=========================  =====  ==================================================
+port                       dir    meaning
+=========================  =====  ==================================================
+``core_clk``               in     core clock, 1,100 MHz; ``tck`` in mode shift
+``core_rst_n``             in     synchronous reset, active low, from the top's
+                                  reset synchronizer
+``phy_dec[159:0]``         in     decisions, ``[8*b + u]``
+``phy_err[159:0]``         in     error signs, ``[8*b + u]``
+``phy_valid[4:0]``         in     one bit for each nibble
+``phy_code[719:0]``        out    codes, ``[36*b + 6*c +: 6]``
+``win_open``               in     the window is open (see Windows)
+``win_step[4:0]``          in     the window's step; held while ``win_open`` is high
+``win_idle``               out    no window open, nothing left to flush, no bank
+                                  clear and no BIST running
+``gth_req_valid``          in     gather request
+``gth_req_bit[4:0]``       in     local bit, 0 to 19
+``gth_req_step[4:0]``      in     step of the counters to read
+``gth_req_codes``          in     1: return the bit's codes instead of its counters
+``gth_rsp_valid``          out    gather response
+``gth_rsp_data[127:0]``    out    gather word
+``upd_valid``              in     code update
+``upd_all``                in     1: apply to all 20 bits; 0: to ``upd_bit`` alone
+``upd_bit[4:0]``           in     local bit, 0 to 19
+``upd_op[11:0]``           in     operation for code ``c`` at ``[2*c +: 2]``
+``upd_value[35:0]``        in     value for code ``c`` at ``[6*c +: 6]``, for load
+``bist_run``               in     memory BIST request, a level
+``bist_done``              out    BIST finished; held until ``bist_run`` falls
+``bist_fail``              out    bank fail flags, one a cycle, while ``bist_done``
+                                  reports (see BIST); low otherwise
+``scan_in[7:0]``           in     scan chain inputs
+``scan_out[7:0]``          out    scan chain outputs
+``scan_en``                in     scan shift enable
+``test_mode``              in     1 in scan modes; holds every bank disabled
+=========================  =====  ==================================================
 
 Gather
 ~~~~~~
@@ -136,14 +136,14 @@ Code update
 An update sampled at edge t changes ``phy_code`` at edge t + 1 (the code
 register loads then). For each code the operation is:
 
-========  ========  ==============================================
-``op``    name      effect
-========  ========  ==============================================
-00        hold      no change
-01        step up   +1, saturating at 63
-10        step down -1, saturating at 0
-11        load      takes ``upd_value[6*c +: 6]``
-========  ========  ==============================================
+========  =========  ==============================================
+``op``    name       effect
+========  =========  ==============================================
+00        hold       no change
+01        step up    +1, saturating at 63
+10        step down  -1, saturating at 0
+11        load       takes ``upd_value[6*c +: 6]``
+========  =========  ==============================================
 
 ``upd_all`` applies the same operations to every bit. Only one update
 arrives in a cycle, since the bus has one writer at the top, so two updates
