@@ -211,6 +211,11 @@ from the top's release run, since the normal run lost those checks.
    * - spare report
      - PASS at both levels, at every stage from global placement to the
        final DEF
+   * - spare trial
+     - PASS on the release partition: one NAND2 rebuilt from a spare by
+       wiring alone, sign-off ``frozen`` 5 of 5 with ``base_layers``
+       (``cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0
+       nets_rerouted=4``)
    * - abstracts against 1.2
      - PASS at both levels (``make abstracts`` against the 1.2 worktree's
        partition view and top hand-off abstract): outline, class, pin set
