@@ -39,16 +39,30 @@ FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 # CONTINUOUS INTEGRATION
 # The README's test command: the benches, coverage and mutants of both levels,
 # the partition through global placement with its checks, and the early
-# constraint checks of the top on its synthesized netlist.
+# constraint checks of the top on its synthesized netlist. The three strands
+# share no files, so they run side by side; the top's function checks are
+# the longest. The flow strand stays serial, since its steps share the
+# partition's build folder.
 SIGNOFF_CI = lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_PART_JOBS ?= $(SIGNOFF_JOBS)
+SIGNOFF_TOP_JOBS ?= $(SIGNOFF_JOBS)
 
-.PHONY: test test-function early-top
-test: test-function ci-part early-top
+.PHONY: test test-function test-function-part test-function-top test-flow early-top
+test:
+	$(MAKE) --no-print-directory -j3 test-function-part test-function-top test-flow
 
-test-function:
-	signoff run signoff/dfea_part.toml --only $(SIGNOFF_CI) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/dfea_part.ci
-	signoff run signoff/dfea_top.toml --only $(SIGNOFF_CI) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/dfea_top.ci
+test-function: test-function-part test-function-top
+
+test-function-part:
+	signoff run signoff/dfea_part.toml --only $(SIGNOFF_CI) -j $(SIGNOFF_PART_JOBS) --out $(BUILD_DIR)/signoff/dfea_part.ci
+
+test-function-top:
+	signoff run signoff/dfea_top.toml --only $(SIGNOFF_CI) -j $(SIGNOFF_TOP_JOBS) --out $(BUILD_DIR)/signoff/dfea_top.ci
+
+test-flow:
+	$(MAKE) --no-print-directory -j1 ci-part
+	$(MAKE) --no-print-directory -j1 early-top
 
 # The top's synthesis reads the partition's timing views, so the partition
 # goes through to its views first.
