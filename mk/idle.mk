@@ -165,22 +165,23 @@ idle-power-part: $(CELL_MODELS)
 	cat $(IDLE_OUT)/dfea_part/summary.txt
 
 idle-power-1.1: IDLE_BASELINE = 1
-idle-power-1.1 idle-power-bad: IDLE_OUT = $(CHECKS)/idle_power_1.1
-idle-power-1.1 idle-power-bad: PART_NETLIST = $(IDLE_BASELINE_SIGNOFF)/dfea_part/layout/final.v
-idle-power-1.1 idle-power-bad: TOP_NETLIST = $(IDLE_BASELINE_SIGNOFF)/dfea_top/layout/final.v
-idle-power-1.1 idle-power-bad: PART_PARASITICS = $(IDLE_BASELINE_SIGNOFF)/dfea_part/parasitics
-idle-power-1.1 idle-power-bad: TOP_PARASITICS = $(IDLE_BASELINE_SIGNOFF)/dfea_top/parasitics
+idle-power-1.1: IDLE_OUT = $(CHECKS)/idle_power_1.1
+idle-power-1.1: PART_NETLIST = $(IDLE_BASELINE_SIGNOFF)/dfea_part/layout/final.v
+idle-power-1.1: TOP_NETLIST = $(IDLE_BASELINE_SIGNOFF)/dfea_top/layout/final.v
+idle-power-1.1: PART_PARASITICS = $(IDLE_BASELINE_SIGNOFF)/dfea_part/parasitics
+idle-power-1.1: TOP_PARASITICS = $(IDLE_BASELINE_SIGNOFF)/dfea_top/parasitics
 
-# The check must fail on release 1.1's partition dump with the clock tree
+# The check must fail on the partition's dump from reset with the clock tree
 # nets cut out. The power engine would then carry the clock port's rate
 # through the buffers by itself, as it would through a clock gate, and give
-# much the same figure. The top's run of make idle-power-1.1 stands beside it.
+# much the same figure. The dumps are those of make idle-power on the
+# release's netlists; the top's run stands beside the cut partition.
 IDLE_BAD_OUT = $(CHECKS)/idle_power_bad
 
 idle-power-bad:
 	rm -rf $(IDLE_BAD_OUT) && mkdir -p $(IDLE_BAD_OUT)/dfea_part
-	test -f $(IDLE_OUT)/dfea_part/idle.vcd || { echo "$@: no dump in $(IDLE_OUT)/dfea_part, make idle-power-1.1 first"; exit 1; }
-	test -f $(IDLE_OUT)/dfea_top/summary.txt || { echo "$@: no top run in $(IDLE_OUT)/dfea_top, make idle-power-1.1 first"; exit 1; }
+	test -f $(IDLE_OUT)/dfea_part/idle.vcd || { echo "$@: no dump in $(IDLE_OUT)/dfea_part, make idle-power first"; exit 1; }
+	test -f $(IDLE_OUT)/dfea_top/summary.txt || { echo "$@: no top run in $(IDLE_OUT)/dfea_top, make idle-power first"; exit 1; }
 	sed -f $(ROOT)/tests/cases/idle_clock_nets_cut.sed $(IDLE_OUT)/dfea_part/idle.vcd > $(IDLE_BAD_OUT)/dfea_part/idle.vcd
 	test $$(grep -c '^\$$var' $(IDLE_BAD_OUT)/dfea_part/idle.vcd) -lt $$(grep -c '^\$$var' $(IDLE_OUT)/dfea_part/idle.vcd) || \
 	  { echo "$@: the cut took no net out of the dump"; exit 1; }

@@ -22,22 +22,25 @@ bist-abort: $(CELL_MODELS)
 	    echo "bist-abort: simulation status $$status, last line $$(tail -1 $(BIST_ABORT_OUT)/sim.log)"; exit 1; fi
 
 # The bench must fail where bist_fail goes on after the fall, and where a new
-# run keeps the flags that a stopped report did not send. Each case is a copy
-# of part_bist.sv made by its script in tests/cases.
-BIST_ABORT_SOURCE = $(filter %/part_bist.sv,$(RTL_FILES))
+# run keeps the flags that a stopped report did not send. It must also fail on
+# the top's surviving mutants 8 and 101 of the release 1.3 mutation check,
+# each of which makes a partition report early: the top hides that, since it
+# waits for all eight partitions. Each case is a copy of one RTL file made by
+# its script in tests/cases, which changes every instance of the module where
+# the mutation check changed one.
 
-# $(1): case.
+# $(1): case, $(2): RTL file.
 define bist-abort-case
 	mkdir -p $(BIST_ABORT_BAD)/$(1)
-	sed -f $(ROOT)/tests/cases/$(1).sed $(BIST_ABORT_SOURCE) > $(BIST_ABORT_BAD)/$(1)/part_bist.sv
-	if cmp -s $(BIST_ABORT_SOURCE) $(BIST_ABORT_BAD)/$(1)/part_bist.sv; then \
-	  echo "$@: $(1).sed changed nothing in part_bist.sv"; exit 1; fi
+	sed -f $(ROOT)/tests/cases/$(1).sed $(filter %/$(2),$(RTL_FILES)) > $(BIST_ABORT_BAD)/$(1)/$(2)
+	if cmp -s $(filter %/$(2),$(RTL_FILES)) $(BIST_ABORT_BAD)/$(1)/$(2); then \
+	  echo "$@: $(1).sed changed nothing in $(2)"; exit 1; fi
+	$(call expect-failure,$(MAKE) --no-print-directory bist-abort BIST_ABORT_OUT=$(BIST_ABORT_BAD)/$(1) \
+	  RTL_FILES="$(filter-out %/$(2),$(RTL_FILES)) $(BIST_ABORT_BAD)/$(1)/$(2)",$(BIST_ABORT_BAD)/$(1).log,$(3))
 endef
 
 bist-abort-bad:
-	$(call bist-abort-case,bist_flags_after_fall)
-	$(call expect-failure,$(MAKE) --no-print-directory bist-abort BIST_ABORT_OUT=$(BIST_ABORT_BAD)/bist_flags_after_fall \
-	  RTL_FILES="$(filter-out %/part_bist.sv,$(RTL_FILES)) $(BIST_ABORT_BAD)/bist_flags_after_fall/part_bist.sv",$(BIST_ABORT_BAD)/bist_flags_after_fall.log,fall at D+[0-3]. edge D+[1-4]: bist_fail is 1. expected 0)
-	$(call bist-abort-case,bist_flags_kept)
-	$(call expect-failure,$(MAKE) --no-print-directory bist-abort BIST_ABORT_OUT=$(BIST_ABORT_BAD)/bist_flags_kept \
-	  RTL_FILES="$(filter-out %/part_bist.sv,$(RTL_FILES)) $(BIST_ABORT_BAD)/bist_flags_kept/part_bist.sv",$(BIST_ABORT_BAD)/bist_flags_kept.log,clean run after the fall at D.[0-9]. edge D+[0-4]: bist_fail is 1. expected 0)
+	$(call bist-abort-case,bist_flags_after_fall,part_bist.sv,fall at D+[0-3]. edge D+[1-4]: bist_fail is 1. expected 0)
+	$(call bist-abort-case,bist_flags_kept,part_bist.sv,clean run after the fall at D.[0-9]. edge D+[0-4]: bist_fail is 1. expected 0)
+	$(call bist-abort-case,bist_clear_skipped,part_ctrl.sv,reference run: bist_done rose 2[0-9]* edges after bist_run)
+	$(call bist-abort-case,bist_last_element_short,part_bist.sv,reference run: bist_done rose 2[0-9]* edges after bist_run)
