@@ -72,3 +72,39 @@ define run-equivalence
 	cd $(1) && $(EQUIVALENCE_EXE) --config job.yaml > equivalence.log 2>&1; status=$$?; tail -5 equivalence.log; \
 	  if [ $$status -ne 0 ]; then echo "equivalence: not proved, exit $$status"; exit 1; fi
 endef
+
+# A netlist of Yosys's gate cells against the RTL of one module, with the
+# registers paired one to one, so that a pass is the strict claim. The whole
+# check is one command in a subshell, so that expect-failure can wrap it.
+# $(1): folder of the check, $(2): top module, $(3): RTL files, $(4): netlist,
+# $(5): clocks.
+MUTANT_EQUIVALENCE_WALL_S = 300
+
+define run-mutant-equivalence
+( rm -rf $(1) && mkdir -p $(1)/in && \
+  $(SYNTHESIS_EXE) ref --top $(2) -o $(1)/in/reference.v --findings $(1)/reference.findings $(3) \
+    > $(1)/reference.log 2>&1 || { tail $(1)/reference.log; exit 1; }; \
+  cp $(4) $(1)/in/netlist.v && \
+  { echo "input_paths:"; \
+    echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+    echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
+    echo "verilog_design1_top: '$(2)'"; \
+    echo "verilog_design2_top: '$(2)'"; \
+    echo "registers: paired"; \
+    echo "golden_x: free"; \
+    echo "coarse_cells: true"; \
+    echo "fine_cells: both"; \
+    echo "clock: [$(subst $(space),$(comma) ,$(strip $(5)))]"; \
+    echo "threads: 1"; \
+    echo "budget_wall_s: $(MUTANT_EQUIVALENCE_WALL_S)"; \
+    echo "report_json: report.json"; \
+    echo "trace_vcd: difference.vcd"; \
+  } > $(1)/job.yaml && \
+  cd -P $(1) && { $(EQUIVALENCE_EXE) --config job.yaml > equivalence.log 2>&1; status=$$?; }; \
+  sed -n -E 's/^.*\] (Found difference for .*|Verdict: .*)$$/\1/p' equivalence.log; \
+  case $$status in \
+    0) echo "equivalence: proved";; \
+    1) echo "equivalence: the designs differ, see $(1)/report.json"; exit 1;; \
+    *) echo "equivalence: not proved, exit $$status"; exit 1;; \
+  esac )
+endef
