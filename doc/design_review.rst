@@ -510,7 +510,7 @@ case and its result on the final layouts.
      - minor
      - The bank paths are timed at SS and FF with a 10% derate on the bank and marked as estimates; no figure gives the derate at which they reach zero slack.
      - Sign-off ``slack`` in mode ``mbist``; ``make bist-netlist``; ``make bank-derate``.
-     - Sign-off ``slack`` PASS in ``mbist`` at SS and FF at both levels; ``make bist-netlist`` PASS on both final netlists. Run bank-derate-1 (release 1.3 partition, ``func`` and ``mbist`` alike, each factor confirmed by re-timing to within 0.01 ps) gives the derate on the bank's typical view at zero slack: at SS the clock-to-output may reach 2.20 times its 218 ps before the BIST compare fails (flush read 3.73, gather read 2.47), and the 50 ps setup check 4.27 times (bank write) and 5.90 times (flush write). At FF the read paths keep hold down to 0.13 times the typical delay, and the BIST compare even with no bank delay. The bank's hold check may grow only 1.53 times (26.4 ps of hold slack from the flush's ``sum_q`` to ``wd_in``), and sign-off's 10% bank derate covers the delays, not the checks.
+     - Sign-off ``slack`` PASS in ``mbist`` at SS and FF at both levels; ``make bist-netlist`` PASS on both final netlists. Run bank-derate-1 (release 1.3 partition, ``func`` and ``mbist`` alike, each factor confirmed by re-timing to within 0.01 ps) gives the derate on the bank's typical view at zero slack: at SS the clock-to-output may reach 2.20 times its 218 ps before the BIST compare fails (flush read 3.73, gather read 2.47), and the 50 ps setup check 4.27 times (bank write) and 5.90 times (flush write). At FF the read paths keep hold down to 0.14 times the typical delay (flush read; gather read 0.13), and the BIST compare even with no bank delay. The bank's hold check may grow only 1.53 times (26.4 ps of hold slack from the flush's ``sum_q`` to ``wd_in``), and sign-off's 10% bank derate covers the delays, not the checks.
    * - W5
      - A change between ``func``, ``mbist`` and ``shift``.
      - none

@@ -522,3 +522,21 @@ ps. Each name has a record beside this file.
      - 0
      - 0
      - 1.2 layouts
+   * - ``clean-signoff-6``
+     - both
+     - release 1.3.1: ``make signoff THREADS=12`` in a fresh clone of 0713bc6 beside the locked files, 06:16 to 08:26 UTC, exit 0; both levels PASS with ``lock``, ``equiv``, ``rtl``, ``goals``, ``record`` and ``levels``, DEFs equal l13-9's; own checks PASS, and every bad case fails in ``make own-checks-bad`` after it (runs/release-1.3.1.rst)
+     - +10.6
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 28,616 and 29,155 cells
+   * - ``release-1.3.1``
+     - both
+     - release runs (``--release``) on clean-signoff-6's outputs: partition SIGNOFF PASS (06:21 to 06:49 UTC), top SIGNOFF PASS, 30 passed with ``lock``, ``levels``, ``goals`` 5 of 5 and ``record`` 18 of 18 (07:37 to 08:52); ``make handoff`` PASS at both levels, manifests name these runs (runs/release-1.3.1.rst)
+     - +10.6
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - clean-signoff-6 layouts
