@@ -323,7 +323,7 @@ Notes on the rows:
   so this is the whole effect of the second corner. Sign-off's OpenROAD
   chooses other registers again (``u_sweep_seq.win_remaining[10]``,
   ``u_gather_xbar.gen_part[0].stage1_data[90]``), because the constraint
-  helper takes another branch in the layout tool. The registers were chosen
+  helper script of sign-off takes another branch in the layout tool. The registers were chosen
   again at the end of each session.
 - The ECO's last-round SPEF is ``eco_3_func.spef`` for setup and
   ``eco_2_shift.spef`` for hold, each written at the start of its round,

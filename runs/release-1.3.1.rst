@@ -4,7 +4,7 @@ Release 1.3.1 (clean-signoff-6)
 Release 1.3.1 is release 1.3 signed off by one ``make signoff`` from a fresh
 clone. The design, pins, outlines, constraints and the 0.909 ns core period
 are those of 1.3, and the layouts repeat run l13-9 (its DEFs byte for byte). It adds
-the tests and analyses that the review of 1.3 asked for: own tests for the
+tests and analyses for 1.3's open items: own tests for the
 survivors of sign-off's mutation check, the bank derate at zero slack
 (review case W4), the ECO's correlation with sign-off, every bad case in
 ``make own-checks-bad``, a faster ``make test`` and ``make release-1.3``.
@@ -356,8 +356,8 @@ review's list, so the table names the change too.
      - ``make clock-enables``, ``make code-steps``
      - caught, as in 1.3 (runs/clock-enables-1.rst, runs/code-steps-1.rst)
 
-The issue's "top 99" is the partition's mutant 99: the top's draw has no
-survivor 99.
+1.3's README listed the partition's mutant 99 among the top's survivors; the
+top's draw has no survivor 99.
 
 Bank derate at zero slack
 -------------------------
@@ -501,6 +501,9 @@ Continuous integration
    * - 1.3.1, commit 252f0c0
      - 1,183 s
      - 1,179 s
+   * - 1.3.1, commit a20bc8a
+     - 924 s
+     - 921 s
 
 In 1.3's trial the four steps of ``make test`` ran one after another, and the
 top's ``mutants`` check alone took 1,032 s. That trial ran while the top's
@@ -511,6 +514,8 @@ the top's (10 jobs), and the partition's flow followed by the top's early
 checks (4 threads). No check was dropped or shortened. The trial of 252f0c0
 ran in a fresh clone with an emptied environment and the apt step, beside
 runs of our own checks, and took 1,183 s, set by the top's function checks.
+The trial of a20bc8a, the release record's commit, ran the same way on an
+otherwise idle machine and passed in 924 s.
 
 
 
