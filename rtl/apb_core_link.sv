@@ -187,10 +187,13 @@ module apb_core_link
     end
   end
 
+  // The reply registers have no reset. The APB end takes the reply while it
+  // still sees link_ack and the core out of reset, which both reach it through
+  // synchronizers, so a core reset must leave the reply as it was served. A
+  // new reply is loaded only for a request captured after link_req has
+  // fallen, which the APB end lowers once it has taken the last one.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      link_rsp_data <= '0;
-    end else if (access_data_valid) begin
+    if (access_data_valid) begin
       link_rsp_data <= read_word;
     end else if (capture) begin
       link_rsp_data <= '0;
@@ -198,9 +201,7 @@ module apb_core_link
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      link_rsp_refused <= 1'b0;
-    end else if (acc_valid && acc_done) begin
+    if (acc_valid && acc_done) begin
       link_rsp_refused <= acc_refused;
     end
   end

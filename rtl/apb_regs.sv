@@ -3,7 +3,8 @@ module apb_regs
   import dfea_pkg::*;
 (
   input  logic                  clk,
-  input  logic                  rst_n,
+  input  logic                  rst_n,             // late APB reset (see RESET)
+  input  logic                  port_rst_n,        // the APB reset synchronizer's output
 
   // APB PORTS
   input  logic                  psel,
@@ -118,6 +119,16 @@ module apb_regs
   logic                  access_done;
   logic                  access_abort;
 
+  logic                  pready_q;
+
+  // RESET
+  // The registers take an APB reset one edge after the synchronizer's output
+  // falls, and pready is gated with that output, so it falls as soon as the
+  // reset is asserted. At every edge at which the registers take the reset,
+  // the port therefore already shows pready low: no transfer ends at an edge
+  // that the reset then drops.
+  assign pready = pready_q && port_rst_n;
+
   // STATUS SYNCHRONIZERS
   sync_bit u_sync_ack (.clk(clk), .d(link_ack), .q(ack_sync));
   sync_bit u_sync_alive (.clk(clk), .d(core_alive), .q(alive_sync));
@@ -129,8 +140,8 @@ module apb_regs
   // TRANSFER PHASES
   // A transfer starts in its setup phase, or in its access phase where the
   // setup phase fell in the last cycles of presetn.
-  assign start = psel && !pready && !access_pending;
-  assign finish = psel && penable && pready;
+  assign start = psel && !pready_q && !access_pending;
+  assign finish = psel && penable && pready_q;
 
   // ADDRESS DECODE
   assign index = paddr[11:2];
@@ -248,9 +259,11 @@ module apb_regs
 
   // Memory controller commands wait while this is high. It rises in the
   // setup phase of a settings write, one pclk period before the write
-  // completes, so the core sees it before any later command can start.
+  // completes, so the core sees it before any later command can start. It
+  // takes the reset at the first edge, so that commands wait for the reset
+  // settings as early as they can.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       settings_pending <= 1'b1;
     end else begin
       settings_pending <= (psel && pwrite && is_setting) || dirty || (link_state == LINK_WAIT_ACK);
@@ -300,7 +313,7 @@ module apb_regs
     if (!rst_n) begin
       access_pending <= 1'b0;
       access_sent <= 1'b0;
-      pready <= 1'b0;
+      pready_q <= 1'b0;
       pslverr <= 1'b0;
       prdata <= '0;
     end else begin
@@ -308,24 +321,24 @@ module apb_regs
         if (core_access && !refuse_now) begin
           access_pending <= 1'b1;
         end else begin
-          pready <= 1'b1;
+          pready_q <= 1'b1;
           pslverr <= !listed || (core_access && refuse_now);
           prdata <= pwrite ? '0 : read_value;
         end
       end else if (finish) begin
-        pready <= 1'b0;
+        pready_q <= 1'b0;
         pslverr <= 1'b0;
         prdata <= '0;
       end else if (access_done) begin
         access_pending <= 1'b0;
         access_sent <= 1'b0;
-        pready <= 1'b1;
+        pready_q <= 1'b1;
         pslverr <= link_rsp_refused;
         prdata <= link_rsp_data;
       end else if (access_abort) begin
         access_pending <= 1'b0;
         access_sent <= 1'b0;
-        pready <= 1'b1;
+        pready_q <= 1'b1;
         pslverr <= 1'b1;
         prdata <= '0;
       end else if (launch && access_pending) begin

@@ -53,7 +53,6 @@ module bist_ctrl
       guard <= '0;
       active <= 1'b0;
       done <= 1'b0;
-      fail <= '0;
     end else begin
       if (guard != '1) begin
         guard <= guard + 4'd1;
@@ -64,14 +63,12 @@ module bist_ctrl
             run_seq <= 1'b1;
             guard <= '0;
             active <= 1'b1;
-            fail <= '0;
             state <= BIST_RUN;
           end
         end
         BIST_RUN: begin
           if (&flags_seen && !done) begin
             done <= 1'b1;
-            fail <= flags;
           end
           if (!bist_req && guard >= MIN_RUN) begin
             run_seq <= 1'b0;
@@ -87,6 +84,17 @@ module bist_ctrl
           end
         end
       endcase
+    end
+  end
+
+  // The fail bits have no reset. The TAP takes them while its synchronized
+  // done is high, which lags done by two tck edges, so a core reset that
+  // clears done leaves them as the run set them. A new run clears them.
+  always_ff @(posedge clk) begin
+    if (rst_n && state == BIST_OFF && start) begin
+      fail <= '0;
+    end else if (rst_n && state == BIST_RUN && &flags_seen && !done) begin
+      fail <= flags;
     end
   end
 

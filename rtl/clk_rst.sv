@@ -14,6 +14,8 @@ module clk_rst
   output logic             clk_tap,
   output logic             rst_core_n,
   output logic             rst_apb_n,
+  output logic             rst_core_late_n,   // for the logic behind the handshake ports
+  output logic             rst_apb_late_n,
   output logic [PARTS-1:0] part_rst_n
 );
 
@@ -61,6 +63,29 @@ module clk_rst
   // controls the reset of every scanned flop.
   assign rst_core_n = test_mode ? core_rst_n : core_rst_sync_n;
   assign rst_apb_n = test_mode ? presetn : apb_rst_sync_n;
+
+  // LATE RESETS
+  // The logic behind the memory-controller ports takes an asserted core reset
+  // two edges after the one that samples the synchronizer's output low, and
+  // the logic behind the APB ports takes the APB reset one edge after it. Both
+  // are released with that output. The ports that hand over or take transfers
+  // are gated with the synchronizer's output itself, so they are low at every
+  // edge at which that logic takes the reset. The core side waits two edges
+  // because the reset port's hold delay for shift mode lies on its path to the
+  // ports.
+  logic [1:0] core_late_q;
+  logic       apb_late_q;
+
+  always_ff @(posedge clk_core) begin
+    core_late_q <= {core_late_q[0], rst_core_n};
+  end
+
+  always_ff @(posedge clk_apb) begin
+    apb_late_q <= rst_apb_n;
+  end
+
+  assign rst_core_late_n = rst_core_n || core_late_q[1];
+  assign rst_apb_late_n = rst_apb_n || apb_late_q;
 
   // PARTITION RESET REGISTERS
   for (genvar p = 0; p < PARTS; p++) begin : gen_part

@@ -61,6 +61,8 @@ module dfea_top
   logic                                clk_tap;
   logic                                rst_core_n;
   logic                                rst_apb_n;
+  logic                                rst_core_late_n;
+  logic                                rst_apb_late_n;
   logic [PARTS-1:0]                    part_rst_n;
 
   // COMMAND QUEUE
@@ -188,13 +190,16 @@ module dfea_top
     .clk_tap    (clk_tap),
     .rst_core_n (rst_core_n),
     .rst_apb_n  (rst_apb_n),
+    .rst_core_late_n (rst_core_late_n),
+    .rst_apb_late_n  (rst_apb_late_n),
     .part_rst_n (part_rst_n)
   );
 
   // MEMORY CONTROLLER
   mc_if u_mc_if (
     .clk           (clk_core),
-    .rst_n         (rst_core_n),
+    .rst_n         (rst_core_late_n),
+    .port_rst_n    (rst_core_n),
     .mc_req_valid  (mc_req_valid),
     .mc_req_ready  (mc_req_ready),
     .mc_req_op     (mc_req_op),
@@ -215,7 +220,8 @@ module dfea_top
   // APB REGISTERS
   apb_regs u_apb_regs (
     .clk               (clk_apb),
-    .rst_n             (rst_apb_n),
+    .rst_n             (rst_apb_late_n),
+    .port_rst_n        (rst_apb_n),
     .psel              (apb_psel),
     .penable           (apb_penable),
     .pwrite            (apb_pwrite),

@@ -3,7 +3,8 @@ module mc_if
   import dfea_pkg::*;
 (
   input  logic                  clk,
-  input  logic                  rst_n,
+  input  logic                  rst_n,         // late core reset (see RESET)
+  input  logic                  port_rst_n,    // the core reset synchronizer's output
 
   // MEMORY CONTROLLER PORTS
   input  logic                  mc_req_valid,
@@ -57,14 +58,30 @@ module mc_if
   logic [2:0]            held;
   logic [3:0]            held_total;
 
+  logic                  req_ready_q;
+  logic                  rsp_valid_q;
+
+  // RESET
+  // The registers take a core reset from the late reset, and the two
+  // handshake outputs are gated with the synchronizer's output, so they fall
+  // as soon as the reset is asserted. At every edge at which the queue
+  // or the response register takes the reset, the ports therefore already
+  // show ready and valid low: no command is handed over and no response taken
+  // at an edge that the reset then drops.
+  assign mc_req_ready = req_ready_q && port_rst_n;
+  assign mc_rsp_valid = rsp_valid_q && port_rst_n;
+
   // INPUT REGISTERS
+  // A request counts as handed over where the ready register was high. Where
+  // the port already showed the reset, the queue takes the reset before the
+  // request could start, so such a request is dropped with it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req_valid_q <= 1'b0;
       ready_seen_q <= 1'b0;
     end else begin
       req_valid_q <= mc_req_valid;
-      ready_seen_q <= mc_req_ready;
+      ready_seen_q <= req_ready_q;
     end
   end
 
@@ -127,25 +144,25 @@ module mc_if
   assign end_ready = (end_write_ptr != end_read_ptr);
   assign status_next = end_refused_q[end_read_ptr[1:0]] ? STATUS_REFUSED : STATUS_DONE;
 
-  assign valid_held = mc_rsp_valid || end_ready;
-  assign status_held = (!mc_rsp_valid && end_ready) ? status_next : mc_rsp_status;
-  assign read_ptr_held = end_read_ptr + {2'b00, !mc_rsp_valid && end_ready};
+  assign valid_held = rsp_valid_q || end_ready;
+  assign status_held = (!rsp_valid_q && end_ready) ? status_next : mc_rsp_status;
+  assign read_ptr_held = end_read_ptr + {2'b00, !rsp_valid_q && end_ready};
 
   assign valid_taken = end_ready;
-  assign status_taken = end_ready ? status_next : (mc_rsp_valid ? STATUS_DONE : mc_rsp_status);
+  assign status_taken = end_ready ? status_next : (rsp_valid_q ? STATUS_DONE : mc_rsp_status);
   assign read_ptr_taken = end_read_ptr + {2'b00, end_ready};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      mc_rsp_valid <= 1'b0;
+      rsp_valid_q <= 1'b0;
       mc_rsp_status <= STATUS_DONE;
       end_read_ptr <= '0;
       taken_ptr <= '0;
     end else begin
-      mc_rsp_valid <= mc_rsp_ready ? valid_taken : valid_held;
+      rsp_valid_q <= mc_rsp_ready ? valid_taken : valid_held;
       mc_rsp_status <= mc_rsp_ready ? status_taken : status_held;
       end_read_ptr <= mc_rsp_ready ? read_ptr_taken : read_ptr_held;
-      taken_ptr <= mc_rsp_ready ? taken_ptr + {2'b00, mc_rsp_valid} : taken_ptr;
+      taken_ptr <= mc_rsp_ready ? taken_ptr + {2'b00, rsp_valid_q} : taken_ptr;
     end
   end
 
@@ -158,15 +175,15 @@ module mc_if
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      mc_req_ready <= 1'b0;
+      req_ready_q <= 1'b0;
     end else begin
-      mc_req_ready <= core_ready && (held_total <= 4'(PLACES - 2));
+      req_ready_q <= core_ready && (held_total <= 4'(PLACES - 2));
     end
   end
 
   // HAZARDS
-  assert property (@(posedge clk) disable iff (!rst_n) held_total <= 4'(PLACES));
-  assert property (@(posedge clk) disable iff (!rst_n) !(head_pop && !head_valid));
-  assert property (@(posedge clk) disable iff (!rst_n) !(end_valid && (end_write_ptr - end_read_ptr) == 3'(PLACES)));
+  assert property (@(posedge clk) disable iff (!port_rst_n || !rst_n) held_total <= 4'(PLACES));
+  assert property (@(posedge clk) disable iff (!port_rst_n || !rst_n) !(head_pop && !head_valid));
+  assert property (@(posedge clk) disable iff (!port_rst_n || !rst_n) !(end_valid && (end_write_ptr - end_read_ptr) == 3'(PLACES)));
 
 endmodule

@@ -135,6 +135,7 @@ module sweep_seq
 
   // WINDOW REGISTER
   logic                  win_open_seq;
+  logic                  win_port_q;
   logic [STEP_WIDTH-1:0] win_step_seq;
 
   // PARTITION STATUS
@@ -428,8 +429,8 @@ module sweep_seq
     logic [STEP_WIDTH-1:0] win_step_q;
     logic                  win_idle_q;
 
-    // The window stage resets with mc_win_open, so that the two stay equal
-    // through a reset too.
+    // The window stage resets with mc_win_open's register, so that the two
+    // stay equal through a reset too.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         win_open_q <= 1'b0;
@@ -456,14 +457,18 @@ module sweep_seq
   end
 
   // mc_win_open is a copy of the window stage beside the partitions, loaded at
-  // the same edges, so it matches the partitions' win_open in every cycle.
+  // the same edges, so it matches the partitions' win_open in every cycle
+  // outside a core reset. It is gated with the reset, so that it falls as soon
+  // as the reset is asserted; the counts of a window cut so are cleared.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      mc_win_open <= 1'b0;
+      win_port_q <= 1'b0;
     end else begin
-      mc_win_open <= win_open_seq;
+      win_port_q <= win_open_seq;
     end
   end
+
+  assign mc_win_open = win_port_q && rst_n;
 
   // A window has ended once every partition was seen busy after it opened
   // and all are idle again.

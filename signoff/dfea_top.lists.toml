@@ -56,7 +56,7 @@ reason = "the released core reset goes to the APB domain through a two-flop sync
 scheme = "qualified"
 from = ["u_apb_core_link.link_rsp_data", "u_apb_core_link.link_rsp_refused"]
 to = ["u_apb_regs.prdata", "u_apb_regs.pslverr"]
-reason = "the reply is held while link_ack is high, and the APB end takes it only on the synchronized acknowledge"
+reason = "the reply is loaded before link_ack rises, and again only for a request captured after link_req has fallen, which the APB end lowers once it has taken the reply; no reset changes it. It therefore holds from the rise of link_ack until the APB end has taken it, also across a core reset, and the APB end takes it only on the synchronized acknowledge"
 
 # CORE AND TAP
 [[crossing]]
@@ -75,7 +75,7 @@ reason = "BIST active and done each enter a two-flop synchronizer on the TAP clo
 scheme = "qualified"
 from = ["u_bist_ctrl.fail"]
 to = ["u_tap_ctrl.dr_shift"]
-reason = "the fail bits are stable while done is high, and the status capture takes them only while the synchronized done is high"
+reason = "the fail bits are written at the edge that sets done and hold until the next run starts, and no reset changes them, so they hold while done and its synchronized copy are high, also across a core reset; the status capture takes them only while the synchronized done is high"
 
 # TAP RESET
 [[crossing]]
@@ -96,6 +96,6 @@ reason = "trst_n resets the TAP directly, also with tck stopped, so it has no sy
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n"]
-to = ["u_apb_core_link.*", "u_bist_ctrl.*", "u_clk_rst.gen_part*", "u_gather_xbar.*", "u_mc_if.*", "u_sweep_seq.*", "u_update_unit.*"]
+to = ["u_apb_core_link.*", "u_bist_ctrl.*", "u_clk_rst.gen_part*", "u_clk_rst.core_late_q", "u_gather_xbar.*", "u_mc_if.*", "u_sweep_seq.*", "u_update_unit.*"]
 modes = ["func", "mbist"]
-reason = "synthesis builds the core reset mux with a consensus term, and only through that term does core_rst_n reach the synchronous resets of the core registers. With test_mode held low the mux gives the synchronizer's output whatever the port does, so no change of core_rst_n reaches these registers and there is no synchronizer to check"
+reason = "core_rst_n reaches the synchronous resets of the core registers through the core reset mux, whose selected input with test_mode low is the synchronizer's output. A fall of the port therefore reaches them asynchronously, through the synchronizer's clear, and each register takes it at the first or the second edge after it; a rise reaches them only from the synchronizer's clocked output. The assertion needs no synchronizer: the reset lasts at least 42 core clock cycles, the partitions' and late reset registers sample it and pass it on one edge later, the memory-controller logic takes it from the late reset register at an edge at which its ports are already gated low, and the replies that the APB and TAP ends take have no reset"

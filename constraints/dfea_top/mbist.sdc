@@ -4,7 +4,8 @@ source /opt/signoff/sdc.tcl
 # DDR5-8800 grade, 1,100 MHz.
 set core_period 909
 create_clock -name core_clk -period $core_period [get_ports core_clk]
-create_clock -name pclk -period 10000 [get_ports pclk]
+set apb_period 10000
+create_clock -name pclk -period $apb_period [get_ports pclk]
 create_clock -name tck -period 10000 [get_ports tck]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -81,9 +82,24 @@ set_max_delay -ignore_clock_latency $core_period -to [get_ports {scan_out[*]}]
 set_max_delay -ignore_clock_latency $core_period -from [get_ports {core_rst_n presetn}]
 set_false_path -hold -from [get_ports {core_rst_n presetn}]
 
-# With test_mode low the reset muxes pass the synchronizers' outputs. The ports reach register data pins
-# only through the muxes' consensus terms, which no value of the ports can switch.
+# A fall of either port reaches register data pins through its synchronizer's asynchronous clear and the
+# reset mux's selected input. A register takes it at the first or the second edge after it, and a reset
+# lasts at least 42 core clock cycles. The logic behind the memory-controller and APB ports takes it only
+# from the late reset registers, two core edges or one pclk edge after the one that samples the
+# synchronizer low, and both outcomes of that sample are safe, since the ports are low by then (RESET
+# PORTS). A rise reaches the data pins only from the synchronizers' outputs, which are timed from their
+# clocks.
 set_false_path -from [get_ports {core_rst_n presetn}] -to [all_registers -data_pins]
+
+# RESET PORTS
+# The synchronizers' outputs also gate mc_req_ready, mc_rsp_valid, mc_win_open and apb_pready, so that each
+# falls as soon as its reset is asserted. Less the ports' output budgets, these bounds leave the
+# memory-controller outputs 1,343 ps and apb_pready 5.5 ns, so the ports are low at every core edge two core
+# periods, and at every pclk edge one pclk period, after their reset falls. The core side takes two periods
+# because the hold delay that shift mode puts on core_rst_n lies on its path.
+set_max_delay -ignore_clock_latency [expr {2 * $core_period}] -from [get_ports core_rst_n] \
+  -to [get_ports {mc_req_ready mc_rsp_valid mc_win_open}]
+set_max_delay -ignore_clock_latency $apb_period -from [get_ports presetn] -to [get_ports apb_pready]
 
 # The ports also reach the clock gates' enables, through the asynchronous assertion of the synchronizers,
 # and every gate opens while its reset is held. A reset lasts at least 42 core clock cycles, so the
