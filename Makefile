@@ -490,12 +490,12 @@ signoff: layouts
 	! test -f $(CHECKS)/levels.failed || { echo "sign-off failed at $$(cat $(CHECKS)/levels.failed)"; exit 1; }
 
 own-checks: flat-timing slvt-share scan-shift reset-x ir-map ir-corners bist-netlist bist-abort idle-power clock-enables \
-  code-steps spare-report tap-mutant-proof sweep-crossing bank-derate eco-correlation
+  code-steps spare-report tap-mutant-proof sweep-crossing reset-cut bank-derate eco-correlation
 
 own-checks-bad: flat-timing-bad slvt-share-bad scan-shift-bad reset-x-bad ir-map-bad \
   ir-corners-bad bist-netlist-bad bist-abort-bad idle-power-bad idle-power-activity-bad idle-power-ingress-bad \
-  clock-enables-bad code-steps-bad spare-report-bad tap-mutant-proof-bad sweep-crossing-bad bank-derate-bad \
-  eco-correlation-bad
+  clock-enables-bad code-steps-bad spare-report-bad tap-mutant-proof-bad sweep-crossing-bad reset-cut-bad \
+  bank-derate-bad eco-correlation-bad
 
 # $(1): the check with its inputs, $(2): log, $(3): the failure that it must report.
 define expect-failure

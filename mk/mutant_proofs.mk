@@ -28,14 +28,14 @@ define tap-mutant-diff
 	    echo "$@: $(1) is not the one compare changed to $(2)"; exit 1; fi
 endef
 
-# Top 5: bit 0 of the Update-DR compare inverted, so that it matches
+# Top 6: bit 0 of the Update-DR compare inverted, so that it matches
 # Select-IR. The unmutated netlist is proved first, as a check of the method.
 tap-mutant-proof:
 	$(call tap-netlist,unmutated,)
 	$(call tap-netlist,update_dr_bit0,0)
 	$(call tap-mutant-diff,update_dr_bit0,3'h4)
 	$(call run-mutant-equivalence,$(MUTANT_PROOFS)/unmutated,tap_ctrl,$(TAP_SOURCES),$(MUTANT_PROOFS)/netlists/unmutated_gates.v,$(TAP_CLOCKS))
-	$(call run-mutant-equivalence,$(MUTANT_PROOFS)/top_5,tap_ctrl,$(TAP_SOURCES),$(MUTANT_PROOFS)/netlists/update_dr_bit0_gates.v,$(TAP_CLOCKS))
+	$(call run-mutant-equivalence,$(MUTANT_PROOFS)/top_6,tap_ctrl,$(TAP_SOURCES),$(MUTANT_PROOFS)/netlists/update_dr_bit0_gates.v,$(TAP_CLOCKS))
 
 # Bit 1 inverted makes the compare match Select-DR, which lies later in the
 # mux tree and so takes the Update-DR transitions. The proof must find it.
