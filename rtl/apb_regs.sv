@@ -5,6 +5,7 @@ module apb_regs
   input  logic                  clk,
   input  logic                  rst_n,             // late APB reset (see RESET)
   input  logic                  port_rst_n,        // the APB reset synchronizer's output
+  input  logic                  ports_on,          // the same, or test mode
 
   // APB PORTS
   input  logic                  psel,
@@ -127,7 +128,10 @@ module apb_regs
   // reset is asserted. At every edge at which the registers take the reset,
   // the port therefore already shows pready low: no transfer ends at an edge
   // that the reset then drops.
-  assign pready = pready_q && port_rst_n;
+  assign pready = pready_q && ports_on;
+
+  // The release of the reset reaches the port while pready's register is still low.
+  assert property (@(posedge clk) $rose(ports_on) |-> !pready_q);
 
   // STATUS SYNCHRONIZERS
   sync_bit u_sync_ack (.clk(clk), .d(link_ack), .q(ack_sync));

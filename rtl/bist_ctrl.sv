@@ -91,9 +91,9 @@ module bist_ctrl
   // done is high, which lags done by two tck edges, so a core reset that
   // clears done leaves them as the run set them. A new run clears them.
   always_ff @(posedge clk) begin
-    if (rst_n && state == BIST_OFF && start) begin
+    if (state == BIST_OFF && start) begin
       fail <= '0;
-    end else if (rst_n && state == BIST_RUN && &flags_seen && !done) begin
+    end else if (state == BIST_RUN && &flags_seen && !done) begin
       fail <= flags;
     end
   end

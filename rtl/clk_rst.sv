@@ -16,6 +16,8 @@ module clk_rst
   output logic             rst_apb_n,
   output logic             rst_core_late_n,   // for the logic behind the handshake ports
   output logic             rst_apb_late_n,
+  output logic             core_ports_on,     // the handshake ports are live
+  output logic             apb_ports_on,
   output logic [PARTS-1:0] part_rst_n
 );
 
@@ -86,6 +88,10 @@ module clk_rst
 
   assign rst_core_late_n = rst_core_n || core_late_q[1];
   assign rst_apb_late_n = rst_apb_n || apb_late_q;
+
+  // In scan modes the ports carry capture data, so the reset leaves them alone.
+  assign core_ports_on = rst_core_n || test_mode;
+  assign apb_ports_on = rst_apb_n || test_mode;
 
   // PARTITION RESET REGISTERS
   for (genvar p = 0; p < PARTS; p++) begin : gen_part

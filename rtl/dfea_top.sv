@@ -63,6 +63,8 @@ module dfea_top
   logic                                rst_apb_n;
   logic                                rst_core_late_n;
   logic                                rst_apb_late_n;
+  logic                                core_ports_on;
+  logic                                apb_ports_on;
   logic [PARTS-1:0]                    part_rst_n;
 
   // COMMAND QUEUE
@@ -192,6 +194,8 @@ module dfea_top
     .rst_apb_n  (rst_apb_n),
     .rst_core_late_n (rst_core_late_n),
     .rst_apb_late_n  (rst_apb_late_n),
+    .core_ports_on   (core_ports_on),
+    .apb_ports_on    (apb_ports_on),
     .part_rst_n (part_rst_n)
   );
 
@@ -199,7 +203,7 @@ module dfea_top
   mc_if u_mc_if (
     .clk           (clk_core),
     .rst_n         (rst_core_late_n),
-    .port_rst_n    (rst_core_n),
+    .ports_on      (core_ports_on),
     .mc_req_valid  (mc_req_valid),
     .mc_req_ready  (mc_req_ready),
     .mc_req_op     (mc_req_op),
@@ -222,6 +226,7 @@ module dfea_top
     .clk               (clk_apb),
     .rst_n             (rst_apb_late_n),
     .port_rst_n        (rst_apb_n),
+    .ports_on          (apb_ports_on),
     .psel              (apb_psel),
     .penable           (apb_penable),
     .pwrite            (apb_pwrite),
@@ -314,6 +319,7 @@ module dfea_top
     .clk               (clk_core),
     .rst_n             (rst_core_n),
     .part_rst_n        (part_rst_n),
+    .ports_on          (core_ports_on),
     .settings_valid    (settings_valid),
     .settings_wait     (settings_wait),
     .win_len           (win_len),

@@ -4,7 +4,7 @@ module mc_if
 (
   input  logic                  clk,
   input  logic                  rst_n,         // late core reset (see RESET)
-  input  logic                  port_rst_n,    // the core reset synchronizer's output
+  input  logic                  ports_on,      // the core reset synchronizer's output, or test mode
 
   // MEMORY CONTROLLER PORTS
   input  logic                  mc_req_valid,
@@ -68,8 +68,8 @@ module mc_if
   // or the response register takes the reset, the ports therefore already
   // show ready and valid low: no command is handed over and no response taken
   // at an edge that the reset then drops.
-  assign mc_req_ready = req_ready_q && port_rst_n;
-  assign mc_rsp_valid = rsp_valid_q && port_rst_n;
+  assign mc_req_ready = req_ready_q && ports_on;
+  assign mc_rsp_valid = rsp_valid_q && ports_on;
 
   // INPUT REGISTERS
   // A request counts as handed over where the ready register was high. Where
@@ -182,8 +182,11 @@ module mc_if
   end
 
   // HAZARDS
-  assert property (@(posedge clk) disable iff (!port_rst_n || !rst_n) held_total <= 4'(PLACES));
-  assert property (@(posedge clk) disable iff (!port_rst_n || !rst_n) !(head_pop && !head_valid));
-  assert property (@(posedge clk) disable iff (!port_rst_n || !rst_n) !(end_valid && (end_write_ptr - end_read_ptr) == 3'(PLACES)));
+  // The release of a reset reaches the gated ports while their registers still hold their reset values,
+  // so it never shows there, and the constraints leave that path out.
+  assert property (@(posedge clk) $rose(ports_on) |-> !req_ready_q && !rsp_valid_q);
+  assert property (@(posedge clk) disable iff (!ports_on || !rst_n) held_total <= 4'(PLACES));
+  assert property (@(posedge clk) disable iff (!ports_on || !rst_n) !(head_pop && !head_valid));
+  assert property (@(posedge clk) disable iff (!ports_on || !rst_n) !(end_valid && (end_write_ptr - end_read_ptr) == 3'(PLACES)));
 
 endmodule

@@ -5,6 +5,7 @@ module sweep_seq
   input  logic                                  clk,
   input  logic                                  rst_n,
   input  logic [PARTS-1:0]                      part_rst_n,     // reset registers beside the partitions
+  input  logic                                  ports_on,       // the reset synchronizer's output, or test mode
 
   // SETTINGS
   input  logic                                  settings_valid,
@@ -468,7 +469,10 @@ module sweep_seq
     end
   end
 
-  assign mc_win_open = win_port_q && rst_n;
+  assign mc_win_open = win_port_q && ports_on;
+
+  // The release of the reset reaches the port while the window register is still low.
+  assert property (@(posedge clk) $rose(ports_on) |-> !win_port_q);
 
   // A window has ended once every partition was seen busy after it opened
   // and all are idle again.
