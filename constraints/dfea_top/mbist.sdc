@@ -101,6 +101,12 @@ set_max_delay -ignore_clock_latency [expr {2 * $core_period}] -from [get_ports c
   -to [get_ports {mc_req_ready mc_rsp_valid mc_win_open}]
 set_max_delay -ignore_clock_latency $apb_period -from [get_ports presetn] -to [get_ports apb_pready]
 
+# A synchronizer's release reaches the gated ports while the registers behind the gates still hold their
+# reset values, which assertions in mc_if, sweep_seq and apb_regs check, so it never shows at a port.
+set_false_path -from [get_pins {u_clk_rst.u_core_reset_sync.rst_out_n$_DFF_PN0_/CLK}] \
+  -to [get_ports {mc_req_ready mc_rsp_valid mc_win_open}]
+set_false_path -from [get_pins {u_clk_rst.u_apb_reset_sync.rst_out_n$_DFF_PN0_/CLK}] -to [get_ports apb_pready]
+
 # The ports also reach the clock gates' enables, through the asynchronous assertion of the synchronizers,
 # and every gate opens while its reset is held. A reset lasts at least 42 core clock cycles, so the
 # enables settle long before its release, which the synchronizers time.
