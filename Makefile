@@ -29,9 +29,18 @@ LEVEL_SCAN_ENABLE = scan_en
 
 include tools/tools.mk
 
+# TOP LAYOUT BASE
+# The top's layout is that of release 1.3, built again from that release's RTL, and a functional ECO on
+# the routed layout brings it to the RTL in rtl/ (scripts/reset_eco.tcl). Sign-off compares the final
+# netlist with a synthesis of rtl/, which also serves the early checks.
+TOP_BASE_COMMIT = 45a1a4a
+TOP_BASE_RTL = $(ROOT)/$(BUILD_DIR)/dfea_top/base_rtl
+TOP_RTL_SYNTH = $(ROOT)/$(BUILD_DIR)/dfea_top/synth_rtl/dfea_top.v
+LEVEL_FLOW_ARGS = $(if $(filter dfea_top,$(LEVEL)),TOP_RTL=$(TOP_BASE_RTL)/rtl)
+
 # The flow's steps run one after another, whatever -j this make has.
 FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
-  WORK_HOME=$(FLOW_WORK) NUM_CORES=$(THREADS) $(LAYOUT_FLOW_ARGS)
+  WORK_HOME=$(FLOW_WORK) NUM_CORES=$(THREADS) $(LAYOUT_FLOW_ARGS) $(LEVEL_FLOW_ARGS)
 
 .PHONY: synth floorplan place reports synth-part place-part ci-part synth-top place-top \
   check-floorplan check-floorplan-bad early equivalence FORCE
@@ -68,8 +77,8 @@ test-flow:
 # goes through to its views first.
 early-top:
 	$(MAKE) LEVEL=dfea_part views
-	$(MAKE) LEVEL=dfea_top synth
-	signoff run signoff/dfea_top.toml --early $(BUILD_DIR)/dfea_top/synth/dfea_top.v
+	$(MAKE) LEVEL=dfea_top synth-rtl
+	signoff run signoff/dfea_top.toml --early $(TOP_RTL_SYNTH)
 
 # LEVELS
 synth-part:
@@ -101,8 +110,38 @@ FLOW_SDC = $(ROOT)/constraints/$(LEVEL)/func.sdc
 REPORT_SCRIPTS = $(addprefix $(ROOT)/scripts/,write_placed.tcl report_timing.tcl route_trial.tcl save_image.tcl)
 
 $(STAMPS)/synth.sha: FORCE
-	$(call stamp,$(sort $(wildcard $(ROOT)/rtl/*.sv)) $(FLOW_SDC) $(FLOW_CONFIG) $(ROOT)/tools/synth.tcl $(ROOT)/tools/tools.mk \
-	  $(if $(filter dfea_top,$(LEVEL)),$(TOP_PART_LIBS)))
+	$(call stamp,$(if $(filter dfea_top,$(LEVEL)),$(TOP_BASE_RTL)/commit,$(sort $(wildcard $(ROOT)/rtl/*.sv))) $(FLOW_SDC) \
+	  $(FLOW_CONFIG) $(ROOT)/tools/synth.tcl $(ROOT)/tools/tools.mk $(if $(filter dfea_top,$(LEVEL)),$(TOP_PART_LIBS)))
+
+# The RTL of the top's base comes from its release's commit.
+$(TOP_BASE_RTL)/commit: FORCE
+	if [ "$$(cat $@ 2>/dev/null)" != "$(TOP_BASE_COMMIT)" ]; then \
+	  rm -rf $(TOP_BASE_RTL) && mkdir -p $(TOP_BASE_RTL) && \
+	  git -C $(ROOT) archive $(TOP_BASE_COMMIT) rtl | tar -x -C $(TOP_BASE_RTL) && \
+	  echo $(TOP_BASE_COMMIT) > $@; fi
+
+ifeq ($(LEVEL),dfea_top)
+$(STAMPS)/synth.sha: $(TOP_BASE_RTL)/commit
+endif
+
+# SYNTHESIS OF THE TOP'S RTL
+# In a flow folder of its own, so that its variables leave the layout's alone.
+.PHONY: synth-rtl
+synth-rtl: $(TOP_RTL_SYNTH)
+
+TOP_RTL_STAMPS = $(ROOT)/$(BUILD_DIR)/dfea_top/stamps
+TOP_RTL_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/dfea_top/config.mk \
+  WORK_HOME=$(ROOT)/$(BUILD_DIR)/dfea_top/flow_rtl NUM_CORES=$(THREADS) $(LAYOUT_FLOW_ARGS) TOP_RTL=$(ROOT)/rtl
+
+$(TOP_RTL_STAMPS)/synth_rtl.sha: FORCE
+	$(call stamp,$(sort $(wildcard $(ROOT)/rtl/*.sv)) $(ROOT)/constraints/dfea_top/func.sdc $(ROOT)/flow/dfea_top/config.mk \
+	  $(ROOT)/tools/synth.tcl $(ROOT)/tools/tools.mk $(foreach corner,$(VIEW_CORNERS),$(ROOT)/$(BUILD_DIR)/dfea_part/views/dfea_part_$(corner).lib))
+
+$(TOP_RTL_SYNTH): $(TOP_RTL_STAMPS)/synth_rtl.sha $(ROOT)/$(BUILD_DIR)/dfea_top/views/dfea_part.lef
+	rm -f $@
+	$(TOP_RTL_FLOW) vars > /dev/null
+	$(call run-synthesis,$(@D),$(ROOT)/$(BUILD_DIR)/dfea_top/flow_rtl/objects/$(PLATFORM)/dfea_top/base/vars.sh)
+	$(call synthesis-summary,$(@D))
 
 $(STAMPS)/floorplan.sha: FORCE
 	$(call stamp,$(SYNTH_NETLIST) $(FLOW_SDC) $(LEVEL_FLOW_FILES) $(ROOT)/tools/tools.mk)
@@ -189,6 +228,7 @@ route-top:
 
 final-top:
 	$(MAKE) LEVEL=dfea_top final
+	$(MAKE) LEVEL=dfea_top synth-rtl
 
 signoff-top: final-top
 	signoff run signoff/dfea_top.toml -j 8
@@ -236,7 +276,7 @@ $(STAMPS)/route.sha: FORCE
 	$(call stamp,$(STAMPS)/grt.sha)
 
 $(STAMPS)/final.sha: FORCE
-	$(call stamp,$(STAMPS)/route.sha)
+	$(call stamp,$(STAMPS)/route.sha $(if $(FUNCTIONAL_ECO),$(STAMPS)/functional_eco.sha))
 
 $(STAMPS)/views.sha: FORCE
 	$(call stamp,$(STAMPS)/final.sha $(FLOW_SDC) $(ROOT)/scripts/write_views.tcl)
@@ -283,15 +323,39 @@ $(OUT)/reports/grt_overflow.rpt: $(FLOW_RESULTS)/5_1_grt.odb $(STAMPS)/stage_rep
 $(eval $(call stage-reports,grt,$(FLOW_RESULTS)/5_1_grt.odb,global_routing))
 
 # DETAILED ROUTE
-route: grt $(FLOW_RESULTS)/5_2_route.odb
+# A level with a functional ECO keeps its routed base as 5_2_base.odb, and the ECO brings 5_2_route.odb
+# from it, with two more rounds of the timing ECO after it.
+FUNCTIONAL_ECO = $(if $(filter dfea_top,$(LEVEL)),$(ROOT)/scripts/reset_eco.tcl)
+ROUTED = $(FLOW_RESULTS)/$(if $(FUNCTIONAL_ECO),5_2_base,5_2_route).odb
+
+route: grt $(ROUTED) $(if $(FUNCTIONAL_ECO),$(OUT)/functional_eco/done)
 
 $(STAMPS)/route.sha: $(OUT)/reports/grt_overflow.rpt
 
-$(FLOW_RESULTS)/5_2_route.odb: $(STAMPS)/route.sha
+$(ROUTED): $(STAMPS)/route.sha
 	rm -f $@
 	$(FLOW) do-5_2_route
 	grep -E 'Number of violations|Total wire length' $(FLOW_LOGS)/5_2_route.log | tail -2
 	$(foreach round,$(ECO_ROUNDS),$(call eco-round,$(round),$(word $(round),$(ECO_MODES))))
+	$(if $(FUNCTIONAL_ECO),cp $(FLOW_RESULTS)/5_2_route.odb $@)
+
+# FUNCTIONAL ECO
+# The edits, a detailed route that must leave no violation, then a shift and a functional round of the
+# timing ECO.
+$(STAMPS)/functional_eco.sha: FORCE
+	$(call stamp,$(STAMPS)/route.sha $(FUNCTIONAL_ECO) $(ECO_SCRIPT) $(MODE_SDCS))
+
+$(OUT)/functional_eco/done: $(ROUTED) $(STAMPS)/functional_eco.sha
+	rm -f $@
+	mkdir -p $(@D)
+	cp $(ROUTED) $(FLOW_RESULTS)/5_2_route.odb
+	$(FLOW) run RUN_SCRIPT=$(FUNCTIONAL_ECO) RUN_LOG_NAME_STEM=5_2_functional_eco STAGE_DB=$(FLOW_RESULTS)/5_2_route.odb \
+	  ECO_DRC_REPORT=$(@D)/drc.rpt > /dev/null
+	grep '^eco reset:' $(FLOW_LOGS)/5_2_functional_eco.log
+	test -f $(@D)/drc.rpt && ! test -s $(@D)/drc.rpt || { echo "functional ECO: routing violations left, $(@D)/drc.rpt"; exit 1; }
+	$(call eco-round,4,shift)
+	$(call eco-round,5,func)
+	touch $@
 
 # ECO
 # A level with an ECO script has its last setup and hold misses repaired on
@@ -311,7 +375,7 @@ ECO_ROUNDS = $(shell seq 1 $(words $(ECO_MODES)))
 
 # $(1): round, $(2): mode.
 define eco-round
-$(FLOW) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_2_eco_$(1)_$(2) STAGE_DB=$@ \
+$(FLOW) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_2_eco_$(1)_$(2) STAGE_DB=$(FLOW_RESULTS)/5_2_route.odb \
 	  ECO_SDC=$(ROOT)/constraints/$(LEVEL)/$(2).sdc ECO_SPEF=$(OUT)/reports/eco_$(1)_$(2).spef ECO_TRIM=$(if $(filter 1,$(1)),1,0) \
 	  ECO_DRC_REPORT=$(OUT)/reports/eco_$(1)_$(2)_drc.rpt EXTRACTION_EXE=$(EXTRACTION_EXE) \
 	  EXTRACTION_SCRIPT=$(EXTRACTION_SCRIPT) > /dev/null
@@ -338,7 +402,7 @@ $(OUT)/final/$(LEVEL).png: $(OUT)/final/$(LEVEL).gds
 # extracts, and the GDS. Sign-off reads the copies in final/.
 final: $(OUT)/final/$(LEVEL).def $(OUT)/final/$(LEVEL).gds $(foreach mode,$(MODES),$(OUT)/reports/final_$(mode).rpt)
 
-$(STAMPS)/final.sha: $(FLOW_RESULTS)/5_2_route.odb
+$(STAMPS)/final.sha: $(if $(FUNCTIONAL_ECO),$(OUT)/functional_eco/done,$(FLOW_RESULTS)/5_2_route.odb)
 
 $(FLOW_RESULTS)/6_final.odb: $(STAMPS)/final.sha
 	rm -f $@

@@ -3,7 +3,7 @@ design = "designs/dfea_top.json"
 patience = 3
 
 [files]
-synth = "build/dfea_top/synth/dfea_top.v"
+synth = "build/dfea_top/synth_rtl/dfea_top.v"
 def = "build/dfea_top/final/dfea_top.def"
 gds = "build/dfea_top/final/dfea_top.gds"
 

@@ -3,8 +3,10 @@ export PLATFORM = asap7
 export DESIGN_HOME = $(abspath $(dir $(DESIGN_CONFIG))/../..)
 
 # SOURCES
-# The partition is a black box here. Its RTL gives the ports, and its views come from its own run.
-export VERILOG_FILES = $(addprefix $(DESIGN_HOME)/rtl/, \
+# The partition is a black box here. Its RTL gives the ports, and its views come from its own run. The
+# layout is built from the RTL in TOP_RTL, which the Makefile sets to that of the release it starts from.
+export TOP_RTL ?= $(DESIGN_HOME)/rtl
+export VERILOG_FILES = $(addprefix $(TOP_RTL)/, \
   dfea_pkg.sv \
   clock_gate.sv \
   dfea_top.sv \
@@ -77,7 +79,7 @@ export SPARE_MIN_GROUPS = 48
 
 # CLOCK TREE
 # The trunk and H-tree are placed by clock_trunk.tcl, which also names the nets that the tree builder may
-# work on. The local trees are LVT, as in the partition.
+# work on. The local trees are LVT, where the partition's tree is SLVT.
 export PRE_CTS_TCL = $(DESIGN_HOME)/flow/$(DESIGN_NAME)/clock_trunk.tcl
 export CTS_BUF_LIST = BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 
@@ -98,15 +100,13 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # ECO
-# The routed layout's last misses are repaired in func and then shift mode (eco.tcl). The repair after
-# the tree works on estimated wires, and the port budgets move with the clock arrivals. The margins cover
-# sign-off's extraction, which read the routed layout 16 ps slower on the longest setup paths and 8 ps
-# tighter on hold than the router's own (top-route-20 against top-signoff-2). The ECO times both corners
-# in one session, where the port budgets' reference register is the one nearest the mean at both, while
-# sign-off times one corner a session: on the mc_rsp_ready path the last round read +14.4 ps where
-# sign-off read -4.6 ps (run l13-6), so setup takes 35 ps. Hold stays at 15 ps: at 25 ps the shift round
-# put hold delay on the memory controller inputs that left their functional setup at +1.1 ps in the
-# ECO's own reading (run l13-8).
+# The routed layout's last misses are repaired in func and then shift mode (eco.tcl). Each round extracts
+# once, before its repair, and the router then lays new wires for every net that the repair touched, so
+# the last round judges its repair on parasitics from before it. On l13-9 that read the mc_rsp_ready path
+# 17 to 19 ps better than sign-off, while the timing set-up itself differed by under 1 ps (run
+# eco-correlation-1), so setup takes 35 ps. Hold stays at 15 ps: at 25 ps the shift round put hold delay
+# on the memory controller inputs that left their functional setup at +1.1 ps in the ECO's own reading
+# (run l13-8).
 export ECO_SETUP_MARGIN = 35
 export ECO_HOLD_MARGIN = 15
 
