@@ -129,21 +129,21 @@ Clocks and resets
      - position
      - notes
    * - ``core_clk``
-     - west edge, south-west corner
+     - south edge, 6 um from the south-west corner
      - 1,100 MHz (1,050 MHz up to release 1.2). Insertion delay at most 595 ps and skew across the
        partitions within 100 ps, to match the PHY lanes. ``tck`` replaces it
        through the test clock mux in mode ``shift``.
    * - ``core_rst_n``
-     - beside ``core_clk``
+     - south edge, 8 um from the south-west corner
      - asserted asynchronously, released through a synchronizer
    * - ``pclk``
-     - north edge, west half
+     - north edge, in the APB group about 60 um west of the middle
      - 100 MHz, asynchronous to ``core_clk``
    * - ``presetn``
      - beside ``pclk``
      - asserted asynchronously, released through a synchronizer
    * - ``tck``
-     - north edge, west half
+     - north edge, in the JTAG group about 20 um east of the middle
      - 100 MHz, asynchronous, may be stopped
    * - ``trst_n``
      - beside ``tck``
@@ -504,7 +504,7 @@ What the chip provides
 
 * The bump grid above, centred on the macro, with both rails over the whole
   outline.
-* ``core_clk`` and ``core_rst_n`` at the south-west corner, with the PHY's
+* ``core_clk`` and ``core_rst_n`` on the south edge at the south-west corner, with the PHY's
   clocking matched to the insertion delay and skew given above.
 * The PHY macro along the south edge in the lane order above, meeting the
   340 ps budget of the ``phy_*`` ports.

@@ -20,6 +20,8 @@ Conventions
   for ``c`` = 0 to 3, the reference level for 4 and the offset for 5.
 * Counters are 16 bits. Counters 0 to 5 are two's complement and saturate at
   -32768 and +32767. Counters 6 and 7 are unsigned and saturate at 65535.
+  Saturation applies to each flush, which adds the sum of up to 16 cycles of
+  a word's UIs, not to each UI.
 
 Correlation
 -----------
@@ -279,7 +281,9 @@ If the last change of ``phy_code`` is at edge X, the first edge at which
 
 A window command ends when every partition has flushed, which takes at most
 40 cycles after the window's last cycle; a sweep ends after its last window
-has. A pass ends when its last code has reached ``phy_code``.
+has. A pass ends when its last code has reached ``phy_code``. The response
+shows 29 cycles after a window's last cycle, and 4 edges after the edge at
+which a pass's last code change is first seen at ``phy_code``.
 
 Where requests meet, the outcome is fixed as follows:
 
@@ -299,7 +303,8 @@ Memory controller handshake
 * A request is accepted at every edge at which ``mc_req_valid`` and
   ``mc_req_ready`` are both high. The controller may hold ``mc_req_valid``
   with its command while ready is low.
-* The engine holds up to four accepted commands. ``mc_req_ready`` is low
+* The engine holds up to four accepted commands. A place is held from
+  acceptance until the command's response is taken. ``mc_req_ready`` is low
   while fewer than two places are free, and during and after
   ``core_rst_n`` until the core is ready (see Resets).
 * Each accepted command gets exactly one response, in order.
@@ -319,7 +324,8 @@ above ``DEAD_BAND`` steps the code up, below ``-DEAD_BAND`` steps it down,
 and otherwise leaves it.
 
 The timing is fixed. When a pass command is accepted at edge A while the
-engine is idle (no command running or queued, every partition idle, no BIST),
+engine is idle (no command running or queued, every partition idle, no BIST,
+no settings write still crossing to the core),
 the sequencer issues request k at edge ``S + k`` with ``S = A + 4``. The
 partition's bank takes the first read for request k at edge ``S + k + 3``
 (edge 0 of the code latency), and the bit's codes change at ``phy_code`` at
@@ -330,8 +336,13 @@ changes 10 edges after its counter read, against 12.
 APB registers
 ~~~~~~~~~~~~~
 
-APB3: an access with no wait state unless it needs the core. Addresses that
-are not listed give ``apb_pslverr``. Reset values are given in hex.
+APB3: an access with no wait state unless it needs the core, or its setup
+phase is sampled at one of the first two ``pclk`` edges after ``presetn``
+rises, where the reset synchronizer still holds the registers (one or two
+wait states). Addresses that are not listed give ``apb_pslverr``. Writes to
+``ID``, ``STATUS`` and the ``CNT`` registers are ignored and ``CMD`` reads
+0, without ``apb_pslverr``. Bits outside the fields read 0. Reset values are
+given in hex.
 
 =========  ==============  ======  ========  ====================================
 address    register        access  reset     fields
@@ -340,7 +351,9 @@ address    register        access  reset     fields
 0x004      ``STATUS``      RO      -         [0] core ready; [1] busy (a command
                                              running or queued, or BIST); [2]
                                              BIST active; [3] last APB command
-                                             refused
+                                             refused, kept in the core, so
+                                             ``core_rst_n`` clears it and
+                                             ``presetn`` does not
 0x008      ``WIN_LEN``     RW      00000100  [15:0] window length in cycles;
                                              0 is taken as 1
 0x00C      ``SETTLE``      RW      00000010  [7:0] settle cycles before a window
@@ -370,7 +383,13 @@ then. A selected bit above 159 gives ``apb_pslverr``. A ``CMD`` write is
 complete once the core has accepted the command, not when it ends. A write
 of ``WIN_LEN``, ``SETTLE``, ``DEAD_BAND`` or ``SWEEP`` completes at once,
 and every core access and command sees every settings write completed before
-it.
+it. A command therefore waits until every settings write completed before it
+has reached the core, about 58 core cycles after the write completes, and
+back-to-back settings writes keep it waiting for as long as they go on. A
+core access that follows a settings write goes to the core only once that
+write has arrived (about 10 wait states in all for a read that follows the
+write closely, against 5 alone), so a memory-controller command accepted in
+the meantime goes first, and the access may then be refused.
 
 TAP
 ~~~
@@ -402,7 +421,11 @@ runs, commands are refused and core accesses end with ``apb_pslverr``. When
 every partition has given its five bank flags, done is set together with
 the fail bits, and the engine stays in BIST until run is set to 0; done then
 clears, the fail bits read 0 and the banks have been cleared. Setting run to 0
-before the end stops BIST in the same way.
+before the end stops BIST in the same way. Test-Logic-Reset, whether reached
+by ``trst_n`` or by ``jtag_tms``, sets run to 0. Done can be captured within
+2,896 core cycles (2,816 + 80) of the Update-DR that sets run, and commands
+and core accesses are served again within 280 core cycles and one ``tck``
+cycle of the Update-DR that clears it.
 
 The top collects each partition's five flags on its own ``bist_done``, so
 partitions may report in different cycles. Done is set once all eight have
@@ -418,12 +441,11 @@ active and done. Every fail bit reads 0 while the synchronized done is 0,
 so a read during a run, after run has been set to 0, or before the first
 run gives active and zeros. A read with done at 1 gives the flags of the
 last run. The flags are taken without a synchronizer, because they are
-written at the edge that sets done and hold until done falls, and the
-synchronized done lags by two ``tck`` edges. A core reset
-clears done and the flags at once, and the synchronized done follows two
-``tck`` edges later, so a capture within two ``tck`` cycles of
-``core_rst_n`` falling may show done with cleared flags. Bits 10 to 0 are
-laid out as in release 1.0. In a chain of TAPs the register is 51 bits long,
+written at the edge that sets done and hold until the next run starts, and
+the synchronized done lags by two ``tck`` edges. A core reset clears done
+and leaves the flags, so a capture within two ``tck`` cycles of
+``core_rst_n`` falling may still show done, with the flags of that run.
+Bits 10 to 0 are laid out as in release 1.0. In a chain of TAPs the register is 51 bits long,
 so software written for 1.0 that shifts 11 bits through the chain must
 change, while a read that stops after 11 bits gives the 1.0 fields.
 
@@ -437,22 +459,46 @@ from the first rising edge of ``tck`` after release; ``jtag_tms`` is held at
 1 while ``trst_n`` is released. No port accepts a transfer while the logic
 behind it is in reset.
 
+The ports that hand over or take transfers fall with their reset, within
+the time that the table gives, and the logic behind them takes the reset at
+a later edge, so a transfer that a port showed it taking is never dropped at
+that edge. Replies that cross to the APB end and to the TAP have no reset,
+so a reply that the other side takes during a core reset is the one served
+before it.
+
 ==============  ==============  ==============================================
 reset           minimum length  effect
 ==============  ==============  ==============================================
-``core_rst_n``  40 ns, with     every core register, the partitions, the core
+``core_rst_n``  40 ns, with     the core registers but the replies, the
+                                partitions, the core
                 ``core_clk``    end of the APB crossing and the queue; codes
                 and ``pclk``    go to 32 and the banks are cleared. An APB
                 running         transfer waiting for the core ends with
-                                ``apb_pslverr``. After release the APB side
-                                sends every setting again; the core is ready,
-                                and ``mc_req_ready`` can rise, once the banks
-                                are clear and the settings have arrived.
+                                ``apb_pslverr``. ``mc_req_ready``,
+                                ``mc_rsp_valid`` and ``mc_win_open`` fall
+                                within 1,343 ps, so they are low at every core
+                                edge 1,818 ps (two core periods) or more after
+                                the fall. Commands accepted before then and
+                                responses not taken are dropped with the
+                                queue, and an open window ends. After release
+                                the APB side sends every setting again; the
+                                core is ready, and ``mc_req_ready`` can rise,
+                                once the banks are clear and the settings
+                                have arrived.
 ``presetn``     40 ns, with     the APB registers go to their reset values
                 ``pclk``        and the APB end of the crossing is reset. A
-                running         core reply still in flight is dropped. After
+                running         core reply still in flight is dropped.
+                                ``apb_pready`` falls within 5.5 ns, so it is
+                                low at every ``pclk`` edge 10 ns (one
+                                ``pclk`` period) or more after the fall. After
                                 release the reset settings are sent to the
-                                core, which keeps running its command.
+                                core, which keeps running its command. A
+                                command that has not started by about one
+                                ``pclk`` cycle after ``presetn`` falls waits
+                                until the reset settings have reached the
+                                core, and then runs with them.
+                                ``mc_req_ready`` stays high while places are
+                                free.
 ``trst_n``      20 ns           the TAP goes to Test-Logic-Reset and run goes
                                 to 0, which stops a BIST run as above. The
                                 flags of a finished run are lost.

@@ -194,6 +194,21 @@ unsynchronized release. What
 each reset does alone, and its minimum length, is given in the interface
 specification, section Resets.
 
+A reset asserted asynchronously reaches the registers behind it at whichever
+edge comes first, while the other side of a handshake still sees their old
+values. The ports that hand over or take transfers (``mc_req_ready``,
+``mc_rsp_valid``, ``mc_win_open`` and ``apb_pready``) are therefore gated with
+the synchronizer's output outside the scan modes, so that they fall with the
+reset. The logic behind them takes the reset from a late reset, which holds
+off for two core edges (``mc_if``) or one ``pclk`` edge (``apb_regs``) after the
+edge that samples the synchronizer low, so it never drops a transfer at an
+edge at which its port showed it. The core side waits two edges because the
+hold delay that mode ``shift`` needs on ``core_rst_n`` lies on the path to the
+ports (1,343 ps of the 1,818 ps that two periods leave past the ports' 475 ps
+budget). The replies that the APB end and the TAP take across the crossing
+(``link_rsp_data``, ``link_rsp_refused`` and the BIST fail flags) have no
+reset, so that a core reset leaves them as they were served.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 88
@@ -346,10 +361,11 @@ edge pins land on the top's tracks. The channels come to 11.9 um, within the
    * - middle of the strip
      - x = 604 um
 
-``core_clk`` and ``core_rst_n`` are on the west edge at the south-west corner,
-and the PHY ports lie on the south edge under their partitions. On the north
-edge the memory controller, APB and JTAG ports, with ``pclk``, ``presetn``,
-``tck`` and ``trst_n``, lie in the west half. The scan ports of partition
+``core_clk`` and ``core_rst_n`` are on the south edge, 6 and 8 um from the
+south-west corner, and the PHY ports lie on the south edge under their
+partitions. On the north edge the memory controller and APB ports, with
+``pclk`` and ``presetn``, lie in the west half, and the JTAG ports, with
+``tck`` and ``trst_n``, about 20 um east of the middle. The scan ports of partition
 ``p`` lie above partition ``p``, and the top's four chains, ``scan_en`` and
 ``test_mode`` at the middle.
 
@@ -504,7 +520,7 @@ bank sees one two-word read in 40 cycles.
 Clock tree
 ----------
 
-``core_clk`` enters on the west edge at the south-west corner, passes a port
+``core_clk`` enters on the south edge at the south-west corner, passes a port
 buffer and the test clock mux, and runs as a placed trunk north through the
 west margin into the strip and east to the middle, 27 um above the strip's
 south edge. From the middle a balanced H-tree of equal wire length runs along
@@ -1658,6 +1674,33 @@ tree stage is within about 5% of the period (45 ps) and global routing has no
 overflow. The last misses are repaired by the scripted ECO stage on the routed
 layout, in functional, shift and again functional mode, each on OpenROAD's
 extraction, the one that sign-off uses.
+
+Release 1.3.2 layout
+--------------------
+
+Release 1.3.2 changes only the top's reset handling (Clocks, resets and
+modes). The partition's RTL and flow are unchanged, and so is its layout. The
+top's layout is built from release 1.3's RTL (commit ``45a1a4a``) with this
+release's flow and constraints, and a functional ECO on the routed layout
+(``scripts/reset_eco.tcl``) brings it to the RTL of 1.3.2:
+
+* three late-reset scan flops, two beside the memory-controller queue and one
+  beside the APB registers, each spliced into the scan chain after the flop
+  it stands beside, and the gates that form the late resets from them;
+* the 23 reset pins of ``mc_if`` moved to the core's late reset, and the APB
+  reset's repeater tree driven from the APB late reset, with
+  ``settings_pending`` left on the synchronizer's output;
+* the reset pins of the kept replies tied to their running level, with the
+  three gates that they share with other registers copied;
+* the four port gates, each placed ahead of the buffer that drives its port;
+* the repeaters that lost every load removed.
+
+Only the new cells move, the changed nets are routed again, and two more
+rounds of the timing ECO follow (``shift``, then ``func``). Sign-off's
+equivalence check compares the final netlist with a synthesis of the 1.3.2
+RTL. New layouts of the 1.3.2 netlist missed setup by 134 to 340 ps after the
+tree and at global route, for the reasons given in the run record Closing
+the top at 1,100 MHz (run record Release 1.3.2).
 
 Spare cells in the flow
 ~~~~~~~~~~~~~~~~~~~~~~~
