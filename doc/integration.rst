@@ -137,13 +137,13 @@ Clocks and resets
      - south edge, 8 um from the south-west corner
      - asserted asynchronously, released through a synchronizer
    * - ``pclk``
-     - north edge, in the APB group about 60 um west of the middle
+     - north edge, 64 um west of the middle, first of the APB group
      - 100 MHz, asynchronous to ``core_clk``
    * - ``presetn``
      - beside ``pclk``
      - asserted asynchronously, released through a synchronizer
    * - ``tck``
-     - north edge, in the JTAG group about 20 um east of the middle
+     - north edge, 20 um east of the middle, first of the JTAG group
      - 100 MHz, asynchronous, may be stopped
    * - ``trst_n``
      - beside ``tck``

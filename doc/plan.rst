@@ -365,7 +365,7 @@ edge pins land on the top's tracks. The channels come to 11.9 um, within the
 south-west corner, and the PHY ports lie on the south edge under their
 partitions. On the north edge the memory controller and APB ports, with
 ``pclk`` and ``presetn``, lie in the west half, and the JTAG ports, with
-``tck`` and ``trst_n``, about 20 um east of the middle. The scan ports of partition
+``tck`` and ``trst_n``, start 20 um east of the middle. The scan ports of partition
 ``p`` lie above partition ``p``, and the top's four chains, ``scan_en`` and
 ``test_mode`` at the middle.
 
