@@ -178,7 +178,11 @@ then released in any order. The core reports ready (``STATUS`` bit 0) and
 ``mc_req_ready`` can rise once both ``core_rst_n`` and ``presetn`` are
 released, the banks have been cleared (256 core cycles) and the settings have
 reached the core. No port accepts a transfer while the logic behind it is in
-reset.
+reset: ``mc_req_ready``, ``mc_rsp_valid`` and ``mc_win_open`` are low at every
+core edge two core periods or more after ``core_rst_n`` falls, and
+``apb_pready`` at every ``pclk`` edge one period or more after ``presetn``
+falls. A memory controller must treat the commands and responses still open
+at a core reset as lost.
 
 Clock at the PHY port registers
 -------------------------------
