@@ -33,10 +33,14 @@ include tools/tools.mk
 # The top's layout is that of release 1.3, built again from that release's RTL, and a functional ECO on
 # the routed layout brings it to the RTL in rtl/ (scripts/reset_eco.tcl). Sign-off compares the final
 # netlist with a synthesis of rtl/, which also serves the early checks.
+# The base takes its constraints from a commit of its own, so that a later change of the constraints,
+# which the ECO and sign-off read, leaves the base as it is.
 TOP_BASE_COMMIT = 45a1a4a
+TOP_BASE_CONSTRAINTS_COMMIT = 8b7bd73
 TOP_BASE_RTL = $(ROOT)/$(BUILD_DIR)/dfea_top/base_rtl
+TOP_BASE_SDC = $(TOP_BASE_RTL)/constraints/dfea_top
 TOP_RTL_SYNTH = $(ROOT)/$(BUILD_DIR)/dfea_top/synth_rtl/dfea_top.v
-LEVEL_FLOW_ARGS = $(if $(filter dfea_top,$(LEVEL)),TOP_RTL=$(TOP_BASE_RTL)/rtl)
+LEVEL_FLOW_ARGS = $(if $(filter dfea_top,$(LEVEL)),TOP_RTL=$(TOP_BASE_RTL)/rtl TOP_CONSTRAINTS=$(TOP_BASE_SDC))
 
 # The flow's steps run one after another, whatever -j this make has.
 FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
@@ -106,19 +110,20 @@ define stamp
 endef
 
 LEVEL_FLOW_FILES = $(sort $(wildcard $(ROOT)/flow/$(LEVEL)/*))
-FLOW_SDC = $(ROOT)/constraints/$(LEVEL)/func.sdc
+FLOW_SDC = $(if $(filter dfea_top,$(LEVEL)),$(TOP_BASE_SDC),$(ROOT)/constraints/$(LEVEL))/func.sdc
 REPORT_SCRIPTS = $(addprefix $(ROOT)/scripts/,write_placed.tcl report_timing.tcl route_trial.tcl save_image.tcl)
 
 $(STAMPS)/synth.sha: FORCE
 	$(call stamp,$(if $(filter dfea_top,$(LEVEL)),$(TOP_BASE_RTL)/commit,$(sort $(wildcard $(ROOT)/rtl/*.sv))) $(FLOW_SDC) \
 	  $(FLOW_CONFIG) $(ROOT)/tools/synth.tcl $(ROOT)/tools/tools.mk $(if $(filter dfea_top,$(LEVEL)),$(TOP_PART_LIBS)))
 
-# The RTL of the top's base comes from its release's commit.
+# The RTL and constraints of the top's base come from their commits.
 $(TOP_BASE_RTL)/commit: FORCE
-	if [ "$$(cat $@ 2>/dev/null)" != "$(TOP_BASE_COMMIT)" ]; then \
+	if [ "$$(cat $@ 2>/dev/null)" != "$(TOP_BASE_COMMIT) $(TOP_BASE_CONSTRAINTS_COMMIT)" ]; then \
 	  rm -rf $(TOP_BASE_RTL) && mkdir -p $(TOP_BASE_RTL) && \
 	  git -C $(ROOT) archive $(TOP_BASE_COMMIT) rtl | tar -x -C $(TOP_BASE_RTL) && \
-	  echo $(TOP_BASE_COMMIT) > $@; fi
+	  git -C $(ROOT) archive $(TOP_BASE_CONSTRAINTS_COMMIT) constraints/dfea_top | tar -x -C $(TOP_BASE_RTL) && \
+	  echo "$(TOP_BASE_COMMIT) $(TOP_BASE_CONSTRAINTS_COMMIT)" > $@; fi
 
 ifeq ($(LEVEL),dfea_top)
 $(STAMPS)/synth.sha: $(TOP_BASE_RTL)/commit
@@ -131,7 +136,8 @@ synth-rtl: $(TOP_RTL_SYNTH)
 
 TOP_RTL_STAMPS = $(ROOT)/$(BUILD_DIR)/dfea_top/stamps
 TOP_RTL_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/dfea_top/config.mk \
-  WORK_HOME=$(ROOT)/$(BUILD_DIR)/dfea_top/flow_rtl NUM_CORES=$(THREADS) $(LAYOUT_FLOW_ARGS) TOP_RTL=$(ROOT)/rtl
+  WORK_HOME=$(ROOT)/$(BUILD_DIR)/dfea_top/flow_rtl NUM_CORES=$(THREADS) $(LAYOUT_FLOW_ARGS) TOP_RTL=$(ROOT)/rtl \
+  TOP_CONSTRAINTS=$(ROOT)/constraints/dfea_top
 
 $(TOP_RTL_STAMPS)/synth_rtl.sha: FORCE
 	$(call stamp,$(sort $(wildcard $(ROOT)/rtl/*.sv)) $(ROOT)/constraints/dfea_top/func.sdc $(ROOT)/flow/dfea_top/config.mk \
@@ -251,6 +257,7 @@ LEVEL_FLOW_FILES += $(TOP_PART_LEF) $(TOP_PART_LIBS)
 endif
 
 MODE_SDCS = $(foreach mode,$(MODES),$(ROOT)/constraints/$(LEVEL)/$(mode).sdc)
+BASE_SDC_DIR = $(dir $(FLOW_SDC))
 
 # $(1): stage, $(2): database, $(3): parasitics.
 define stage-reports
@@ -264,7 +271,7 @@ $(OUT)/reports/$(1)_%.rpt: $(2) $(STAMPS)/stage_reports.sha
 endef
 
 $(STAMPS)/cts.sha: FORCE
-	$(call stamp,$(STAMPS)/place.sha $(LEVEL_FLOW_FILES) $(MODE_SDCS))
+	$(call stamp,$(STAMPS)/place.sha $(LEVEL_FLOW_FILES) $(foreach mode,$(MODES),$(BASE_SDC_DIR)$(mode).sdc))
 
 $(STAMPS)/stage_reports.sha: FORCE
 	$(call stamp,$(ROOT)/scripts/report_stage.tcl $(ROOT)/scripts/report_congestion.tcl)
@@ -294,7 +301,7 @@ $(FLOW_RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
 	rm -f $@
 	$(FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts
 	$(if $(SHIFT_HOLD_SCRIPT),$(FLOW) run RUN_SCRIPT=$(SHIFT_HOLD_SCRIPT) RUN_LOG_NAME_STEM=4_2_shift_hold \
-	  STAGE_DB=$@ SHIFT_SDC=$(ROOT)/constraints/$(LEVEL)/shift.sdc > /dev/null)
+	  STAGE_DB=$@ SHIFT_SDC=$(BASE_SDC_DIR)shift.sdc > /dev/null)
 
 $(eval $(call stage-reports,cts,$(FLOW_RESULTS)/4_cts.odb,placement))
 
@@ -336,7 +343,7 @@ $(ROUTED): $(STAMPS)/route.sha
 	rm -f $@
 	$(FLOW) do-5_2_route
 	grep -E 'Number of violations|Total wire length' $(FLOW_LOGS)/5_2_route.log | tail -2
-	$(foreach round,$(ECO_ROUNDS),$(call eco-round,$(round),$(word $(round),$(ECO_MODES))))
+	$(foreach round,$(ECO_ROUNDS),$(call eco-round,$(round),$(word $(round),$(ECO_MODES)),$(BASE_SDC_DIR)))
 	$(if $(FUNCTIONAL_ECO),cp $(FLOW_RESULTS)/5_2_route.odb $@)
 
 # FUNCTIONAL ECO
@@ -353,8 +360,8 @@ $(OUT)/functional_eco/done: $(ROUTED) $(STAMPS)/functional_eco.sha
 	  ECO_DRC_REPORT=$(@D)/drc.rpt > /dev/null
 	grep '^eco reset:' $(FLOW_LOGS)/5_2_functional_eco.log
 	test -f $(@D)/drc.rpt && ! test -s $(@D)/drc.rpt || { echo "functional ECO: routing violations left, $(@D)/drc.rpt"; exit 1; }
-	$(call eco-round,4,shift)
-	$(call eco-round,5,func)
+	$(call eco-round,4,shift,$(ROOT)/constraints/$(LEVEL)/)
+	$(call eco-round,5,func,$(ROOT)/constraints/$(LEVEL)/)
 	touch $@
 
 # ECO
@@ -373,10 +380,10 @@ EXTRACTION_SCRIPT = $(ROOT)/scripts/extract_openroad.tcl
 ECO_MODES = $(if $(ECO_SCRIPT),func shift func)
 ECO_ROUNDS = $(shell seq 1 $(words $(ECO_MODES)))
 
-# $(1): round, $(2): mode.
+# $(1): round, $(2): mode, $(3): folder of the constraints.
 define eco-round
 $(FLOW) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_2_eco_$(1)_$(2) STAGE_DB=$(FLOW_RESULTS)/5_2_route.odb \
-	  ECO_SDC=$(ROOT)/constraints/$(LEVEL)/$(2).sdc ECO_SPEF=$(OUT)/reports/eco_$(1)_$(2).spef ECO_TRIM=$(if $(filter 1,$(1)),1,0) \
+	  ECO_SDC=$(3)$(2).sdc ECO_SPEF=$(OUT)/reports/eco_$(1)_$(2).spef ECO_TRIM=$(if $(filter 1,$(1)),1,0) \
 	  ECO_DRC_REPORT=$(OUT)/reports/eco_$(1)_$(2)_drc.rpt EXTRACTION_EXE=$(EXTRACTION_EXE) \
 	  EXTRACTION_SCRIPT=$(EXTRACTION_SCRIPT) > /dev/null
 	grep -E '^eco:|Number of violations' $(FLOW_LOGS)/5_2_eco_$(1)_$(2).log | tail -2

@@ -488,9 +488,9 @@ reset           minimum length  effect
 ``presetn``     40 ns, with     the APB registers go to their reset values
                 ``pclk``        and the APB end of the crossing is reset. A
                 running         core reply still in flight is dropped.
-                                ``apb_pready`` falls within 5.5 ns, so it is
-                                low at every ``pclk`` edge 10 ns (one
-                                ``pclk`` period) or more after the fall. After
+                                ``apb_pready`` falls with it, and is low at
+                                every ``pclk`` edge 10 ns (one ``pclk``
+                                period) or more after the fall. After
                                 release the reset settings are sent to the
                                 core, which keeps running its command. A
                                 command that has not started by about one

@@ -47,7 +47,8 @@ proc is_endpoint {cell} {
 }
 
 # EDITS
-# New cells and nets are named eco_reset_*. Every net whose pins change is routed again.
+# New cells are named eco_reset_* and new nets eco_reset_net_*, since sign-off's extraction loses the
+# parasitics of a net that bears a cell's name. Every net whose pins change is routed again.
 set ::new_cells {}
 set ::touched_nets {}
 
@@ -56,7 +57,7 @@ proc touch {net} {
 }
 
 proc new_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] eco_reset_$name]
+  set net [odb::dbNet_create [ord::get_db_block] eco_reset_net_$name]
   touch $net
   return $net
 }
@@ -185,10 +186,11 @@ set apb_sinks [sinks_of $apb_root]
 puts "eco reset: APB reset from [$apb_mux getName] ([[$apb_mux getMaster] getName]), [llength $apb_sinks] pins"
 
 # TEST MODE
-# The port gates take test_mode behind its port buffer.
+# The port gates take test_mode behind its port buffer, through two buffers of their own, one beside that
+# net's driver and one halfway to the memory-controller ports, so that the long branch keeps its slew.
 lassign [lindex [sinks_of [[$block findBTerm test_mode] getNet]] 0] test_pin test_parity
 if {$test_parity != 0} { utl::error FLW 26 "test_mode reaches its first load inverted" }
-set test_mode [$test_pin getNet]
+set test_mode_source [$test_pin getNet]
 
 # LATE RESET REGISTERS
 # core_late_q[0] takes the running level, core_late_q[1] the first stage, and apb_late_q the APB
@@ -391,10 +393,24 @@ foreach {old new} {
   [inst $old] rename $new
 }
 
+set test_driver [[$test_mode_source getFirstOutput] getInst]
+set test_buffer [new_cell BUFx6f_ASAP7_75t_R eco_reset_test_mode_0 $test_driver]
+connect $test_buffer A $test_mode_source
+set test_mode_near [new_net test_mode_0]
+connect $test_buffer Y $test_mode_near
+lassign [$test_driver getLocation] x0 y0
+lassign [$near_core getLocation] x1 y1
+set test_repeater [new_cell BUFx6f_ASAP7_75t_R eco_reset_test_mode_1 $test_driver]
+$test_repeater setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+connect $test_repeater A $test_mode_near
+set test_mode_far [new_net test_mode_1]
+connect $test_repeater Y $test_mode_far
+
 # PORT GATES
 # Each handshake output is gated with its reset's running level, or with test_mode. The gate goes in
 # ahead of the port's buffer, which keeps driving the port.
-foreach {port running} [list mc_req_ready $core_run mc_rsp_valid $core_run mc_win_open $core_run apb_pready $apb_root] {
+foreach {port running test_mode} [list mc_req_ready $core_run $test_mode_far mc_rsp_valid $core_run $test_mode_far \
+    mc_win_open $core_run $test_mode_far apb_pready $apb_root $test_mode_near] {
   set port_net [[$block findBTerm $port] getNet]
   set buffer [[$port_net getFirstOutput] getInst]
   if {![is_repeater $buffer] || [inverts $buffer]} { utl::error FLW 32 "$port is not driven by a buffer" }

@@ -92,13 +92,14 @@ set_false_path -from [get_ports {core_rst_n presetn}] -to [all_registers -data_p
 
 # RESET PORTS
 # The synchronizers' outputs also gate mc_req_ready, mc_rsp_valid, mc_win_open and apb_pready, so that each
-# falls as soon as its reset is asserted. Less the ports' output budgets, these bounds leave the
-# memory-controller outputs 1,343 ps and apb_pready 5.5 ns, so the ports are low at every core edge two core
-# periods, and at every pclk edge one pclk period, after their reset falls. The core side takes two periods
-# because the hold delay that shift mode puts on core_rst_n lies on its path.
+# falls as soon as its reset is asserted. Less the ports' 475 ps budget, this bound leaves the
+# memory-controller outputs 1,343 ps, so they are low at every core edge two core periods after core_rst_n
+# falls. It takes two periods because the hold delay that shift mode puts on core_rst_n lies on the path.
+# The timers follow no synchronizer's asynchronous clear, so they time this path through the reset mux's
+# port input, which shares its wires up to the synchronizer, and presetn, which the APB mux blocks outside
+# test mode, reaches apb_pready through no timed path at all.
 set_max_delay -ignore_clock_latency [expr {2 * $core_period}] -from [get_ports core_rst_n] \
   -to [get_ports {mc_req_ready mc_rsp_valid mc_win_open}]
-set_max_delay -ignore_clock_latency $apb_period -from [get_ports presetn] -to [get_ports apb_pready]
 
 # A synchronizer's release reaches the gated ports while the registers behind the gates still hold their
 # reset values, which assertions in mc_if, sweep_seq and apb_regs check, so it never shows at a port.

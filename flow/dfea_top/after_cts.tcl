@@ -84,7 +84,7 @@ if {[llength $trimmed]} {
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-read_sdc $::env(DESIGN_HOME)/constraints/$::env(DESIGN_NAME)/func.sdc
+read_sdc $::env(TOP_CONSTRAINTS)/func.sdc
 set_propagated_clock [all_clocks]
 
 # TEST CONTROL BUFFERS

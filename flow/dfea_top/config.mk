@@ -27,7 +27,8 @@ export SYNTH_BLACKBOXES = dfea_part
 # The clock muxes keep their borders. Flattened, the APB and TAP muxes were merged with the core mux, and
 # their test inputs took tck from the port instead of the core clock root.
 export SYNTH_KEEP_MODULES = clock_mux
-export SDC_FILE = $(DESIGN_HOME)/constraints/$(DESIGN_NAME)/func.sdc
+export TOP_CONSTRAINTS ?= $(DESIGN_HOME)/constraints/$(DESIGN_NAME)
+export SDC_FILE = $(TOP_CONSTRAINTS)/func.sdc
 PART_VIEWS ?= $(DESIGN_HOME)/build/dfea_part/views
 # The abstract comes through the copy that the Makefile notches around the M5 pins.
 PART_LEF ?= $(DESIGN_HOME)/build/dfea_top/views/dfea_part.lef
