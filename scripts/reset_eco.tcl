@@ -233,16 +233,18 @@ if {$run_parity == 0} {
   set core_in_reset [new_net core_in_reset]
   connect $core_invert Y $core_in_reset
 }
-set core_late_run [new_net core_late_run]
-set core_late_reset [new_net core_late_reset]
-set cell [new_cell NAND2x1_ASAP7_75t_R eco_reset_core_late_run $near_core]
-connect $cell A $core_in_reset
-connect $cell B $late1_n
-connect $cell Y $core_late_run
-set cell [new_cell AND2x2_ASAP7_75t_R eco_reset_core_late_reset $near_core]
-connect $cell A $core_in_reset
-connect $cell B $late1_n
-connect $cell Y $core_late_reset
+# Each late net has a buffer of its own, since it reaches the registers across the queue.
+foreach {polarity function} {run NAND2x2_ASAP7_75t_R reset AND2x2_ASAP7_75t_R} {
+  set cell [new_cell $function eco_reset_core_late_$polarity $near_core]
+  connect $cell A $core_in_reset
+  connect $cell B $late1_n
+  set gated [new_net core_late_${polarity}_gate]
+  connect $cell Y $gated
+  set buffer [new_cell BUFx6f_ASAP7_75t_R eco_reset_core_late_${polarity}_buffer $near_core]
+  connect $buffer A $gated
+  set core_late_$polarity [new_net core_late_$polarity]
+  connect $buffer Y [set core_late_$polarity]
+}
 
 set apb_invert [new_cell INVx2_ASAP7_75t_R eco_reset_apb_in_reset $near_apb]
 connect $apb_invert A $apb_root
