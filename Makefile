@@ -347,10 +347,16 @@ $(ROUTED): $(STAMPS)/route.sha
 	$(if $(FUNCTIONAL_ECO),cp $(FLOW_RESULTS)/5_2_route.odb $@)
 
 # FUNCTIONAL ECO
-# The edits, a detailed route that must leave no violation, then a shift and a functional round of the
-# timing ECO.
+# The edits, a detailed route that must leave no violation, then a shift round of the timing ECO and two
+# functional ones. A single functional round left one pin 3.5 ps over sign-off's slew limit, on a net
+# that its own routing had changed after its slew check.
+FUNCTIONAL_ECO_MODES = shift func func
+FUNCTIONAL_ECO_ROUNDS = $(shell seq $(words x $(ECO_MODES)) $(words $(ECO_MODES) $(FUNCTIONAL_ECO_MODES)))
+
 $(STAMPS)/functional_eco.sha: FORCE
-	$(call stamp,$(STAMPS)/route.sha $(FUNCTIONAL_ECO) $(ECO_SCRIPT) $(MODE_SDCS))
+	@mkdir -p $(@D)
+	@{ sha256sum $(STAMPS)/route.sha $(FUNCTIONAL_ECO) $(ECO_SCRIPT) $(MODE_SDCS); echo "rounds $(FUNCTIONAL_ECO_MODES)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 
 $(OUT)/functional_eco/done: $(ROUTED) $(STAMPS)/functional_eco.sha
 	rm -f $@
@@ -360,8 +366,7 @@ $(OUT)/functional_eco/done: $(ROUTED) $(STAMPS)/functional_eco.sha
 	  ECO_DRC_REPORT=$(@D)/drc.rpt > /dev/null
 	grep '^eco reset:' $(FLOW_LOGS)/5_2_functional_eco.log
 	test -f $(@D)/drc.rpt && ! test -s $(@D)/drc.rpt || { echo "functional ECO: routing violations left, $(@D)/drc.rpt"; exit 1; }
-	$(call eco-round,4,shift,$(ROOT)/constraints/$(LEVEL)/)
-	$(call eco-round,5,func,$(ROOT)/constraints/$(LEVEL)/)
+	$(foreach round,$(FUNCTIONAL_ECO_ROUNDS),$(call eco-round,$(round),$(word $(round),$(ECO_MODES) $(FUNCTIONAL_ECO_MODES)),$(ROOT)/constraints/$(LEVEL)/))
 	touch $@
 
 # ECO
