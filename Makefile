@@ -347,10 +347,11 @@ $(ROUTED): $(STAMPS)/route.sha
 	$(if $(FUNCTIONAL_ECO),cp $(FLOW_RESULTS)/5_2_route.odb $@)
 
 # FUNCTIONAL ECO
-# The edits, a detailed route that must leave no violation, then a shift round of the timing ECO and two
-# functional ones. A single functional round left one pin 3.5 ps over sign-off's slew limit, on a net
-# that its own routing had changed after its slew check.
-FUNCTIONAL_ECO_MODES = shift func func
+# The edits, a detailed route that must leave no violation, then a shift round of the timing ECO and
+# three functional ones. A round judges slew before its own routing, and in the crossbar's second stage
+# beside partition 6 the pins that one round resized came over the limit in the next: with one and with
+# two functional rounds, sign-off read one and three pins up to 12.5 ps over its 320 ps.
+FUNCTIONAL_ECO_MODES = shift func func func
 FUNCTIONAL_ECO_ROUNDS = $(shell seq $(words x $(ECO_MODES)) $(words $(ECO_MODES) $(FUNCTIONAL_ECO_MODES)))
 
 $(STAMPS)/functional_eco.sha: FORCE
