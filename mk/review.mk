@@ -23,7 +23,7 @@ bist-abort: $(CELL_MODELS)
 
 # The bench must fail where bist_fail goes on after the fall, and where a new
 # run keeps the flags that a stopped report did not send. It must also fail on
-# the top's surviving mutants 9 and 101 of the mutation check,
+# the top's surviving mutants 9 and 100 of the mutation check,
 # each of which makes a partition report early: the top hides that, since it
 # waits for all eight partitions. Each case is a copy of one RTL file made by
 # its script in tests/cases, which changes every instance of the module where

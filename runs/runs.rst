@@ -540,3 +540,12 @@ ps. Each name has a record beside this file.
      - 0
      - 0
      - clean-signoff-6 layouts
+   * - ``clean-signoff-7``
+     - both
+     - release 1.3.2: ``make signoff THREADS=12`` in the clone ``/work/clean132`` at 21b94a3, 19:55 to 21:03 UTC, exit 2 (the top's ``record`` only, since its figures moved); partition SIGNOFF PASS, own checks PASS; ``signoff run --record`` of the top on the same outputs SIGNOFF PASS (20:38 to 21:24); ``make own-checks-bad`` exit 0; the top's layout is 1.3's RTL with the functional ECO (runs/release-1.3.2.rst)
+     - +16.3
+     - 0
+     - +15.0
+     - 0
+     - 0
+     - 28,616 and 30,610 cells
