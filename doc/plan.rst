@@ -1692,11 +1692,13 @@ release's flow and constraints, and a functional ECO on the routed layout
   ``settings_pending`` left on the synchronizer's output;
 * the reset pins of the kept replies tied to their running level, with the
   three gates that they share with other registers copied;
-* the four port gates, each placed ahead of the buffer that drives its port;
+* the four port gates, each placed ahead of the buffer that drives its port,
+  with ``test_mode`` brought to them through two buffers of their own;
 * the repeaters that lost every load removed.
 
-Only the new cells move, the changed nets are routed again, and two more
-rounds of the timing ECO follow (``shift``, then ``func``). Sign-off's
+Only the new cells move, the changed nets are routed again, and four more
+rounds of the timing ECO follow (``shift``, then ``func`` three times, since
+each round judges slew before its own routing). Sign-off's
 equivalence check compares the final netlist with a synthesis of the 1.3.2
 RTL. New layouts of the 1.3.2 netlist missed setup by 134 to 340 ps after the
 tree and at global route, for the reasons given in the run record Closing
