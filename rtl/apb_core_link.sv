@@ -188,14 +188,24 @@ module apb_core_link
   end
 
   // The reply registers have no reset. The APB end takes the reply while it
-  // still sees link_ack and the core out of reset, which both reach it through
-  // synchronizers, so a core reset must leave the reply as it was served. A
-  // new reply is loaded only for a request captured after link_req has
-  // fallen, which the APB end lowers once it has taken the last one.
+  // still sees link_ack and the core out of reset through its synchronizers,
+  // so a core reset must leave the reply as it was served. A new reply is
+  // loaded only for a request captured after link_req has fallen, which the
+  // APB end lowers once it has taken the last one.
+  //
+  // Each register takes an asserted reset at the first or the second edge
+  // after it falls, so for one edge capture can be formed from a state that
+  // has taken it and an armed that has not. The data therefore loads only
+  // while rst_n is high, which it is not at any register by the second edge.
+  // Its loads come an edge before link_ack can rise, so one that rst_n stops
+  // is never acknowledged. The refused flag loads at the edge at which
+  // link_ack rises and is left ungated: its enable needs acc_valid and
+  // acc_done, which both have a reset, so a load at the second edge follows
+  // registers that have not taken it, and link_ack takes it at that edge.
   always_ff @(posedge clk) begin
-    if (access_data_valid) begin
+    if (rst_n && access_data_valid) begin
       link_rsp_data <= read_word;
-    end else if (capture) begin
+    end else if (rst_n && capture) begin
       link_rsp_data <= '0;
     end
   end

@@ -654,7 +654,7 @@ module reset_cut_tb;
     $display("refused after the round trip with the command accepted at cycles%s", leads);
   endtask
 
-  task automatic cut_refused_reads(int last_offset);
+  task automatic cut_refused_reads(int last_offset, string name = "refused CODE_TAP");
     logic [31:0] data;
     bit slave_error;
     bit ended;
@@ -671,7 +671,7 @@ module reset_cut_tb;
     slave_errors = 0;
     first_errors = errors;
     for (int offset = FIRST_OFFSET; offset <= last_offset; offset++) begin
-      where = $sformatf("refused CODE_TAP read at %0d ns", offset);
+      where = $sformatf("%s read at %0d ns", name, offset);
       wait_engine_idle(where);
       mc_rsp_ready = 1'b1;
       apb_setup(1'b0, REG_CODE_TAP, 32'h0);
@@ -701,8 +701,125 @@ module reset_cut_tb;
       wait_ready(where);
       load_codes(where);
     end
-    $display("refused CODE_TAP: offsets %0d to %0d ns, %0d reads cut, %0d after the command was taken, %0d pslverr, %0d errors",
-             FIRST_OFFSET, last_offset, tried, refused, slave_errors, errors - first_errors);
+    $display("%s: offsets %0d to %0d ns, %0d reads cut, %0d after the command was taken, %0d pslverr, %0d errors",
+             name, FIRST_OFFSET, last_offset, tried, refused, slave_errors, errors - first_errors);
+  endtask
+
+  // LATE RESET AT ONE REGISTER
+  // A register on a slow branch of the reset tree, or one that resolves the
+  // fall close to an edge the other way, takes core_rst_n one core edge after
+  // the rest. The chosen register is forced to its value at the fall and
+  // released just after the first core edge, so that it takes the reset at
+  // the second while the registers around it took it at the first.
+  typedef enum int {
+    LATE_NONE,
+    LATE_ARMED,
+    LATE_ACC_VALID,
+    LATE_ACC_DONE
+  } late_t;
+
+  localparam realtime LATE_RELEASE_NS = 0.05;  // after the core edge
+
+  late_t late_register = LATE_NONE;
+  string late_name = "";
+  logic late_value = 1'b0;
+  int late_held_high = 0;                    // cuts at which the held register was 1
+  bit late_traced = 1'b0;
+
+  function automatic logic late_present();
+    case (late_register)
+      LATE_ARMED: return dut.u_apb_core_link.armed;
+      LATE_ACC_VALID: return dut.u_apb_core_link.acc_valid;
+      LATE_ACC_DONE: return dut.u_sweep_seq.acc_done;
+      default: return 1'bx;
+    endcase
+  endfunction
+
+  function automatic string late_path(late_t register);
+    case (register)
+      LATE_ARMED: return "u_apb_core_link.armed";
+      LATE_ACC_VALID: return "u_apb_core_link.acc_valid";
+      LATE_ACC_DONE: return "u_sweep_seq.acc_done";
+      default: return "none";
+    endcase
+  endfunction
+
+  task automatic late_force();
+    case (late_register)
+      LATE_ARMED: force dut.u_apb_core_link.armed = late_value;
+      LATE_ACC_VALID: force dut.u_apb_core_link.acc_valid = late_value;
+      LATE_ACC_DONE: force dut.u_sweep_seq.acc_done = late_value;
+      default: ;
+    endcase
+  endtask
+
+  task automatic late_release();
+    case (late_register)
+      LATE_ARMED: release dut.u_apb_core_link.armed;
+      LATE_ACC_VALID: release dut.u_apb_core_link.acc_valid;
+      LATE_ACC_DONE: release dut.u_sweep_seq.acc_done;
+      default: ;
+    endcase
+  endtask
+
+  task automatic late_trace(string step);
+    $display("trace %s, %s at %0.3f ns: rst_n %b, state %0d, armed %b, acc_valid %b, acc_done %b, acc_refused %b, capture %b, link_ack %b, link_rsp_data %h, link_rsp_refused %b",
+             late_name, step, $realtime, dut.u_apb_core_link.rst_n, dut.u_apb_core_link.state,
+             dut.u_apb_core_link.armed, dut.u_apb_core_link.acc_valid, dut.u_sweep_seq.acc_done,
+             dut.u_sweep_seq.acc_refused, dut.u_apb_core_link.capture, dut.u_apb_core_link.link_ack,
+             dut.u_apb_core_link.link_rsp_data, dut.u_apb_core_link.link_rsp_refused);
+  endtask
+
+  // One trace for each sweep, at the first cut that holds the register high
+  // with a reply in flight: acknowledged for armed, or still being served.
+  task automatic late_hold();
+    bit trace;
+    late_value = late_present();
+    late_force();
+    if (late_value === 1'b1) late_held_high++;
+    trace = !late_traced && late_value === 1'b1 &&
+            (late_register == LATE_ARMED ? dut.u_apb_core_link.link_ack === 1'b1 : dut.u_apb_core_link.state != 0);
+    late_traced |= trace;
+    if (trace) late_trace("fall");
+
+    @(posedge dut.u_clk_rst.clk_core);
+    #(LATE_RELEASE_NS);
+    if (trace) late_trace("edge 1");
+    if (late_present() !== late_value) complain($sformatf("bench: %s: held register %b after the first core edge, not %b",
+                                                          late_name, late_present(), late_value));
+    if (dut.u_apb_core_link.state != 0 || dut.u_apb_core_link.link_ack !== 1'b0) begin
+      complain($sformatf("bench: %s: the crossing's state did not take the reset at the first core edge", late_name));
+    end
+    late_release();
+
+    @(posedge dut.u_clk_rst.clk_core);
+    #(LATE_RELEASE_NS);
+    if (trace) late_trace("edge 2");
+    if (late_present() !== 1'b0) complain($sformatf("bench: %s: held register %b after the second core edge", late_name,
+                                                    late_present()));
+  endtask
+
+  always @(negedge core_rst_n) if (armed && late_register != LATE_NONE) late_hold();
+
+  task automatic late_cut_reads(late_t register, logic [11:0] address, logic [31:0] mask, logic [31:0] expected,
+                                string name);
+    late_register = register;
+    late_name = name;
+    late_held_high = 0;
+    late_traced = 1'b0;
+    cut_reads(address, mask, expected, name);
+    late_register = LATE_NONE;
+    $display("%s: %s held late, high at %0d cuts", name, late_path(register), late_held_high);
+  endtask
+
+  task automatic late_cut_refused_reads(late_t register, int last_offset, string name);
+    late_register = register;
+    late_name = name;
+    late_held_high = 0;
+    late_traced = 1'b0;
+    cut_refused_reads(last_offset, name);
+    late_register = LATE_NONE;
+    $display("%s: %s held late, high at %0d cuts", name, late_path(register), late_held_high);
   endtask
 
   task automatic read_trials_run();
@@ -738,6 +855,18 @@ module reset_cut_tb;
     find_refusal();
     if (refusal_lead >= FIRST_LEAD) cut_refused_reads(read_length_ns + READ_MARGIN_NS < MIN_LAST_OFFSET ?
                                                       MIN_LAST_OFFSET : read_length_ns + READ_MARGIN_NS);
+
+    // late reset at one register of the reply's load enable
+    late_cut_reads(LATE_ARMED, REG_CODE_TAP, 32'h00FF_FFFF, {8'h0, TAP_VALUE}, "late CODE_TAP");
+    late_cut_reads(LATE_ARMED, REG_CODE_ROF, 32'h0000_0FFF, {20'h0, ROF_VALUE}, "late CODE_ROF");
+    late_cut_reads(LATE_ARMED, REG_CNT67, '1, counter_model(REG_CNT67), "late CNT67");
+    late_cut_reads(LATE_ARMED, REG_CNT45, '1, counter_model(REG_CNT45), "late CNT45");
+    if (refusal_lead >= FIRST_LEAD) begin
+      late_cut_refused_reads(LATE_ACC_VALID, read_length_ns + READ_MARGIN_NS < MIN_LAST_OFFSET ?
+                             MIN_LAST_OFFSET : read_length_ns + READ_MARGIN_NS, "late acc_valid refused");
+      late_cut_refused_reads(LATE_ACC_DONE, read_length_ns + READ_MARGIN_NS < MIN_LAST_OFFSET ?
+                             MIN_LAST_OFFSET : read_length_ns + READ_MARGIN_NS, "late acc_done refused");
+    end
 
     apb_write(REG_WIN_LEN, BUSY_WINDOW);
     cut_reads(REG_CODE_TAP, '1, '0, "CODE_TAP while a command runs", 1'b1);
