@@ -1,5 +1,10 @@
 source /opt/signoff/sdc.tcl
 
+# TIMER
+# The timers follow the flops' asynchronous clear and preset arcs only with this set. The reset ports
+# reach the handshake ports and jtag_tdo through them (RESET PORTS).
+set ::sta_preset_clear_arcs_enabled 1
+
 # CLOCKS
 # DDR5-8800 grade, 1,100 MHz.
 set core_period 909
@@ -86,21 +91,21 @@ set_false_path -hold -from [get_ports {core_rst_n presetn}]
 # reset mux's selected input. A register takes it at the first or the second edge after it, and a reset
 # lasts at least 42 core clock cycles. The logic behind the memory-controller and APB ports takes it only
 # from the late reset registers, two core edges or one pclk edge after the one that samples the
-# synchronizer low, and both outcomes of that sample are safe, since the ports are low by then (RESET
-# PORTS). A rise reaches the data pins only from the synchronizers' outputs, which are timed from their
-# clocks.
+# synchronizer low, when the ports are low already (RESET PORTS). The replies that the APB and TAP ends
+# take have no reset and load only while it is high, so a register that takes it late never changes them.
+# A rise reaches the data pins only from the synchronizers' outputs, which are timed from their clocks.
 set_false_path -from [get_ports {core_rst_n presetn}] -to [all_registers -data_pins]
 
 # RESET PORTS
 # The synchronizers' outputs also gate mc_req_ready, mc_rsp_valid, mc_win_open and apb_pready, so that each
-# falls as soon as its reset is asserted. Less the ports' 475 ps budget, this bound leaves the
-# memory-controller outputs 1,343 ps, so they are low at every core edge two core periods after core_rst_n
-# falls. It takes two periods because the hold delay that shift mode puts on core_rst_n lies on the path.
-# The timers follow no synchronizer's asynchronous clear, so they time this path through the reset mux's
-# port input, which shares its wires up to the synchronizer, and presetn, which the APB mux blocks outside
-# test mode, reaches apb_pready through no timed path at all.
+# falls as soon as its reset is asserted. These bounds run from the reset ports through the synchronizers'
+# clear. Less the ports' budgets, they leave the memory-controller outputs 1,343 ps, so that these are low
+# at every core edge two core periods after core_rst_n falls, and apb_pready 5,500 ps, so that it is low at
+# every pclk edge one period after presetn falls. The core bound takes two periods because the hold delay
+# that shift mode puts on core_rst_n lies on its path.
 set_max_delay -ignore_clock_latency [expr {2 * $core_period}] -from [get_ports core_rst_n] \
   -to [get_ports {mc_req_ready mc_rsp_valid mc_win_open}]
+set_max_delay -ignore_clock_latency $apb_period -from [get_ports presetn] -to [get_ports apb_pready]
 
 # A synchronizer's release reaches the gated ports while the registers behind the gates still hold their
 # reset values, which assertions in mc_if, sweep_seq and apb_regs check, so it never shows at a port.
@@ -116,6 +121,10 @@ set_false_path -from [get_ports {core_rst_n presetn}] -to [get_pins -hierarchica
 # trst_n resets the TAP directly, also while tck is stopped. The bound is half a tck period.
 set_max_delay -ignore_clock_latency 5000 -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
+
+# trst_n also clears the jtag_tdo register. That puts the TAP in Test-Logic-Reset, where the host does not
+# sample jtag_tdo, and a shift state comes only tck cycles after the release.
+set_false_path -from [get_ports trst_n] -to [get_ports jtag_tdo]
 
 # CROSSINGS
 # Settings, commands and results pass between pclk and core_clk through two-flop synchronizers with their

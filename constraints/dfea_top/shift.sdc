@@ -1,5 +1,10 @@
 source /opt/signoff/sdc.tcl
 
+# TIMER
+# The timers follow the flops' asynchronous clear and preset arcs only with this set. The reset ports
+# reach the handshake ports and jtag_tdo through them (RESET PORTS).
+set ::sta_preset_clear_arcs_enabled 1
+
 # TEST CLOCK
 # tck drives every register in this mode, through the test clock muxes at the roots of the core and APB
 # domains and straight into the TAP.
@@ -63,3 +68,7 @@ set_output_delay {*}$tck_outside -min 0 $data_outputs
 # trst_n resets the TAP directly, also while tck is stopped. The bound is half a tck period.
 set_max_delay -ignore_clock_latency 5000 -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
+
+# trst_n also clears the jtag_tdo register. That puts the TAP in Test-Logic-Reset, where the host does not
+# sample jtag_tdo, and a shift state comes only tck cycles after the release.
+set_false_path -from [get_ports trst_n] -to [get_ports jtag_tdo]
