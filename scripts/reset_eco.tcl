@@ -1,7 +1,7 @@
-# Functional ECO of release 1.3.2 on the routed top of release 1.3.1: the late resets of the
-# memory-controller and APB logic, the gates of the handshake ports, and the replies that keep their
-# value across a core reset. Each edit follows the RTL of 1.3.2, and sign-off's equivalence check
-# compares the result with that RTL's synthesis.
+# Functional ECO on the routed top of release 1.3: the late resets of the memory-controller and APB
+# logic, the gates of the handshake ports, and the replies that keep their value across a core reset.
+# Each edit follows the RTL in rtl/, and sign-off's equivalence check compares the result with that
+# RTL's synthesis.
 read_db $::env(STAGE_DB)
 set block [ord::get_db_block]
 source $::env(FASTROUTE_TCL)
@@ -327,6 +327,81 @@ foreach sink $core_sinks {
   }
 }
 
+# REPLY DATA LOADS
+# The reply data loads only while the core reset runs: each flop's D pin takes the next state while the
+# reset runs and the flop's own value while it is held, through an AO22 beside the flop, so that the
+# next state passes one gate. The running level comes from the nearest unchanged reset pin that sees it,
+# through a buffer and an inverter for each ten flops.
+set running_pins {}
+foreach sink $core_sinks {
+  lassign $sink iterm parity
+  if {$parity == $run_parity && [pin_groups $iterm] eq {OTHER}} { lappend running_pins $iterm }
+}
+if {![llength $running_pins]} { utl::error FLW 33 "no reset pin sees the running level" }
+set replies {}
+foreach cell [$block getInsts] {
+  if {[[$cell getMaster] isSequential] && [string match {u_apb_core_link.link_rsp_data\[*} [plain [$cell getName]]]} {
+    lassign [$cell getLocation] x y
+    lappend replies [list $x $y $cell]
+  }
+}
+if {[llength $replies] != 32} { utl::error FLW 35 "[llength $replies] reply data flops, not 32" }
+set flops [lsort -integer -index 0 $replies]
+set group_count 0
+set held_count 0
+for {set first 0} {$first < [llength $flops]} {incr first 10} {
+  set members [lrange $flops $first [expr {$first + 9}]]
+  set sum_x 0
+  set sum_y 0
+  foreach member $members {
+    incr sum_x [lindex $member 0]
+    incr sum_y [lindex $member 1]
+  }
+  set center_x [expr {$sum_x / [llength $members]}]
+  set center_y [expr {$sum_y / [llength $members]}]
+  set nearest ""
+  foreach iterm $running_pins {
+    lassign [[$iterm getInst] getLocation] x y
+    set distance [expr {abs($x - $center_x) + abs($y - $center_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $iterm
+      set nearest_distance $distance
+    }
+  }
+  set buffer [new_cell BUFx4f_ASAP7_75t_R eco_reset_reply_run_$group_count [lindex $members 0 2]]
+  $buffer setLocation $center_x $center_y
+  connect $buffer A [$nearest getNet]
+  set running [new_net reply_run_$group_count]
+  connect $buffer Y $running
+  set inverter [new_cell INVx3_ASAP7_75t_R eco_reset_reply_held_$group_count [lindex $members 0 2]]
+  $inverter setLocation $center_x $center_y
+  connect $inverter A [$nearest getNet]
+  set held_level [new_net reply_held_$group_count]
+  connect $inverter Y $held_level
+  incr group_count
+  foreach member $members {
+    set flop [lindex $member 2]
+    set data_pin [$flop findITerm D]
+    set next_state [$data_pin getNet]
+    set output [[$flop findITerm QN] getNet]
+    if {$output eq "NULL"} { utl::error FLW 34 "[$flop getName] drives nothing" }
+    set value [new_cell INVx1_ASAP7_75t_R eco_reset_reply_value_$held_count $flop]
+    connect $value A $output
+    set value_net [new_net reply_value_$held_count]
+    connect $value Y $value_net
+    set select [new_cell AO22x1_ASAP7_75t_R eco_reset_reply_select_$held_count $flop]
+    connect $select A1 $running
+    connect $select A2 $next_state
+    connect $select B1 $held_level
+    connect $select B2 $value_net
+    set held [new_net reply_next_$held_count]
+    connect $select Y $held
+    move_pin $data_pin $held
+    incr held_count
+  }
+}
+dict set counts "reply data, held while in reset" $held_count
+
 # The APB reset goes late for every register but settings_pending. Its repeater tree then carries the
 # late reset, and settings_pending takes the mux's output in the same polarity as before.
 set settings {}
@@ -408,11 +483,29 @@ connect $test_repeater A $test_mode_near
 set test_mode_far [new_net test_mode_1]
 connect $test_repeater Y $test_mode_far
 
+# CORE PORT RESET
+# The memory-controller gates take the core synchronizer's output itself, through an inverter beside it
+# and a buffer halfway to them, since the reset mux and its tree put about 220 ps on the path that their
+# bound times. In scan modes test_mode opens the gates, so the mux's other input does not matter to them.
+set core_sync_reset [[$core_sync findITerm QN] getNet]
+set ports_inverter [new_cell INVx3_ASAP7_75t_R eco_reset_core_ports_0 $core_sync]
+connect $ports_inverter A $core_sync_reset
+set ports_near [new_net core_ports_0]
+connect $ports_inverter Y $ports_near
+set ports_buffer [new_cell BUFx6f_ASAP7_75t_R eco_reset_core_ports_1 $core_sync]
+lassign [$core_sync getLocation] x0 y0
+set port_buffer [[[[$block findBTerm mc_rsp_valid] getNet] getFirstOutput] getInst]
+lassign [$port_buffer getLocation] x1 y1
+$ports_buffer setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+connect $ports_buffer A $ports_near
+set core_ports_run [new_net core_ports_1]
+connect $ports_buffer Y $core_ports_run
+
 # PORT GATES
 # Each handshake output is gated with its reset's running level, or with test_mode. The gate goes in
 # ahead of the port's buffer, which keeps driving the port.
-foreach {port running test_mode} [list mc_req_ready $core_run $test_mode_far mc_rsp_valid $core_run $test_mode_far \
-    mc_win_open $core_run $test_mode_far apb_pready $apb_root $test_mode_near] {
+foreach {port running test_mode} [list mc_req_ready $core_ports_run $test_mode_far mc_rsp_valid $core_ports_run \
+    $test_mode_far mc_win_open $core_ports_run $test_mode_far apb_pready $apb_root $test_mode_near] {
   set port_net [[$block findBTerm $port] getNet]
   set buffer [[$port_net getFirstOutput] getInst]
   if {![is_repeater $buffer] || [inverts $buffer]} { utl::error FLW 32 "$port is not driven by a buffer" }
