@@ -413,7 +413,8 @@ $(OUT)/final/$(LEVEL).png: $(OUT)/final/$(LEVEL).gds
 # FINAL LAYOUT
 # Fill cells, the final database and DEF, which the flow writes before it
 # extracts, and the GDS. Sign-off reads the copies in final/.
-final: $(OUT)/final/$(LEVEL).def $(OUT)/final/$(LEVEL).gds $(foreach mode,$(MODES),$(OUT)/reports/final_$(mode).rpt)
+final: $(OUT)/final/$(LEVEL).def $(OUT)/final/$(LEVEL).gds $(foreach mode,$(MODES),$(OUT)/reports/final_$(mode).rpt) \
+  $(if $(FUNCTIONAL_ECO),$(OUT)/final/$(LEVEL)_base.def)
 
 $(STAMPS)/final.sha: $(if $(FUNCTIONAL_ECO),$(OUT)/functional_eco/done,$(FLOW_RESULTS)/5_2_route.odb)
 
@@ -430,6 +431,13 @@ $(OUT)/final/$(LEVEL).gds: $(FLOW_RESULTS)/6_final.odb
 	cp $(FLOW_RESULTS)/6_final.gds $@
 
 $(eval $(call stage-reports,final,$(FLOW_RESULTS)/6_final.odb,extracted))
+
+# The routed base of a functional ECO, which sign-off's frozen check compares with the final layout.
+$(OUT)/final/$(LEVEL)_base.def: $(ROUTED)
+	mkdir -p $(@D)
+	rm -f $@
+	$(FLOW) run RUN_SCRIPT=$(ROOT)/scripts/write_def.tcl RUN_LOG_NAME_STEM=base_def STAGE_DB=$(ROUTED) DEF_FILE=$@ > /dev/null
+	test -s $@
 
 # VIEWS
 # The abstract and a Liberty view for each corner, each written in a session

@@ -7,6 +7,21 @@ synth = "build/dfea_top/synth_rtl/dfea_top.v"
 def = "build/dfea_top/final/dfea_top.def"
 gds = "build/dfea_top/final/dfea_top.gds"
 
+# ECO
+# The layout is release 1.3's routed top brought to rtl/ by the functional ECO
+# (scripts/reset_eco.tcl) and rounds of the timing ECO.
+[frozen]
+start = "build/dfea_top/final/dfea_top_base.def"
+keep = ["pins", "pin_order", "outline", "clock_tree"]
+except = [
+  "u_clk_rst.core_late_q[0]$_DFF_P_", "u_clk_rst.core_late_q[1]$_DFF_P_", "u_clk_rst.apb_late_q$_DFF_P_",
+  "u_mc_if.mc_req_ready$_DFF_P_", "u_mc_if.req_ready_q$_DFF_P_",
+  "u_mc_if.mc_rsp_valid$_DFF_P_", "u_mc_if.rsp_valid_q$_DFF_P_",
+  "u_sweep_seq.mc_win_open$_DFF_P_", "u_sweep_seq.win_port_q$_DFF_P_",
+  "u_apb_regs.pready$_DFFE_PP_", "u_apb_regs.pready_q$_DFFE_PP_",
+]
+reason = "the ECO changes logic and routing only: the three late-reset flops are new sinks of the clock tree, and four port registers keep their cells under the names of rtl/"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["model/fakeram_256x64.sv"]
