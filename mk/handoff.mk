@@ -26,18 +26,18 @@
 # SIGNOFF PASS of a --release run whose judged GDS, DEF and views are those
 # of the release handed off, with the sha256 of the files handed off.
 HANDOFF = $(ROOT)/$(BUILD_DIR)/handoff
-HANDOFF_RELEASE ?= 1.3
+HANDOFF_RELEASE ?= 1.3.3
 HANDOFF_UPSTREAM ?= make
 HANDOFF_COMMAND = make handoff THREADS=$(THREADS) HANDOFF_RELEASE=$(HANDOFF_RELEASE) HANDOFF_UPSTREAM=$(HANDOFF_UPSTREAM)
 
 # RELEASES
-ifeq ($(HANDOFF_RELEASE),1.3)
+ifeq ($(HANDOFF_RELEASE),1.3.3)
 HANDOFF_LAYOUTS = $(ROOT)/$(BUILD_DIR)
 HANDOFF_UPSTREAM_TARGET = layouts
 HANDOFF_FINAL_TARGET = final
 HANDOFF_VIEWS_TARGET = views
 else
-$(error HANDOFF_RELEASE is 1.3, not $(HANDOFF_RELEASE); earlier releases are handed off from their own commits)
+$(error HANDOFF_RELEASE is 1.3.3, not $(HANDOFF_RELEASE); earlier releases are handed off from their own commits)
 endif
 
 # $(1): level.

@@ -26,7 +26,7 @@ CORNERS = ("slow", "fast", "typical")
 # Where each release's layouts are, the make targets that build them and its
 # sign-off configurations.
 RELEASES = {
-    "1.3": {"build": "build", "final": "final", "views": "views", "signoff": "signoff",
+    "1.3.3": {"build": "build", "final": "final", "views": "views", "signoff": "signoff",
             "upstream": "layouts", "layouts": "the layouts in build/"},
 }
 
