@@ -13,10 +13,11 @@ Views
 
 ``make handoff`` (``mk/handoff.mk``) writes the views of each level into a
 folder of its own, ``build/handoff/dfea_top/`` and
-``build/handoff/dfea_part/``, from the level's release 1.1 database, the ECO
-on the 1.0 layout (``6_final.odb`` and its copies in
-``build/eco/LEVEL/final/``). ``HANDOFF_RELEASE=1.0`` hands off release 1.0
-from ``build/LEVEL/final/`` instead. ``dfea_top`` is
+``build/handoff/dfea_part/``, from the level's final database in ``build/``
+(``6_final.odb`` and its copies in ``build/LEVEL/final/``), which is that of
+release 1.3.3. Earlier releases are handed off from their own commits. The
+manifest names the passing release run (``--release``) of each level.
+``dfea_top`` is
 the macro that the chip places; the partition's folder serves whoever works
 inside it. In the file names below ``LEVEL`` is ``dfea_top`` or
 ``dfea_part``.
@@ -90,8 +91,8 @@ To build them::
 
     make handoff THREADS=2
 
-By default this first runs ``make eco-layouts`` (``make layouts-1.0`` for
-release 1.0), which redoes whatever stage its stamps ask for. ``HANDOFF_UPSTREAM=as-built`` takes the layouts as they stand and runs
+By default this first runs ``make layouts``, which redoes whatever stage its
+stamps ask for. ``HANDOFF_UPSTREAM=as-built`` takes the layouts as they stand and runs
 no flow stage. Either way the copies in ``final/`` must equal the flow's
 ``6_final.def`` and ``6_final.gds``, and the partition's views must be those
 of its final layout (stamp ``views.sha``). The target ends with a check that
@@ -104,7 +105,7 @@ The manifest names the passing ``--release`` sign-off run of the level,
 from its ``report.json`` (``HANDOFF_REPORT_DIR``, by default
 ``build/signoff/LEVEL.release``), and is refused unless that run judged the
 GDS, DEF and views being handed off. The release's views, their manifest and
-the run that made them are recorded in ``runs/release-1.1.rst``. Each level's SPEF equals sign-off's extraction
+the run that made them are recorded in the run record Release 1.3.3. Each level's SPEF equals sign-off's extraction
 of it except for the hierarchy divider (``/`` here, ``|`` in sign-off's).
 
 ``fakeram_256x64`` has a typical Liberty only (0.7 V, 25 C). What rests on

@@ -209,6 +209,22 @@ budget). The replies that the APB end and the TAP take across the crossing
 (``link_rsp_data``, ``link_rsp_refused`` and the BIST fail flags) have no
 reset, so that a core reset leaves them as they were served.
 
+A register takes the asserted reset at the first or the second edge after
+it, so for one edge a load enable can be formed from registers that have
+taken it and registers that have not. ``link_rsp_data`` therefore loads
+only while ``rst_n`` is high, which it is at no register by the second edge,
+since the synchronizer's output reaches every register within one period.
+Its loads come an edge before ``link_ack`` can rise, so a load that the
+reset stops is never acknowledged. ``link_rsp_refused`` and the fail flags
+load at the edge at which ``link_ack`` or done rises, so gating them would
+let the flag and its acknowledge take the reset at different edges. They
+stay ungated: a load at the second edge needs two registers with a reset
+(``acc_valid`` and ``acc_done``) that have both not taken it, or a BIST
+start that the sequencer gives only from idle, and it is then never
+acknowledged, or it loads flags equal to those held. Sign-off times the
+reset ports' bounds through the synchronizers' clear, which the timers
+follow once the SDC sets ``sta_preset_clear_arcs_enabled``.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 88
@@ -1675,14 +1691,15 @@ overflow. The last misses are repaired by the scripted ECO stage on the routed
 layout, in functional, shift and again functional mode, each on OpenROAD's
 extraction, the one that sign-off uses.
 
-Release 1.3.2 layout
+Release 1.3.3 layout
 --------------------
 
-Release 1.3.2 changes only the top's reset handling (Clocks, resets and
-modes). The partition's RTL and flow are unchanged, and so is its layout. The
-top's layout is built from release 1.3's RTL (commit ``45a1a4a``) with this
-release's flow and constraints, and a functional ECO on the routed layout
-(``scripts/reset_eco.tcl``) brings it to the RTL of 1.3.2:
+Releases 1.3.2 and 1.3.3 change only the top's reset handling (Clocks,
+resets and modes). The partition's RTL and flow are unchanged, and so is its
+layout. The top's layout is built from release 1.3's RTL (commit
+``45a1a4a``) with the constraints of commit ``8b7bd73`` and this release's
+flow, and a functional ECO on the routed layout (``scripts/reset_eco.tcl``)
+brings it to ``rtl/``:
 
 * three late-reset scan flops, two beside the memory-controller queue and one
   beside the APB registers, each spliced into the scan chain after the flop
@@ -1692,17 +1709,24 @@ release's flow and constraints, and a functional ECO on the routed layout
   ``settings_pending`` left on the synchronizer's output;
 * the reset pins of the kept replies tied to their running level, with the
   three gates that they share with other registers copied;
+* an AO22 at the D pin of each of the 32 ``link_rsp_data`` flops, which
+  takes the next state while the core reset runs and the flop's own value
+  while it is held, with a buffer and an inverter from the nearest reset pin
+  for each ten flops, so that the next state passes a single gate;
 * the four port gates, each placed ahead of the buffer that drives its port,
-  with ``test_mode`` brought to them through two buffers of their own;
+  with ``test_mode`` brought to them through two buffers of their own; the
+  memory-controller gates take the core synchronizer's output through an
+  inverter beside it and a buffer halfway, since the reset mux and its tree
+  put about 220 ps on the path that their 1,343 ps bound times;
 * the repeaters that lost every load removed.
 
 Only the new cells move, the changed nets are routed again, and four more
 rounds of the timing ECO follow (``shift``, then ``func`` three times, since
-each round judges slew before its own routing). Sign-off's
-equivalence check compares the final netlist with a synthesis of the 1.3.2
-RTL. New layouts of the 1.3.2 netlist missed setup by 134 to 340 ps after the
-tree and at global route, for the reasons given in the run record Closing
-the top at 1,100 MHz (run record Release 1.3.2).
+each round judges slew before its own routing), now with the constraints in
+``constraints/``. Sign-off's equivalence check compares the final netlist
+with a synthesis of ``rtl/``. New layouts of the 1.3.2 netlist missed setup
+by 134 to 340 ps after the tree and at global route, for the reasons given
+in the run record Closing the top at 1,100 MHz (run record Release 1.3.2).
 
 Spare cells in the flow
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -42,10 +42,12 @@ Fix
 * The four handshake outputs are gated with their synchronizer's output
   (or ``test_mode``), so they fall with the reset. The constraints bound
   ``core_rst_n`` to the memory-controller outputs by two core periods, which
-  leaves 1,343 ps past their 475 ps budget. The timers follow no
-  synchronizer's clear, so that bound times the path through the reset
-  mux's port input, and ``presetn`` reaches ``apb_pready`` through no timed
-  path. The release of a synchronizer reaches the gates while the registers
+  leaves 1,343 ps past their 475 ps budget. As set up here the timers
+  followed no synchronizer's clear, so that bound timed the path through
+  the reset mux's port input, and ``presetn`` reached ``apb_pready``
+  through no timed path. (The timers follow the clear once
+  ``sta_preset_clear_arcs_enabled`` is set, which release 1.3.3 does; run
+  record Release 1.3.3.) The release of a synchronizer reaches the gates while the registers
   behind them are still low, which assertions in ``mc_if``, ``sweep_seq``
   and ``apb_regs`` check, so that path is false.
 * ``mc_if`` takes the reset from a late reset two core edges after the edge
@@ -185,8 +187,9 @@ with this release's flow and constraints, and the functional ECO of
   pins were 0.63 ns in slew on a long branch, and take it through two
   buffers now; the core's late-reset NAND drove 15 loads at 395 ps, and
   each late reset has a buffer now. The bound from ``presetn`` to
-  ``apb_pready`` matched no path, since the timers follow no synchronizer's
-  clear, and was taken out (sign-off's exceptions check).
+  ``apb_pready`` matched no path, since the timers followed no
+  synchronizer's clear without ``sta_preset_clear_arcs_enabled``, and was
+  taken out (sign-off's exceptions check).
 
 While the ECO was written it ran on the rebuilt l13-9 layout, where eqcheck
 found its netlist equal to the 1.3.2 RTL (tools/README.rst); an earlier
@@ -297,8 +300,9 @@ Not done
 
 * No release run (``--release``) and no ``make handoff`` for 1.3.2.
 * The reset-port paths are timed through the reset mux's port input, not
-  through the synchronizers' clear, which the timers do not follow; the path
-  from ``presetn`` to ``apb_pready`` is not timed. The 996 ps above comes
+  through the synchronizers' clear, which the timers followed only once
+  release 1.3.3 set ``sta_preset_clear_arcs_enabled``; the path from
+  ``presetn`` to ``apb_pready`` is not timed. The 996 ps above comes
   from OpenROAD on sign-off's database and SPEF, with the same constraints.
 * ``make -k own-checks-bad`` ran in the clone right after the run (21:12
   to 21:17 UTC, exit 0): every bad case failed as it must, the reset-cut

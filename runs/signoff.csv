@@ -15,16 +15,16 @@ dfea_part,wire_length_um,185470
 dfea_top,bench_code_latency_cycles,10
 dfea_top,bench_lost_uis,0
 dfea_top,bench_update_pass_cycles,172
-dfea_top,cell_area_um2,3674.77
+dfea_top,cell_area_um2,3681.28
 dfea_top,core_area_um2,185765
 dfea_top,die_area_um2,188907
-dfea_top,excepted_endpoints,3002
-dfea_top,exceptions,44
-dfea_top,hold_slack_ns,0.014975
-dfea_top,max_delays_ns,7.727
+dfea_top,excepted_endpoints,4355
+dfea_top,exceptions,49
+dfea_top,hold_slack_ns,0.014943
+dfea_top,max_delays_ns,17.727
 dfea_top,period_ns,0.909
-dfea_top,power_mw,233.335
-dfea_top,setup_slack_ns,0.016284
-dfea_top,synth_cells,8768
+dfea_top,power_mw,233.336
+dfea_top,setup_slack_ns,0.017272
+dfea_top,synth_cells,8747
 dfea_top,timed_endpoints,54128
-dfea_top,wire_length_um,656154
+dfea_top,wire_length_um,656496
