@@ -552,7 +552,7 @@ KIT_MODELS = $(sort $(wildcard $(FLOW_HOME)/platforms/$(PLATFORM)/verilog/stdcel
   $(FLOW_HOME)/platforms/$(PLATFORM)/verilog/stdcell/empty.v
 CELL_MODELS = $(CHECKS)/cells/models.f
 
-corner_libs = $(if $(filter SS,$(1)),$$SLOW_LIB_FILES,$$FAST_LIB_FILES)
+corner_libs = $(if $(filter SS,$(1)),$$SLOW_LIB_FILES,$(if $(filter TT,$(1)),$$TYPICAL_LIB_FILES,$$FAST_LIB_FILES))
 mode_of = $(word 1,$(subst _, ,$(1)))
 corner_of = $(word 2,$(subst _, ,$(1)))
 

@@ -227,6 +227,24 @@ if {[info exists ::env(FLAT_ENDPOINTS)] && $::env(FLAT_ENDPOINTS) ne ""} {
 report_checks -path_delay max -format full_clock_expanded -digits 1 > $::env(FLAT_REPORT).paths
 report_checks -path_delay min -format full_clock_expanded -digits 1 >> $::env(FLAT_REPORT).paths
 
+# RESET PORTS
+# The bounds from the reset ports through their synchronizers' clear to the ports that the reset gates, for
+# the run records. Outside shift mode each must be timed.
+foreach {from to} {core_rst_n {mc_req_ready mc_rsp_valid mc_win_open} presetn apb_pready} {
+  set path [lindex [find_timing_paths -path_delay max -from [get_ports $from] -to [get_ports $to] -group_path_count 1 \
+    -sort_by_slack] 0]
+  if {$path eq "" || abs([get_property $path slack]) > 1e20} {
+    if {$mode eq "shift"} {
+      note "reset bound $from: no timed path to $to in shift mode, where test_mode opens the gates"
+    } else {
+      fail "reset bound $from: no timed path to $to"
+    }
+    continue
+  }
+  note [format "reset bound %s to %s: %.1f ps of %.1f ps, slack %.1f ps" $from [get_full_name [get_property $path endpoint]] \
+    [expr {[$path data_arrival_time] * 1e12}] [expr {[$path data_required_time] * 1e12}] [get_property $path slack]]
+}
+
 # PARTITION BOUNDARY
 # The worst path of each side whose start and end lie in different
 # hierarchies, for the run records. A path that leaves a partition and comes
