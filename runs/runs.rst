@@ -549,3 +549,21 @@ ps. Each name has a record beside this file.
      - 0
      - 0
      - 28,616 and 30,610 cells
+   * - ``signoff-record-133``
+     - ``dfea_top``
+     - development layout of release 1.3.3 (a copy of clean-signoff-7's build, functional ECO and four timing rounds redone): ``signoff run --record`` SIGNOFF PASS, 29 passed, 22:53 to 23:35 UTC; wrote runs/signoff.csv (runs/release-1.3.3.rst)
+     - +17.3
+     - 0
+     - +14.9
+     - 0
+     - 0
+     - 28,616 and 30,685 cells
+   * - ``clean-signoff-8``
+     - both
+     - release 1.3.3: ``make signoff THREADS=12`` in a fresh clone ``/work/clean133`` of 8477c63 with an empty build folder, 23:56 to 01:43 UTC, exit 0; SIGNOFF PASS at both levels (top 31 passed with ``frozen`` and ``record``), own checks PASS, ``make -k own-checks-bad`` exit 0; release runs and ``make handoff`` in the same clone (runs/release-1.3.3.rst)
+     - +17.3
+     - 0
+     - +14.9
+     - 0
+     - 0
+     - 28,616 and 30,685 cells
