@@ -1710,9 +1710,9 @@ brings it to ``rtl/``:
 * the reset pins of the kept replies tied to their running level, with the
   three gates that they share with other registers copied;
 * an AO22 at the D pin of each of the 32 ``link_rsp_data`` flops, which
-  takes the next state while the core reset runs and the flop's own value
-  while it is held, with a buffer and an inverter from the nearest reset pin
-  for each ten flops, so that the next state passes a single gate;
+  takes the next state while the core reset is released and the flop's own
+  value while it is asserted, with a buffer and an inverter from the nearest
+  reset pin for each ten flops, so that the next state passes a single gate;
 * the four port gates, each placed ahead of the buffer that drives its port,
   with ``test_mode`` brought to them through two buffers of their own; the
   memory-controller gates take the core synchronizer's output through an

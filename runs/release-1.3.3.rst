@@ -58,12 +58,13 @@ Fix
   (in scan modes ``test_mode`` opens the gates, so the two sources are equal
   there).
 * The ECO puts an AO22 at the D pin of each ``link_rsp_data`` flop, which
-  takes the next state while the reset runs and the flop's own value while
-  it is held. A first trial with a NAND and an OAI21 put two gates on the
-  path; its fourth functional timing round saw three reply flops within its
-  35 ps margin (``link_rsp_data[10]`` at +27.4 ps), inserted 127 buffers and
-  left 568 router violations after three calls. With the AO22 the next
-  state passes one gate, and no round left a violation.
+  takes the next state while the core reset is released and the flop's own
+  value while it is asserted. A first trial with a NAND and an OAI21 put
+  two gates on the path; its fourth functional timing round saw three reply
+  flops within its 35 ps margin (``link_rsp_data[10]`` at +27.4 ps),
+  inserted 127 buffers and left 568 router violations after three calls.
+  With the AO22 the next state passes one gate, and no round left a
+  violation.
 * The top's configuration freezes its pins, pin order, outline and clock
   tree against the routed base (``build/dfea_top/final/dfea_top_base.def``);
   the late-reset flops and the four renamed port registers are listed.

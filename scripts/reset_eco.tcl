@@ -328,10 +328,10 @@ foreach sink $core_sinks {
 }
 
 # REPLY DATA LOADS
-# The reply data loads only while the core reset runs: each flop's D pin takes the next state while the
-# reset runs and the flop's own value while it is held, through an AO22 beside the flop, so that the
-# next state passes one gate. The running level comes from the nearest unchanged reset pin that sees it,
-# through a buffer and an inverter for each ten flops.
+# The reply data loads only while the core reset is released: each flop's D pin takes the next state while
+# the reset is released and the flop's own value while it is asserted, through an AO22 beside the flop, so
+# that the next state passes one gate. The running level comes from the nearest unchanged reset pin that
+# sees it, through a buffer and an inverter for each ten flops.
 set running_pins {}
 foreach sink $core_sinks {
   lassign $sink iterm parity

@@ -56,7 +56,7 @@ reason = "the released core reset goes to the APB domain through a two-flop sync
 scheme = "qualified"
 from = ["u_apb_core_link.link_rsp_data", "u_apb_core_link.link_rsp_refused"]
 to = ["u_apb_regs.prdata", "u_apb_regs.pslverr"]
-reason = "the reply is loaded before link_ack rises, and again only for a request captured after link_req has fallen, which the APB end lowers once it has taken the reply; no reset changes it. It therefore holds from the rise of link_ack until the APB end has taken it, also across a core reset, and the APB end takes it only on the synchronized acknowledge"
+reason = "the reply data is loaded an edge before link_ack rises and the refused flag at the edge at which it rises, and each again only for a request captured after link_req has fallen, which the APB end lowers once it has taken the reply; no reset changes it. It therefore holds from the rise of link_ack until the APB end has taken it, also across a core reset, and the APB end takes it only on the synchronized acknowledge"
 
 # CORE AND TAP
 [[crossing]]

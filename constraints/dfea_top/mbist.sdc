@@ -92,7 +92,9 @@ set_false_path -hold -from [get_ports {core_rst_n presetn}]
 # lasts at least 42 core clock cycles. The logic behind the memory-controller and APB ports takes it only
 # from the late reset registers, two core edges or one pclk edge after the one that samples the
 # synchronizer low, when the ports are low already (RESET PORTS). The replies that the APB and TAP ends
-# take have no reset and load only while it is high, so a register that takes it late never changes them.
+# take have no reset. The reply data loads only while the core reset is released. The refused flag and the
+# BIST fail flags load at the edge at which their acknowledge rises, so a load that a late register causes
+# is never acknowledged or reloads the flags held.
 # A rise reaches the data pins only from the synchronizers' outputs, which are timed from their clocks.
 set_false_path -from [get_ports {core_rst_n presetn}] -to [all_registers -data_pins]
 
