@@ -80,11 +80,12 @@ clock-to-output, which hides hold at the top. The partition's views are those
 of the Makefile's ``views`` target, on the flow's own ``6_final.spef``. The
 top's are written the same way (``scripts/write_views.tcl``), each session
 with the partition's view of the same corner, on the hand-off SPEF. Their
-constraints come from ``scripts/view_sdc.awk``, because the top's
+constraints come from ``scripts/view_sdc.awk`` on the committed
+``constraints/dfea_top/func.sdc``, the file that sign-off reads, because the top's
 ``func.sdc`` continues ``set_driving_cell`` over two lines, which the
 ``views`` target's line-by-line ``sed`` would cut in half.
 ``write_timing_model`` leaves out the top's path exceptions with
-``-through`` or ``-to`` (its warning LPN-0006), so the top's models may be
+``-through`` or ``-to`` (the layout tool warns of it), so the top's models may be
 tighter than the layout.
 
 To build them::

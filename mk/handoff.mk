@@ -150,11 +150,13 @@ else
 # VIEWS OF THE TOP
 # As the views target writes the partition's, with the matching partition
 # view in each session (the level's LIB_FILES of that corner), on the hand-off
-# SPEF. The top's func.sdc continues its set_driving_cell commands over two
-# lines, which view_sdc.awk leaves out whole.
+# SPEF. The constraints are the top's committed func.sdc, which sign-off
+# reads, not those of the routed base that the functional ECO starts from.
+# It continues its set_driving_cell commands over two lines, which
+# view_sdc.awk leaves out whole.
 $(HANDOFF_OUT)/$(LEVEL)_views.sdc: $(HANDOFF_STAMP)
 	mkdir -p $(@D)
-	awk -f $(ROOT)/scripts/view_sdc.awk $(FLOW_SDC) > $@.new
+	awk -f $(ROOT)/scripts/view_sdc.awk $(ROOT)/constraints/$(LEVEL)/func.sdc > $@.new
 	if grep -n -e set_driving_cell -e 'case_analysis.*scan_en' -e '^[[:space:]]*\[' $@.new; then echo "$@ still holds the lines above"; exit 1; fi
 	mv $@.new $@
 

@@ -89,7 +89,7 @@ def describe(level, name, root, upstream, release):
                 f"constraints {level}_views.sdc")
         banks = ("typical-only bank view (0.7 V) inside" if part else
                  "the partitions' views inside rest on the typical-only bank view (0.7 V); write_timing_model "
-                 "leaves out the path exceptions with -through or -to (its warning LPN-0006), so the model "
+                 "leaves out the path exceptions with -through or -to (the layout tool warns of it), so the model "
                  "may be tighter than the layout")
         return (f"Liberty timing model of {level} (write_timing_model), library {level}_{corner}; {banks}",
                 None, made)
