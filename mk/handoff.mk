@@ -60,7 +60,8 @@ endif
 
 # ONE LEVEL
 # Run with LEVEL set. The hand-off files depend on a content stamp of their
-# inputs, not on the flow's targets, so that this part never starts a flow
+# inputs (this file and the manifest script among them), not on the flow's
+# targets, so that this part never starts a flow
 # stage.
 HANDOFF_OUT = $(HANDOFF)/$(LEVEL)
 HANDOFF_WORK = $(HANDOFF)/work/$(LEVEL)
@@ -82,7 +83,7 @@ HANDOFF_FLOW = $(FLOW) WORK_HOME=$(HANDOFF_WORK) \
   $(if $(filter dfea_top,$(LEVEL)),PART_VIEWS=$(PART_VIEWS_DIR) PART_LEF=$(HANDOFF_PART_LEF))
 
 HANDOFF_INPUTS = $(HANDOFF_DB) $(HANDOFF_LAYOUT)/final/$(LEVEL).def $(HANDOFF_LAYOUT)/final/$(LEVEL).gds $(MODE_SDCS) \
-  $(EXTRACTION_SCRIPT) $(ROOT)/scripts/write_netlists.tcl \
+  $(EXTRACTION_SCRIPT) $(ROOT)/scripts/write_netlists.tcl $(ROOT)/mk/handoff.mk $(ROOT)/scripts/handoff.py \
   $(if $(filter dfea_part,$(LEVEL)),$(PART_VIEW_FILES), \
     $(filter %.lib,$(PART_VIEW_FILES)) $(HANDOFF_PART_LEF) $(ROOT)/scripts/view_sdc.awk $(ROOT)/scripts/write_views.tcl)
 
