@@ -224,6 +224,34 @@ Mutant survivors of this run: top 6, 9, 91, 92, 93 and 100, partition 23,
 register inverted), which the locked bench caught by a random start this
 time, and 91, which the last run had set aside as equivalent.
 
+Hand-off with the committed constraints
+---------------------------------------
+
+Up to commit ``f73cae6``, ``make handoff`` wrote the top's
+``dfea_top_views.sdc``, and with it the top's three Liberty views, from
+the base constraints of commit ``8b7bd73`` that the functional ECO starts
+from, while the manifest named ``constraints/dfea_top/func.sdc``. Those
+views therefore lacked the clear arcs, and the views handed off above had
+no arc from a reset port to a port. From commit ``7ab6c5d`` the views are
+written with the committed ``func.sdc``, which sign-off reads, and from
+``0380430`` the hand-off's stamp takes in its own make include and the
+manifest script.
+
+``make handoff THREADS=8 HANDOFF_UPSTREAM=as-built`` at commit ``0380430``
+in ``/work/clean133`` on clean-signoff-8's build folder (2026-12-28 03:13:56
+to 03:15:06 UTC, exit 0): ``PASS handoff`` at both levels, release 1.3.3,
+12 files each, the manifests naming the two release runs above. The top's
+``dfea_top_views.sdc`` equals ``view_sdc.awk`` on the committed ``func.sdc``,
+and ``func.sdc``, ``shift.sdc`` and ``mbist.sdc`` equal the committed files.
+Each view now has combinational arcs from ``core_rst_n`` to
+``mc_req_ready``, ``mc_rsp_valid`` and ``mc_win_open``, from ``presetn`` to
+``apb_pready`` and from ``trst_n`` to ``jtag_tdo`` (the model leaves out
+that false path, as it leaves out every exception with ``-to``); the slow
+view's ``core_rst_n`` to ``mc_win_open`` delays read 1,157.7 to 1,395.8 ps
+over its table, against the flat 1,300.1 ps at SS above. The partition's
+views and constraints are copies of the same files as before. ``make handoff-bad`` in the same clone failed as it
+must (``FAIL handoff dfea_top: dfea_top_fast.lib missing``).
+
 Not done
 --------
 

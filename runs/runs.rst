@@ -560,7 +560,7 @@ ps. Each name has a record beside this file.
      - 28,616 and 30,685 cells
    * - ``clean-signoff-8``
      - both
-     - release 1.3.3: ``make signoff THREADS=12`` in a fresh clone ``/work/clean133`` of 8477c63 with an empty build folder, 23:56 to 01:43 UTC, exit 0; SIGNOFF PASS at both levels (top 31 passed with ``frozen`` and ``record``), own checks PASS, ``make -k own-checks-bad`` exit 0; release runs and ``make handoff`` in the same clone (runs/release-1.3.3.rst)
+     - release 1.3.3: ``make signoff THREADS=12`` in a fresh clone ``/work/clean133`` of 8477c63 with an empty build folder, 23:56 to 01:43 UTC, exit 0; SIGNOFF PASS at both levels (top 31 passed with ``frozen`` and ``record``), own checks PASS, ``make -k own-checks-bad`` exit 0; release runs and ``make handoff`` in the same clone; ``make handoff`` again at 0380430, the top's views from the committed ``func.sdc`` (runs/release-1.3.3.rst)
      - +17.3
      - 0
      - +14.9
